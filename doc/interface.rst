@@ -1,0 +1,308 @@
+Bochnia-TFU interface
+=====================
+
+The texture fetch unit (TFU) takes quad requests from the texture filter on two
+demand ports, prefetches tiles that the reprojection unit predicts, and returns
+each quad as FP16 RGBA on the return port of the demand port that asked for it.
+Misses go to L2 on one request port and come back as fill beats. This document
+gives everything that is visible at the ports and registers. It is written so
+that a testbench and a reference model can be built from it alone.
+
+All ports of ``tfu`` are synchronous to ``core_clk`` except the AHB-Lite
+registers, which are synchronous to ``fabric_clk``. The two clocks are
+asynchronous to each other.
+
+Clocks, resets and test
+-----------------------
+
+================  =====  ======================================================
+port              dir    use
+================  =====  ======================================================
+``core_clk``      in     core clock, 1.067 GHz (0.937 ns)
+``fabric_clk``    in     register clock, 400 MHz (2.5 ns)
+``core_rst_n``    in     core reset, active low, asserted asynchronously
+``fabric_rst_n``  in     register reset, active low, asserted asynchronously
+``scan_en``       in     scan shift enable, 0 in functional use
+``test_mode``     in     1 in scan test, bypasses the reset synchronizers
+``scan_in[53:0]`` in     scan chain inputs, 0 in functional use
+``scan_out[53:0]`` out   scan chain outputs
+================  =====  ======================================================
+
+Chains 0 to 47 belong to the banks, six each (bank ``b`` has chains ``6b`` to
+``6b+5``). Chains 48 to 52 hold the top's ``core_clk`` flops and chain 53 its
+``fabric_clk`` flops.
+
+Valid/ready ports
+-----------------
+
+Every stream port uses the same handshake. A transfer takes place at a rising
+edge of ``core_clk`` where both ``valid`` and ``ready`` are high. Once
+``valid`` is high it stays high, with ``data`` unchanged, until the transfer.
+``ready`` may rise and fall at any time and never depends combinationally on
+``valid`` of the same port. The unit follows these rules on its outputs
+(return, L2 request) and relies on them at its inputs (demand, predictor, L2
+fill).
+
+Demand ports
+~~~~~~~~~~~~
+
+``demand0_valid``, ``demand0_ready``, ``demand0_data[55:0]`` and the same for
+``demand1_``. Each transfer asks for one 2x2 quad of one 4x4 tile.
+
+===========  =====  ==========================================================
+field        bits   meaning
+===========  =====  ==========================================================
+tag          7:0    returned with the quad on the same port's return port
+tile         41:8   tile address (a tile is 64 bytes of RGBA8)
+quad         43:42  quad within the tile: bit 42 is x, bit 43 is y
+swap_rb      44     1: exchange the red and blue channels (BGRA8 surfaces)
+alpha_one    45     1: return alpha as 1.0 (RGBX8 surfaces)
+reuse        55:46  predicted distance to the tile's next use, in predictor
+                    records; 0 takes the register ``HIT_REUSE`` instead
+===========  =====  ==========================================================
+
+Tags must be unique among the requests that are outstanding on one port. The
+same tag may be outstanding on both ports at once.
+
+Return ports
+~~~~~~~~~~~~
+
+``return0_valid``, ``return0_ready``, ``return0_data[255:0]``,
+``return0_tag[7:0]``, and the same for ``return1_``. Every accepted demand on
+port ``p`` returns exactly one quad on return port ``p``, with its tag. Returns
+may come in any order, within a port and between ports.
+
+``return_data`` holds the four texels of the quad, each 64 bits. Texel ``k``
+is at bits ``64k+63:64k``, where ``k = 2*j + i`` for the texel at
+``(2*qx + i, 2*qy + j)`` of the tile. Each texel holds R at bits 15:0, G at
+31:16, B at 47:32 and A at 63:48, as IEEE half-precision values. A channel
+stored as the 8-bit value ``v`` returns the half-precision value nearest to
+``v / 255``, ties to even, so 0 gives ``0x0000`` and 255 gives ``0x3C00``.
+With ``swap_rb`` the R and B results are exchanged, and with ``alpha_one`` A
+is ``0x3C00``.
+
+The data returned is the tile's content as L2 delivered it in the fill that
+made the tile valid. A demand never returns texels of another tile.
+
+Predictor port
+~~~~~~~~~~~~~~
+
+``predictor_valid``, ``predictor_ready``, ``predictor_data[63:0]``, one record
+per transfer.
+
+===========  =====  ==========================================================
+field        bits   meaning
+===========  =====  ==========================================================
+box_x        11:0   texel x of the footprint box's top-left corner, last frame
+box_y        23:12  texel y of the same corner
+width        25:24  box width in tiles, minus one (1 to 4 tiles)
+height       27:26  box height in tiles, minus one (1 to 4 tiles)
+mip          31:28  mip level; the coordinates are texels of this level
+motion_x     39:32  motion in x, texels, two's complement
+motion_y     47:40  motion in y, texels, two's complement
+reuse        57:48  predicted distance to the next use of these tiles, in
+                    records
+surface      63:58  surface number
+===========  =====  ==========================================================
+
+The unit shifts the corner by the motion, modulo 4096 in each axis, and takes
+the tile that holds the shifted corner, ``tx0 = (box_x + motion_x) mod 4096 >>
+2`` and ``ty0`` alike. It prefetches the ``(width+1) * (height+1)`` tiles
+``tx0 + a`` and ``ty0 + b`` (modulo 1024) for ``a`` up to ``width`` and ``b``
+up to ``height``. The tile address of tile ``(tx, ty)`` is::
+
+    tile[33:30] = SURFACE.base     tile[29:24] = surface
+    tile[23:20] = mip              tile[19:10] = ty      tile[9:0] = tx
+
+Demands use the same layout, but the unit never decodes a demand's address
+beyond the bank hash below. Prefetches are advisory: the unit may drop any of
+them, and a prefetch never changes returned data. With ``CTRL.prefetch``
+clear, records are accepted and dropped. Every accepted record advances the
+banks' record count, on which the reuse distances are based.
+
+L2 request port
+~~~~~~~~~~~~~~~
+
+``l2_request_valid``, ``l2_request_ready``, ``l2_request_data[39:0]``.
+Bits 33:0 are the tile address and bits 39:34 the miss ID, ``{bank, entry}``
+with the bank in bits 39:37. At most eight misses per bank are outstanding, and
+an ID is not reused until both beats of its fill have been accepted.
+
+L2 fill port
+~~~~~~~~~~~~
+
+``l2_fill_valid``, ``l2_fill_ready``, ``l2_fill_data[255:0]``,
+``l2_fill_id[5:0]``. L2 answers every request with two beats carrying the
+request's ID. Beat 0 holds bytes 0 to 31 of the tile and beat 1 bytes 32 to
+63, byte ``n`` at bits ``8n+7:8n``. Within a tile, texel ``(x, y)`` is at bytes
+``16y + 4x`` to ``16y + 4x + 3``, R first. Beat 0 of an ID comes before its
+beat 1. Beats of different IDs may come in any order and may interleave. A
+beat whose ID has no outstanding miss is accepted and dropped.
+
+AHB-Lite registers
+------------------
+
+===================  =====  ==================================================
+port                 dir    use
+===================  =====  ==================================================
+``ahb_hsel``         in     slave select
+``ahb_haddr[7:0]``   in     byte address; bits 1:0 are ignored
+``ahb_htrans[1:0]``  in     IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``       in     1 for a write
+``ahb_hsize[2:0]``   in     transfer size; every access acts on the whole word
+``ahb_hwdata[31:0]`` in     write data, in the data phase
+``ahb_hready``       in     the previous transfer is complete
+``ahb_hreadyout``    out    this slave's transfer is complete
+``ahb_hrdata[31:0]`` out    read data
+``ahb_hresp``        out    always 0 (OKAY)
+===================  =====  ==================================================
+
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
+are high. Reads of unmapped addresses return 0 and writes to them are ignored.
+
+=======  ==============  ====  =======  ======================================
+address  name            type  reset    fields
+=======  ==============  ====  =======  ======================================
+0x00     CTRL            RW    0x3      [0] demand: demand ports open;
+                                        [1] prefetch: records make prefetches;
+                                        [3:2] hash: bank hash selection
+0x04     HIT_REUSE       RW    0x10     [9:0] reuse distance set by a demand
+                                        whose own reuse field is 0
+0x08     SURFACE         RW    0x0      [3:0] base: tile address bits 33:30
+                                        of prefetches
+0x0C     COMMAND         WO    --       [0] invalidate: write 1 to drop every
+                                        cached tile; reads return 0
+0x10     STATUS          RO    --       [0] core_reset: the core is in reset;
+                                        [1] busy: a configuration change is
+                                        not yet in effect; [2] zero_read: the
+                                        last counter read found the core in
+                                        reset and returned 0
+0x20     HITS            RO    0        demand lookups that found their tile
+0x24     MISSES          RO    0        L2 requests made for demands
+0x28     PREFETCHES      RO    0        L2 requests made for prefetches
+0x2C     DROPS           RO    0        prefetches dropped
+0x30     REPLAYS         RO    0        demands sent to wait for a fill or
+                                        a victim
+0x34     PARITY          RO    0        tag parity errors
+0x38     STALLS          RO    0        cycles with a demand port's valid
+                                        high and ready low, per port
+=======  ==============  ====  =======  ======================================
+
+Counters are 32 bits, count ``core_clk`` events, wrap, and are cleared only by
+the core reset. Every returned quad counts once in HITS, and every L2 request
+counts once in MISSES or PREFETCHES.
+
+The register values live in the fabric domain. A write to CTRL, HIT_REUSE,
+SURFACE or COMMAND starts a transfer of the whole configuration to the core,
+and STATUS.busy reads 1 until the core has put it into effect. A write that
+arrives while a transfer is in progress waits (``ahb_hreadyout`` low) until the
+previous one is in effect. A counter read waits while the core takes a
+snapshot of the counter and hands it over, a few ``fabric_clk`` cycles.
+
+The core puts a new configuration into effect as follows. Enables and
+HIT_REUSE take effect at once. A change of ``CTRL.hash`` or a write of
+``COMMAND.invalidate`` first closes the demand and predictor ports, waits until
+every accepted demand has returned its quad and every miss and prefetch has
+finished, invalidates every tag of every bank, switches the hash and reopens
+the ports. Software therefore needs no drain of its own, and STATUS.busy
+reading 0 means that no tile cached before the write can be returned.
+
+The bank of a tile is ``tile[2:0]`` XOR a fold of the tag bits, chosen by
+``CTRL.hash``:
+
+====  ===================================================================
+hash  fold
+====  ===================================================================
+0     0
+1     ``tile[11:9]``
+2     ``tile[11:9] ^ tile[14:12]``
+3     XOR of ``tile[3k+11:3k+9]`` for k = 0 to 7
+====  ===================================================================
+
+Within a bank the set is ``tile[8:3]`` and the stored tag ``tile[33:9]``. Each
+bank holds 64 sets of two ways, 128 tiles.
+
+Where requests meet
+-------------------
+
+=============================================  ==============================
+case                                           outcome
+=============================================  ==============================
+two demands to one bank in one cycle           both are accepted; their
+                                               returns come in either order
+demand and prefetch to one tile                the demand is served first;
+                                               either may make the L2 request
+demand to a tile that is being filled          no second L2 request; the
+                                               demand returns once the fill
+                                               is complete
+several demands to one missing tile            one L2 request; every demand
+                                               returns the filled data
+fill beat and read on one way                  the fill is written first, the
+                                               read is not lost
+demand miss in a set whose tiles other         the miss is served in bounded
+demands keep using                             time
+eight misses outstanding in a bank             further misses wait for a free
+                                               miss entry, in bounded time
+hash change or invalidate under traffic        accepted demands complete with
+                                               correct data; the ports reopen
+                                               when STATUS.busy falls
+counter read while the core is in reset        returns 0 at once and sets
+                                               STATUS.zero_read
+register write during a transfer               waits until the transfer is in
+                                               effect
+=============================================  ==============================
+
+Performance
+-----------
+
+With no contention, a demand that hits returns its quad 9 ``core_clk`` cycles
+after it was accepted: the transfer edge of the demand is edge 0 and
+``return_valid`` is sampled high at edge 9. The bound is 11. Peak throughput is
+two quads per cycle, and a panning eye-buffer workload sustains at least 1.5.
+
+Resets
+------
+
+Each reset is asserted asynchronously and removed synchronously to its own
+clock. Both clocks must run while either reset is asserted.
+
+================  ===============================  ===========================
+reset             minimum length                   effect
+================  ===============================  ===========================
+``core_rst_n``    16 ``core_clk`` cycles and 4     cancels every demand, miss,
+                  ``fabric_clk`` cycles            prefetch and return in
+                                                   flight, clears the counters
+``fabric_rst_n``  4 ``fabric_clk`` cycles and 16   sets the registers to their
+                  ``core_clk`` cycles              reset values
+================  ===============================  ===========================
+
+No port accepts a transfer while the logic behind it is in reset. During the
+core reset and until the core is ready again, ``demand*_ready``,
+``predictor_ready`` and ``l2_fill_ready`` are low, and ``return*_valid`` and
+``l2_request_valid`` are low. After the core reset ends, the core asks the
+register block for the whole configuration, invalidates every tag, and then
+opens the demand and predictor ports. ``l2_fill_ready`` rises first.
+
+The demand, return and L2 partners of the unit are in the core reset domain.
+They drop whatever was outstanding when the reset was asserted: returns that
+were owed are not sent, and L2 must not deliver fill beats for requests made
+before the reset. A beat that arrives anyway for an ID with no outstanding
+miss is dropped.
+
+A fabric reset alone leaves traffic running. The register block returns to its
+reset values and sends them to the core, which puts them into effect as for a
+write, with a drain and invalidation if the hash changes. During the fabric
+reset ``ahb_hreadyout`` is high and no transfer is taken.
+
+While the core is in reset, a counter read completes at once with 0 and sets
+STATUS.zero_read, and a configuration write updates the register alone. The
+core receives it with the whole configuration when it leaves reset.
+
+Integration rules
+-----------------
+
+- Write COMMAND.invalidate after a buffer that the unit may have cached is
+  rewritten, and wait for STATUS.busy to read 0 before the new content is
+  sampled.
+- Change CTRL.hash only when a short stop of both demand ports is acceptable.
+- Keep each tag unique per port among outstanding demands.
