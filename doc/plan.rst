@@ -1,0 +1,912 @@
+Bochnia-TFU design plan
+=======================
+
+The texture fetch unit (TFU) feeds eye-buffer texels to one texture processor
+of the headset GPU, which carries six of them. The texture filter asks for 2x2
+quads on two demand ports, and each quad comes back as FP16 RGBA on the return
+port of the demand port that asked for it. Texels live in 4x4 tiles of RGBA8,
+64 bytes each, which the unit caches in eight banks of 128 tiles. While the
+filter works on one frame, the reprojection unit sends last frame's footprint
+of each screen region with its motion vector, and a footprint predictor
+prefetches the tiles that the region will cover in the next frame. Misses and
+prefetches go to L2 on one request port and come back as two fill beats per
+tile.
+
+A typical hit takes 9 ``core_clk`` cycles from the demand port to the return
+port. With both demand ports busy on a panning scene we need 1.5 quads per
+cycle, against a peak of two.
+
+Everything visible at the ports and registers is specified in "Bochnia-TFU
+interface", and this plan does not repeat its tables. The rules that the bank
+pipeline must keep were model-checked before the RTL, as "Bochnia-TFU protocol
+models" describes. Figures marked as estimates below come from hand
+calculation or from the SRAMs' typical-only timing views, and the run records
+hold the measured ones.
+
+Levels and names
+----------------
+
+The unit is built in two levels on the ASAP7 PDK. The top level ``tfu``
+contains eight copies of one hardened partition ``tfu_bank`` and the logic
+that joins them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - top module and level
+     - ``tfu``
+   * - partition module and level
+     - ``tfu_bank``, instances ``u_bank0`` to ``u_bank7``, never given a
+       parameter override
+   * - bank placement
+     - bank ``b`` in column ``b % 4`` (column 0 is west), banks 0 to 3 in the
+       north row, 4 to 7 in the south row
+   * - modes
+     - ``func`` and ``shift``
+   * - clocks
+     - ``core_clk`` 0.937 ns and ``fabric_clk`` 2.5 ns in ``func``, both
+       10 ns in ``shift``
+   * - resets
+     - ``core_rst_n`` and ``fabric_rst_n``, active low, asserted
+       asynchronously
+   * - sizing parameter
+     - ``tfu_pkg::PREFETCH_DEPTH``, entries of each bank's prefetch queue
+       (16, with 8 to 24 accepted)
+   * - sign-off configurations
+     - ``signoff/tfu.toml`` and ``signoff/tfu_bank.toml``, each with its
+       limits file, and one ECO configuration per level
+
+The shared sizes (credits, miss entries, field widths) are in
+``rtl/tfu_pkg.sv``, and every module takes them from there.
+
+Bank partition
+--------------
+
+A bank holds 64 sets of two ways. The address of a tile splits into the bank
+(``tile[2:0]`` XOR a fold of tag bits, chosen by ``CTRL.hash``), the set
+(``tile[8:3]``) and the tag (``tile[33:9]``), so every hash keeps tiles
+distinct and uses all 64 sets. A bank takes demands and prefetches, looks
+them up, returns hits as FP16 quads, sends misses to the east edge and writes
+fill beats into its data SRAMs.
+
+SRAMs and word layouts
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM is single-port, has no write mask and gives its read data in the
+cycle after the address. Each sits behind a wrapper whose macro instance is
+``u_macro``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 8 16 38
+
+   * - SRAM
+     - kit macro
+     - per bank
+     - wrapper
+     - word
+   * - data, one per way
+     - ``fakeram_256x128``
+     - 2
+     - ``tfu_data_ram``
+     - one quad of four RGBA8 texels, address ``{set, quad}``
+   * - tag, one per way
+     - ``fakeram7_64x28``
+     - 2
+     - ``tfu_tag_ram``
+     - ``{parity, state[1:0], tag[24:0]}``
+   * - reuse distance
+     - ``fakeram7_64x21``
+     - 1
+     - ``tfu_reuse_ram``
+     - ``{parity, way1[9:0], way0[9:0]}``
+
+A tile is four data words, so a hit is one read. In a data word, texel ``k``
+(``k = 2j + i`` for texel ``(2qx + i, 2qy + j)`` of the tile) sits at bits
+``32k+31:32k`` with R in the lowest byte. The tag state is invalid, filling
+or valid, and its encoding and parity sense are given in ``rtl/tfu_bank.sv``.
+A tag parity error counts as a miss on that way and raises ``event_parity``.
+A reuse-distance parity error gives both ways of the set a distance of 0 and
+is not counted, because the distance only steers the victim choice.
+
+The kit's simulation models OR a write into the old word, and the 64x28 one is
+an empty stub. We simulate with our own models under ``tb/models/``, in which
+a write replaces the word and the output is unknown in the cycle after one
+with ``ce_in`` low. The kit has only a typical timing view of these macros,
+so they are timed with a 10% derate, and every SRAM timing figure in this plan
+is an estimate.
+
+Hit pipeline
+~~~~~~~~~~~~
+
+A demand goes through four stages after the bank's demand queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - B1
+     - The arbiter picks one request and drives the tag and reuse-distance
+       addresses. Its order is tag bookkeeping (the filling mark at
+       allocation, the valid mark at fill completion and the invalidation
+       sweep), then a replayed demand, a new demand from the demand queue and
+       last a prefetch.
+   * - B2
+     - Both ways' tag words are checked and compared, the way is chosen and
+       the data SRAM read is launched in the same cycle. Hazards against the
+       miss entries are decided here, and misses take a victim and a miss
+       entry.
+   * - B3
+     - The data word is converted from RGBA8 UNORM to FP16 (nearest to
+       ``v/255``, ties to even), ``swap_rb`` and ``alpha_one`` are applied,
+       and the quad is registered.
+   * - B4
+     - The quad waits in the return buffer at the partition's pins.
+
+The path from the tag macro's output through the 25-bit compares, the way
+select and the data macro's address and ``ce_in`` is the one path that we
+keep whole in a single cycle. At SS it has roughly 585 ps for logic and wire
+(the estimate is in the timing section). Splitting it would add a cycle to
+every hit and use up one of the two spare cycles between the 9-cycle hit and
+the 11-cycle bound, which we hold for a spine stage that layout may need.
+Reading both data ways beside the tags instead would double the data SRAM
+power and block fills on both ways at once. We therefore keep only the
+compare, the select and the address mux on this path.
+
+Reuse-distance updates for a hit use B1 slots that are otherwise idle and may
+be dropped. Updates at allocation always get their slot.
+
+Miss entries and fills
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has eight miss entries (MSHRs), each holding the tile, way, set,
+the beats received and a live bit. A miss in B2 takes a free entry and a
+victim way, and a filling mark for that way goes to B1 bookkeeping. The miss
+request ``{entry, tile}`` leaves on ``miss_valid`` against a credit from the
+east-edge miss buffer, and the L2 ID is ``{bank, entry}``.
+
+A fill beat carries 32 bytes, two data words. Beat 0 holds quads 0 and 1
+(texel rows 0 and 1), and beat 1 holds quads 2 and 3. Byte ``n`` of the tile
+is at ``fill_data[8n+7:8n]`` of its beat, and texel ``(x, y)`` starts at byte
+``16y + 4x``. Beats wait in a four-beat fill buffer and are written one word
+a cycle. A fill write has priority on its way's data SRAM, so a read of the
+other way goes on in the same cycle and a read of the same way waits one
+cycle. The fill buffer returns ``fill_credit`` each time a beat leaves it,
+written or dropped. A beat whose entry is not live is dropped.
+
+When the last word of beat 1 is written, a valid-mark request goes to B1
+bookkeeping. The entry is freed when that valid mark has passed B2.
+
+Replay queue
+~~~~~~~~~~~~
+
+A demand that cannot be served in B2 goes to the replay queue
+(``event_replay``), which has one entry per demand credit. Each entry records
+why it waits, and it becomes eligible for B1 again on the event that matches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - cause
+     - eligible again when
+   * - its tile is filling, or it missed and its own fill was allocated
+     - the valid mark of that fill has passed B2 (not the last data word)
+   * - a miss that found no victim
+     - a demand to its set leaves B3, or a valid mark is written in its set
+   * - a miss that found all eight miss entries busy
+     - any miss entry is free (tested as a level, so a release in the same
+       cycle is not missed)
+
+Waking on the last data word would let a replay read "filling" again before
+the valid mark is written, and with a few waiters B1 would never be free for
+the valid mark (DR2 in "Bochnia-TFU design review").
+
+Pins and victims
+~~~~~~~~~~~~~~~~
+
+A way is pinned while any demand in the bank's demand queue, in B1 to B3 or
+in the replay queue targets the tile it holds. A way whose tile is filling is
+never a victim. Of the remaining ways an invalid way is taken first (way 0 if
+both are invalid), then the way with the larger predicted reuse distance, and
+ties go to way 0.
+
+A prefetch that hits updates the reuse distance. A prefetch that finds its
+tile filling, finds no victim or finds no free miss entry is dropped and
+counted (``event_drop``). A prefetch that misses with a victim takes a miss
+entry (``event_prefetch``) as a demand miss does.
+
+Reuse distances
+~~~~~~~~~~~~~~~
+
+Each bank counts records in a 10-bit counter ``now``, raised by
+``record_tick`` once per predictor record accepted at the top. A distance is
+stored as the absolute time ``(now + distance) mod 1024`` and compared as
+``(stored - now) mod 1024``, the records left until the predicted use. A
+demand hit or demand allocation stores its own ``reuse`` field, or
+``HIT_REUSE`` when that field is 0. A prefetch stores the record's ``reuse``.
+
+For example, with ``now = 1000``, way 0 stored at 1010 and way 1 stored at 20,
+way 0 is due in 10 records and way 1 in ``(20 - 1000) mod 1024 = 44``, so way
+1 is the victim. A predicted use that has already passed wraps to a large
+distance, which makes a stale tile a likely victim. That is the behaviour we
+want, and since the distance only steers the victim choice, a wrong guess
+costs a miss and never wrong data.
+
+Return buffer
+~~~~~~~~~~~~~
+
+The return buffer has ``DEMAND_CREDITS`` (8) entries of 265 bits
+``{port, tag, quad}`` and drives the bank's ``return_valid`` and
+``return_data``. A data read is launched in B2 only with a return-buffer slot
+reserved. Each quad that leaves raises ``demand_credit`` once.
+
+Further hazard rules
+~~~~~~~~~~~~~~~~~~~~
+
+A second reading of the plan found five cases that the rules above leave
+open. The design takes the rule given for each (DR18 to DR22 in "Bochnia-TFU
+design review").
+
+#. A fabric reset alone, or an ordinary hash change under live traffic, could
+   complete a fill under the new hash while a demand hits another tile's
+   data. The core therefore applies a changed hash itself. It closes the
+   demand and predictor ports, waits until the unit is drained, invalidates
+   every tag, switches the hash and reopens the ports.
+#. Cached tiles stay valid when the eye buffer is redrawn at the same
+   addresses. ``COMMAND.invalidate`` runs the same drain and invalidation,
+   and ``STATUS.busy`` falls when it is done. A rewritten buffer must not be
+   read before that.
+#. After a core reset a demand could meet old tag contents (filling marks of
+   a cancelled fill, or random contents after power-up). The ports stay
+   closed until the configuration has arrived and every bank has swept its
+   tags invalid, which takes 64 cycles or more and holds ``idle`` low.
+#. A demand miss with all eight miss entries busy had no wake-up. It becomes
+   eligible again whenever an entry is free.
+#. Continuous hits on both ways of a set could keep a demand miss to that set
+   out without bound. Once such a miss is refused a victim, new demands to
+   its set are held out of B1, and pins from the demand queue no longer count
+   for that miss. Pins from B1 to B3 and from the replay queue still count,
+   so the set drains and the miss gets a victim in bounded time.
+
+Top units
+---------
+
+The top's logic follows the data flow across the floorplan. Requests enter at
+the west edge and run east along the spine, returns run west to the same
+edge, and L2 traffic enters and leaves at the east edge.
+
+Demand input
+~~~~~~~~~~~~
+
+Each demand port has an input register at the west edge. It takes the demand,
+decodes its bank with the current hash and holds it until that bank has a
+demand credit. Each bank has ``DEMAND_CREDITS`` (8) credits, shared by both
+ports, and both ports may take a credit of the same bank in one cycle.
+``demandN_ready`` comes from registers and never depends on
+``demandN_valid``. Ready is low during the core reset, until the first
+configuration has arrived, while the ports are closed for a drain and while
+``CTRL.demand`` is clear. The STALLS counter counts here.
+
+Request stops
+~~~~~~~~~~~~~
+
+The west-edge registers broadcast east along the spine to four request stops
+in one cycle. The stop of column ``c`` serves banks ``c`` and ``c + 4``, and
+registers the requests for its two banks. The link from a stop to its bank
+carries two demand slots and one prefetch slot in every cycle, so no request
+waits at a stop outside a credit loop, and a demand wins over a prefetch in
+the bank's arbiter (DR17). The stop also carries the register that brings
+the core reset to its banks, along with ``record_tick``, ``hit_reuse`` and
+``invalidate``, and it registers the banks' credits and ``idle`` on their way
+west.
+
+Footprint predictor
+~~~~~~~~~~~~~~~~~~~
+
+The predictor sits at the south centre. It registers a record, shifts the
+box corner by the motion vector, enumerates the ``(width + 1) * (height + 1)``
+tiles at the record's mip level and builds each tile address as "Bochnia-TFU
+interface" gives it. Each tile is hashed to its bank, and at most one
+prefetch per bank leaves per cycle. A record therefore takes as many cycles as
+the largest number of its tiles in one bank, at least one and two for a full
+4x4 box under hash 0. Each bank has ``PREFETCH_DEPTH`` prefetch credits,
+returned by its ``prefetch_credit``. ``predictor_ready`` is low while the next
+record cannot start, in reset and while the ports are closed. With
+``CTRL.prefetch`` clear, records are accepted and dropped. Every accepted
+record sends ``record_tick`` to every bank.
+
+Return stops and west-edge buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each column has a return stop that picks round-robin between its two banks
+and drives a 265-bit column bus ``{port, tag, quad}`` west. It sends a quad
+only against a credit for the west-edge buffer of that quad's port, and the
+banks' ``return_ready`` comes from a register in the stop. At the west edge
+each column has a two-entry buffer per return port, so a stalled return port
+never blocks the other. Each return port takes round-robin from its four
+column buffers into its output register, and an empty buffer is bypassed.
+Credits go back to the stops through a register.
+
+No signal crosses the spine and comes back in the same cycle, on this path
+or any other (DR10).
+
+Fill arbiter
+~~~~~~~~~~~~
+
+The fill arbiter sits at the east edge. Each bank has a two-entry miss buffer
+there, written by its ``miss_valid`` and returning ``miss_credit`` when an
+entry leaves. The arbiter takes the buffers round-robin onto
+``l2_request_data`` with the ID ``{bank, entry}``. Fill beats enter a
+two-entry skid buffer, which gives a registered ``l2_fill_ready``. That ready
+falls while the beat at the head has no fill credit for its bank
+(``FILL_CREDITS``, 4 per bank). Beats run west on the fill bus, registered at
+each column stop, to the bank named by the ID with ``fill_entry = ID[2:0]``.
+
+Register block and handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block ``tfu_regs`` runs on ``fabric_clk``. It is the AHB-Lite
+slave and holds the registers of "Bochnia-TFU interface". Two handshakes with
+held data cross to ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - handshake
+     - direction
+     - held data
+   * - configuration
+     - fabric to core
+     - CTRL, HIT_REUSE, SURFACE and an invalidate flag, the whole
+       configuration at once
+   * - counter snapshot
+     - core to fabric
+     - the counter index out, the 32-bit value back
+
+Every request, acknowledge and flag bit crosses through ``tfu_sync``, two
+flops with no reset, and the data is held stable and captured only after the
+synchronized request. The first flop of a synchronizer feeds only the second.
+A core-in-reset flag also crosses into the fabric domain. While it is set, a
+counter read completes at once with 0 and sets ``STATUS.zero_read``, and a
+configuration write updates the register alone. When the core leaves reset it
+asks, through another synchronized flag, for a full configuration transfer.
+After a fabric reset the block sends its reset values.
+
+Core-side configuration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core side receives the configuration and keeps the seven event counters.
+Enables and ``HIT_REUSE`` take effect at once. A hash change or an invalidate
+runs this sequence before it acknowledges:
+
+#. close the demand and predictor ports,
+#. wait until every demand credit and prefetch credit is back and every bank
+   is idle,
+#. pulse ``invalidate`` to every bank,
+#. wait until every bank is idle again (the sweep takes 64 cycles or more),
+#. switch the hash and reopen the ports,
+#. acknowledge, which clears ``STATUS.busy``.
+
+After a core reset the ports stay closed until the configuration has arrived
+and every bank reports idle after its sweep. The counters sum the banks'
+event pulses through registers along the way, which is enough because a
+count needs to be exact only once the unit is quiet.
+
+Latency and throughput
+----------------------
+
+With no contention a hit takes 9 cycles. The demand's transfer is edge 0, and
+``return_valid`` is sampled high at edge 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - cycle
+     - stage
+     - where
+   * - 1
+     - demand input register, bank decoded
+     - west edge
+   * - 2
+     - request stop register
+     - bank's column
+   * - 3
+     - bank demand queue
+     - partition pins
+   * - 4
+     - B1, arbitration, tag address
+     - bank
+   * - 5
+     - B2, compare, way select, data address
+     - bank
+   * - 6
+     - B3, FP16 conversion
+     - bank
+   * - 7
+     - B4, return buffer
+     - partition pins
+   * - 8
+     - return stop, column bus
+     - bank's column
+   * - 9
+     - return port register (column buffer bypassed)
+     - west edge
+
+The bound is 11, so two cycles are left for a spine stage if layout needs
+one. The testbench's latency run measures it and prints ``FIGURE
+hit_latency_cycles N``.
+
+Throughput rests on three loops, worked here for a run of hits.
+
+Bank
+  B1 takes one request per cycle, so a bank returns at most one quad per
+  cycle. A demand credit is taken when the demand leaves the input register
+  (edge 1) and comes back when its quad leaves the return buffer (edge 7),
+  through the stop's register and the input's credit counter, so it can be
+  used again about 9 cycles after it was taken. Eight credits then carry
+  ``8 / 9 = 0.89`` quads per cycle through one bank.
+Column
+  A column bus carries one quad per cycle. A west-edge credit is used when the
+  stop sends (edge 7) and is back in the stop about 3 cycles later, so two
+  entries carry ``2 / 3 = 0.67`` quads per cycle from one column to one
+  port, and one column can feed both ports at its bus's full rate.
+Port
+  Each return port takes one quad per cycle.
+
+For 1.5 quads per cycle we therefore need at least two banks and at least
+three column-to-port streams busy at a time. A panning workload gives that.
+Under hash 0 the four quads of a tile go to one bank, neighbouring tiles in x
+go to neighbouring banks, and those banks sit in different columns. Two ports
+working on different tiles keep four to eight banks busy. Misses need L2
+bandwidth. Even if every tile were new, 1.5 quads per cycle is 0.375 tiles or
+0.75 beats per cycle, within the fill port's one beat per cycle. The
+testbench's workload run measures the rate and prints ``FIGURE
+quads_per_cycle X``, which must be 1.5 or more.
+
+Credits and buffer depths
+-------------------------
+
+Every queue is sized by a credit loop, so none can overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - credit
+     - depth
+     - why it is enough
+   * - demand, per bank
+     - 8
+     - A demand inside a bank is in exactly one place (demand queue, B1 to
+       B3, replay queue or return buffer) until its quad leaves, and only then
+       is its credit returned. The demand queue, the replay queue and the
+       return buffer have 8 entries each, so none overflows even when all 8
+       demands gather in one of them. Eight credits also cover the 9-cycle
+       loop to 0.89 quads per cycle per bank.
+   * - fill, per bank
+     - 4
+     - A bank writes a beat in two cycles, 0.5 beats per cycle. A credit goes
+       from the skid over the fill bus and the stop register into the fill
+       buffer and back through two registers, about 6 cycles with the write,
+       so 4 credits carry ``4 / 6 = 0.67`` beats per cycle, above the write
+       rate.
+   * - miss buffer, per bank
+     - 2
+     - A bank sends at most one miss per cycle, and the L2 request port takes
+       one request per cycle for all eight banks, 0.125 per bank. Two
+       entries over a loop of about 5 cycles carry 0.4 misses per cycle.
+   * - prefetch, per bank
+     - ``PREFETCH_DEPTH``
+     - The predictor sends only against a credit, so the queue of that depth
+       never overflows. The depth sets how far prefetches may run ahead of
+       the banks' idle B1 slots, not the peak rate.
+   * - west-edge buffer, per column and port
+     - 2
+     - The loop from the stop to the buffer and back is about 3 cycles, so
+       two entries carry 0.67 quads per cycle from a column to a port, and
+       four columns carry more than one port can take.
+
+The loop lengths above count the registers in the plan and will be checked
+against the RTL and the testbench's workload figure.
+
+Resets
+------
+
+Each clock domain has a reset synchronizer ``tfu_reset_sync``, which asserts
+at once and releases on its clock's edge. In test mode ``test_mode``
+bypasses it. All other logic resets synchronously, because the kit's scan
+flops have no reset pin, and only control state is reset (valids, pointers,
+counters and state machines). The core reset reaches each bank through one
+register at its column stop. A clock gate ORs its enable with its domain's
+reset, so gated registers see the reset too (DR13). The SRAMs are not reset.
+
+Both clocks must run while either reset is asserted. No port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - reset
+     - minimum length
+     - what needs it
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles and 4 ``fabric_clk`` cycles
+     - Three core edges clear the core logic (synchronizer output, stop
+       register, bank). The core-in-reset flag needs up to three fabric edges
+       to cross, and the register block one more to drop a transfer in
+       progress. That drop must then cross back to the core (three core
+       edges) before the reset ends, so the core leaves reset with a quiet
+       handshake. At the rated clocks that is ``4 x 2.5 + 3 x 0.937 =
+       12.8 ns``, and 16 cycles (15 ns) leave margin.
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` cycles and 16 ``core_clk`` cycles
+     - One fabric edge clears the register block. Its synchronizers have no
+       reset, so they need two more edges before they show the core side's
+       current state, and the core side needs a few core cycles to see the
+       request fall and drop its acknowledge. The same 16 core cycles cover
+       a full round of the handshake.
+
+What each reset does:
+
+``core_rst_n`` alone
+  Every demand, miss, prefetch and return in flight is cancelled, and the
+  counters clear. The demand, return and L2 partners are in the same reset
+  domain and drop what was outstanding (DR5). During the reset and until the
+  core is ready, ``demandN_ready``, ``predictor_ready`` and ``l2_fill_ready``
+  are low, and ``returnN_valid`` and ``l2_request_valid`` are low. When it
+  ends, ``l2_fill_ready`` rises first and any beat for an ID with no live
+  entry is dropped. The core asks for the whole configuration, every bank
+  sweeps its tags, and then the demand and predictor ports open. In the
+  meantime the register block answers counter reads with 0 and keeps
+  configuration writes for the transfer.
+``fabric_rst_n`` alone
+  Traffic keeps running. The registers return to their reset values and are
+  sent to the core, which applies them as it would a write. If the hash
+  changes, that includes the drain and invalidation of rule 1 above. During
+  the reset ``ahb_hreadyout`` is high and no transfer is taken.
+both together
+  The core behaves as after its own reset, and the configuration it asks for
+  is the reset values.
+
+Scan and clock gating
+---------------------
+
+Every flop is on a scan chain except the first stages of the synchronizers,
+which are also kept off the chain ends. Chains are stitched in layout by
+location after the first global placement, so ``scan_out`` is tied to 0 in
+the RTL. Each chain holds flops of one clock only, and none holds more than
+1,500.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - chains
+     - flops
+     - length (estimate)
+   * - 0 to 47
+     - bank ``b`` on chains ``6b`` to ``6b+5``, on its own pins
+     - about 1,000 (6,000 flops a bank)
+   * - 48 to 52
+     - the top's ``core_clk`` flops
+     - under 1,000
+   * - 53
+     - the top's ``fabric_clk`` flops
+     - a few hundred
+
+Both clocks shift at 10 ns. Clock gates are the kit's ``ICGx1_ASAP7_75t_L``
+inside ``tfu_clock_gate``, with its test enable on ``scan_en``, so gated
+registers shift. We gate wide registers that load rarely (return, fill and
+queue entries), 10 to 40 gates a bank.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The 256x128 data SRAM is 16.72 x 84.0 um and sets the partition's least
+height. With 0.27 um rows, 312 rows (84.24 um) is the least core that holds it,
+and the data SRAMs sit flush with the core's bottom and top. The 2:1 outline
+then makes the core 168.48 x 84.24 um, about 170 x 85 um with its margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - item
+     - area
+   * - core, 168.48 x 84.24 um
+     - 14,193 um2
+   * - at 54% utilization
+     - 7,664 um2
+   * - SRAMs, 2 x 16.72 x 84.0 + 2 x 14.63 x 6.0 + 5.51 x 11.2
+     - 3,046 um2
+   * - left for standard cells and taps
+     - about 4,600 um2
+   * - expected at synthesis (estimate, 26,000 cells, 6,000 flops)
+     - about 4,100 um2
+   * - after the clock tree and repair (plus 10 to 15%)
+     - 4,500 to 4,700 um2
+
+The expected area lands between 53% and 55%. Utilization is measured on the
+routed partition. If it stays short of 54% with the design complete, the
+figure and this cause are listed, and no logic is added to fill the outline.
+
+The data SRAMs stand upright at the two short ends, way 0 at the west end
+mirrored (MY) and way 1 at the east end (R0). Their pins are on one vertical
+edge, so both pin edges face the logic between them. They are never turned
+by 90 degrees, because a FinFET macro's gates must keep the rows' orientation
+and its M4 supply strips would then run parallel to the M5 straps. The tag
+and reuse-distance SRAMs sit in the middle near the B1 and B2 logic, with
+their pins toward it, so the tag-to-data path crosses at most half the
+partition (about 80 um) to reach a data SRAM.
+
+Every signal pin is on the long south edge, on a vertical layer, grouped by
+interface in the order the column stop below needs them. The supply pins are
+the M5 straps.
+
+Top
+~~~
+
+The top is two rows of four partitions with a horizontal spine of top logic
+between the rows. North-row copies are placed R0 and south-row copies MX, so
+the one abstract faces the spine from both sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - size
+     - value
+   * - width, 4 x 170 + 3 x 10 um channels
+     - 710 um
+   * - height, 2 x 85 + 60 um spine
+     - 230 um
+   * - channels
+     - 10 um (12 at most)
+   * - die (estimate, margins come from the floorplan script)
+     - about 710 x 230 um
+
+The spine's height comes from its wire count (DR9). About 1,374 wires run
+along it west of column 1, mostly the four 265-bit column buses, the fill bus
+and the request broadcast, and about 996 at the keep-out. Its horizontal
+signal layers are M4 (48 nm pitch) and M6 (64 nm).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - spine
+     - tracks
+     - wires
+     - use
+   * - 45 um, west of column 1
+     - 1,640
+     - 1,374
+     - 84%
+   * - 60 um, west of column 1
+     - 2,187
+     - 1,374
+     - 63%
+   * - 60 um, at the keep-out (M4 blocked for 15 um)
+     - 1,874
+     - 996
+     - 53%
+
+We start at 60 um and set the final height at the first global route.
+
+Process monitor keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SoC places a ring-oscillator process monitor in a 15 x 15 um keep-out
+centred on the spine's centre line, 150 um east of the die's centre (at
+about x = 505 um, y = 115 um). Ring oscillators lock to nearby switching
+through the supply, as Bochard, Bernard, Fischer and Valtchanov show in "True-
+randomness and Pseudo-randomness in Ring Oscillator-based True Random Number
+Generators", Section VI (Mutual Dependence of Rings and its Impact on the
+Quality of the Raw Bit-stream). We therefore put a 25 x 25 um hard placement
+blockage around it, so no cell lies within 5 um (taps, fill and clock buffers
+included), and a routing blockage on M1 to M4 over the 15 x 15 um, so no
+signal routes below M5 there. Supply rails and straps pass through it so that
+the monitor can tap them. The spine's full height, not a single bus, decides
+whether the wires fit beside and over it, which the table above covers.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - pins
+   * - west
+     - demand and return ports, at the spine's height
+   * - east
+     - L2 request and fill, at the spine's height
+   * - south
+     - predictor, AHB-Lite, clocks, resets and test, at the central channel
+
+Wires from the south pins reach the spine over the south partitions on M6 and
+M7.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+A partition routes signals on M1 to M5, and its grid is M1 and M2 rails with
+M5 straps, which are also its supply pins. The top routes signals on M1 to M7.
+Its grid is M1 and M2 rails in the spine and channels with an M8 and M9 mesh,
+joined by via stacks to those rails and to the partitions' M5 straps. The SoC
+feeds each rail from bumps every 50 um on the M9 straps, each modelled by its
+pad footprint.
+
+The static drop of 3% of the supply is shared, because the drops of the two
+levels add. At the 0.7 V typical supply that is 21 mV in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - level
+     - limit
+     - estimate
+   * - partition
+     - 0.6% (4.2 mV)
+     - 0.2 to 0.5%
+   * - top
+     - 2.4% (16.8 mV)
+     - about 2.5% over the facing data SRAMs before widening
+   * - both
+     - 3% (21 mV)
+     -
+
+A quick estimate follows, until layout gives the real drop. The SRAMs are
+taken at 6 mW for each ``fakeram_256x128`` and 1 mW for each smaller one, 15
+mW a bank. With about as much again in a bank's logic and about 30 mW in the
+top's own logic and buses, the unit draws roughly 270 mW, about 0.4 A at
+0.7 V, or 1.7 W/mm2 on average. A measured case on this kit read 1.3% at the
+top with pad-sized feed points at 1.6 W/mm2 and a block's own drop of about
+0.2%. Where two partitions' data SRAMs face each other across a channel
+(2 x 6 mW over about 44 x 84 um) the density reaches about 3.1 W/mm2, which
+scales to about 2.5% at the top. The M8 and M9 straps are therefore widened
+over those strips. This rests on scaling one case, and sign-off's IR check on
+both levels gives the real figure.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - clock
+     - period
+     - source and use
+   * - ``core_clk``
+     - 0.937 ns
+     - 1.067 GHz, a quarter of the LPDDR5X-8533 write clock (4.267 GHz), the
+       whole datapath
+   * - ``fabric_clk``
+     - 2.5 ns
+     - 400 MHz, asynchronous to ``core_clk``, the register block
+   * - both in shift
+     - 10 ns
+     - 100 MHz scan shift
+
+``core_clk`` enters at the centre of the south edge and runs up the central
+channel to the spine. From there a designed trunk runs east and west along
+the spine, with a tap at each column for its two partitions' clock pins (the
+middle of their pin edges) and for the spine's registers. The tool builds the
+leaf trees. The top's leaves are balanced to the partitions' insertion delay
+as their timing views give it.
+
+Every SRAM clock pin hangs on its partition's register tree. The tree builder
+would otherwise put the SRAMs on a macro tree of their own, clocked well
+before the flops, and hold repair would then need many buffers at the SRAM
+inputs. ``fabric_clk`` has a small tree at the register block.
+
+Timing budgets
+--------------
+
+Setup is checked at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - budget
+   * - setup uncertainty
+     - 28 ps ``core_clk``, 75 ps ``fabric_clk``
+   * - hold uncertainty
+     - 8 ps
+   * - SRAM derate
+     - 10% (typical-only view)
+   * - demand and return ports
+     - 375 ps outside, both directions
+   * - predictor port
+     - 470 ps
+   * - L2 request and fill ports
+     - 515 ps
+   * - AHB-Lite
+     - 1.25 ns of 2.5 ns
+   * - any other port
+     - 375 ps in ``func``, 2 ns in ``shift``
+
+A demand input therefore has ``937 - 375 - 28 = 534`` ps to reach its
+register, and a ready output the same from its register, which is why both
+are registered right at the edge with at most a few gates in front.
+
+Every signal between the two clocks goes through ``tfu_sync`` or is held
+data captured after a synchronized request. Those paths get
+``set_max_delay 0.937`` ns and ``set_false_path -hold``. The bound keeps
+the held data's skew under one ``core_clk`` period, so the data is settled
+before the synchronized request arrives two edges later. Hold is meaningless
+between asynchronous clocks. The asynchronous reset inputs get the same
+bound.
+
+The tag-to-data path (estimate from the SS views):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - ps
+   * - period
+     - 937
+   * - tag SRAM clock to output, 218 + 10%
+     - 240
+   * - data SRAM setup, 50 + 10%
+     - 55
+   * - setup uncertainty
+     - 28
+   * - left, less 5% derate
+     - about 585
+
+That holds the XOR and reduction of a 25-bit compare, the way select and the
+address mux, with about 80 um of wire, at roughly 20 to 30 ps a stage at SS.
+Every other path in the bank stays within about 12 to 15 cell levels.
+
+The partitions' pins are registered on both sides, with the column stop's
+registers right below the pin edge, so a partition's port budgets are loose.
+The partition's constraints derive them from that.
+
+Threshold voltages
+------------------
+
+SLVT cells may be at most 32% of the cells at each level, and LVT is free.
+Flops and clock cells are LVT. That keeps hold and leakage in check, and it
+leaves the flops untouched by the kit update below.
+
+Late kit update and ECO
+-----------------------
+
+After sign-off the kit gets an update, applied by a script of ours to a copy
+of the installed kit under ``build/``. It bans SLVT flip-flops and latches and
+every cell of xp33 drive or less, and raises the wire capacitance per unit
+length on M1 to M5 by 10%, in the placement RC and the extraction rules
+alike.
+
+The ECO is a script on the frozen routed databases of both levels. The frozen
+RTL and flow scripts stay as they are, so make can rebuild those databases.
+The ECO swaps each banned cell for an allowed one of the same function,
+repairs timing with the new RC and routes the changed nets again. It moves no
+macro, pin or outline. Each level then has its own ECO sign-off configuration
+on the updated kit, with the same limits and a table of the frozen design,
+and a script of ours shows that no banned instance is left.
+
+Because the flops are already LVT, the SLVT ban should touch no flop. The xp33
+ban and the extra wire capacitance will cost some setup. The long spine
+buses on M4 are the most exposed, while M6 and M7 are unchanged, and the
+partitions see the full 10% on every signal layer.
