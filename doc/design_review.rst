@@ -1,0 +1,195 @@
+Bochnia-TFU design review
+=========================
+
+Before any design work the plan was reviewed by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it (the bank's hazards, resets and mode changes, areas and wire
+counts against the floorplan, timing budgets across the spine, the power
+grid) and reported only faults they could show with a failing case. The plan
+was then fixed, and "Bochnia-TFU design plan" holds the fixes. DR18 to DR22
+came from a second reading of the fixed plan.
+
+The last column names where each case is tested. The message model and the
+pipeline model are described in "Bochnia-TFU protocol models", and the
+testbench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - DR1
+     - Way 0 of a set is filling tile P for a prefetch and way 1 is pinned. A
+       demand miss to tile C takes way 0 as its victim, two fills land in one
+       way, and a later hit returns the wrong texels.
+     - serious
+     - A way whose tile is filling is never a victim.
+     - pipeline model, ``hazards`` (two misses to one set with the first
+       fill held back by L2)
+   * - DR2
+     - Bookkeeping ranked below replays, and waiters woke on the last data
+       word. A replay wins B1 right after the last word, reads "filling"
+       because the valid mark is not written yet, and waits again. With two
+       or three waiters the valid mark never gets B1 (livelock).
+     - serious
+     - Bookkeeping comes first in B1, waiters wake when the valid mark has
+       passed B2, and the filling mark is written before the first fill word.
+     - pipeline model, ``hazards`` (four demands waiting on one fill)
+   * - DR3
+     - Demands to A, X and B of one set sit in B3, B2 and B1. X misses with
+       both ways pinned and waits, but no fill ever wakes it, so its quad and
+       its credit are lost.
+     - serious
+     - A replay entry records its cause. A miss without a victim wakes when a
+       demand to its set leaves B3 or a valid mark is written in its set.
+     - pipeline model, ``hazards`` (that three-demand case)
+   * - DR4
+     - A beat is two words and the SRAM writes one a cycle, so 16 back-to-back
+       beats to one way need 32 cycles with nothing to stop L2.
+       ``l2_fill_ready`` cannot depend on the beat's ID in the same cycle.
+     - serious
+     - A four-beat fill buffer per bank, fill credits at the east edge and a
+       two-entry skid with a registered ready.
+     - message model, ``hazards`` (every outstanding tile of one bank and way
+       returned back to back, data checked, no beat lost)
+   * - DR5
+     - A core reset in mid-traffic frees miss {1,4} of tile T, a new miss for
+       U takes {1,4}, and T's late beats are written as U.
+     - serious
+     - A core reset cancels every transaction on the demand, return and L2
+       ports, whose partners share the reset and drop outstanding work. A
+       beat with no live miss entry is dropped.
+     - message model, ``core_reset`` (misses outstanding, a stray beat for a
+       freed ID)
+   * - DR6
+     - The kit's SRAM models OR a write into the old word and the 64x28 model
+       is an empty stub, so the first fill of an unknown word stores X.
+     - serious
+     - Our own models of all three macros, in which a write replaces the word.
+     - every testbench run that fills, and gate-level runs with the same
+       models
+   * - DR7
+     - With the set in ``tile[5:0]`` and the bank from ``tile[2:0] ^
+       tile[13:11]``, tiles 0x000 and 0x040 share bank, set and tag, so the
+       second hits on the first's texels. Another layout used 8 of 64 sets.
+     - serious
+     - Bank from ``tile[2:0]`` XOR a fold of tag bits, set ``tile[8:3]``,
+       tag ``tile[33:9]``, and a hash change only on a drained unit with every
+       bank invalidated.
+     - ``aliasing`` (every hash with aliasing pairs), pipeline model
+   * - DR8
+     - The upright 84 um data SRAM makes a 172 x 86 um core, which needs 0.19
+       um2 per cell to reach 54%, and an estimate of the flops gave 43.7%.
+     - serious
+     - The core is 312 rows (84.24 um) high with the SRAMs flush, about
+       170 x 85 um, which needs about 4,600 um2 of cells against about 4,100
+       expected plus growth in layout. Turning the SRAMs by 90 degrees was
+       refused, because a FinFET macro must keep the rows' orientation. A
+       shortfall is listed with its cause, never filled with logic.
+     - floorplan check on the routed partition, area at first synthesis
+   * - DR9
+     - A 45 um spine has 1,640 M4 and M6 tracks for about 1,374 wires west of
+       column 1 (84%) and 996 at the keep-out (75%), before via stacks.
+     - serious
+     - The spine starts at 60 um (63% and 53%) and is set at the first global
+       route.
+     - top's global-route congestion report and layout picture
+   * - DR10
+     - A return hold from the west edge to column 3's stop and back takes 885
+       to 1,090 ps against 874, and ``return_ready`` to that stop 544 to 647
+       ps against 534. The fill grant to bank 0 has the same shape.
+     - serious
+     - A small buffer per column at the west edge and per bank at the east
+       edge, used only against registered credits. Nothing crosses the spine
+       and returns in one cycle.
+     - placed timing at SS of both levels, ``backpressure``
+   * - DR11
+     - Where two partitions' data SRAMs face each other the density is about
+       3.1 W/mm2, which scales to about 2.5% of drop at the top alone,
+       against a 2% share.
+     - serious
+     - The split is 0.6% partition and 2.4% top, bumps are modelled by their
+       pad footprint, and the M8 and M9 straps are widened over those strips.
+       The figure rests on scaling one case.
+     - sign-off's ir at both levels
+   * - DR12
+     - A prefetch evicts a tile whose demand still waits in the demand queue.
+     - minor
+     - The pin compare covers the demand queue too.
+     - pipeline model, ``hazards``
+   * - DR13
+     - A synchronous reset does not reach flops behind a closed clock gate, so
+       a stale replay entry survives a core reset.
+     - minor
+     - The clock-gate wrapper ORs its enable with its domain's reset.
+     - ``resets`` (from a random start state)
+   * - DR14
+     - After one domain's reset the two copies of the configuration disagree,
+       and a counter read stalls while the core is in reset.
+     - minor
+     - The core asks for a full transfer when it leaves reset, the fabric
+       sends its reset values after its own, and counter reads return 0 at
+       once with ``STATUS.zero_read`` while the core is in reset.
+     - ``core_reset``, ``fabric_reset``
+   * - DR15
+     - The single-port reuse-distance SRAM has no slot for updates on a hit.
+     - minor
+     - Hit updates take idle B1 slots and may be dropped. Allocation updates
+       never are.
+     - ``workload`` throughput figure, pipeline model
+   * - DR16
+     - With either return port open to any quad, equal tags from the two
+       demand ports cannot be told apart.
+     - minor
+     - A quad returns on its own demand port's return port.
+     - ``backpressure`` (equal tags on both ports)
+   * - DR17
+     - A prefetch held at a stop while demands flow sits outside any credit
+       loop.
+     - minor
+     - The stop-to-bank link carries a prefetch slot beside the two demand
+       slots, and demand wins in the bank's arbiter.
+     - ``backpressure`` (predictor saturated under full demand load)
+   * - DR18
+     - A fabric reset alone, or a hash change under live traffic, completes a
+       fill under the new hash while a demand hits another tile's data.
+     - serious
+     - The core applies a changed hash itself. It closes the demand and
+       predictor ports, waits until drained, invalidates every tag, switches
+       and reopens.
+     - ``aliasing`` (hash change under traffic, fabric reset during a fill
+       under a non-default hash), ``fabric_reset``
+   * - DR19
+     - Cached tiles stay valid after the eye buffer is redrawn at the same
+       addresses, so old texels return.
+     - serious
+     - ``COMMAND.invalidate`` drains and invalidates, ``STATUS.busy`` shows
+       when it is done, and the integration notes require it before a
+       rewritten buffer is read.
+     - ``aliasing`` (invalidate after the memory is rewritten)
+   * - DR20
+     - After a core reset a demand meets old tag contents, such as a filling
+       mark of a cancelled fill or random contents after power-up.
+     - serious
+     - The ports stay closed until the configuration has arrived and every
+       bank has swept its tags invalid.
+     - ``core_reset``, ``resets`` (from a random start state)
+   * - DR21
+     - A demand miss that finds all eight miss entries busy has no wake-up.
+     - serious
+     - It becomes eligible again whenever an entry is free, tested as a level.
+     - pipeline model, ``hazards`` (eight prefetch misses, then a demand miss
+       to another set)
+   * - DR22
+     - Continuous hits on both ways of a set keep a demand miss to that set
+       out without bound.
+     - serious
+     - Once the miss is refused a victim, new demands to its set are held out
+       of B1 and demand-queue pins no longer count for it. Pins in B1 to B3
+       and the replay queue still do.
+     - pipeline model, ``hazards`` (hits on both ways from one port while the
+       other misses, bounded at 2,000 cycles)
