@@ -1,0 +1,203 @@
+Bochnia-TFU integration notes
+=============================
+
+The TFU is delivered as one hard macro, ``tfu``, about 710 x 230 um, and the
+GPU places six of them, one beside each texture processor. Inside it eight
+copies of the bank partition sit in two rows around a horizontal spine. The
+demand and return ports are on the west edge, L2 on the east edge, and the
+predictor, AHB-Lite, clocks, resets and test pins on the south edge at its
+centre. The ports and registers are specified in "Bochnia-TFU interface", and
+the floorplan and timing budgets in "Bochnia-TFU design plan". These notes
+add what the SoC must do around the macro.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - clock
+     - period
+     - notes
+   * - ``core_clk``
+     - 0.937 ns
+     - a quarter of the LPDDR5X-8533 write clock, the datapath and the
+       demand, return, predictor and L2 ports
+   * - ``fabric_clk``
+     - 2.5 ns
+     - the AHB-Lite registers, asynchronous to ``core_clk``
+   * - both, in scan shift
+     - 10 ns
+     -
+
+Both clocks enter on the south edge. The macro synchronizes everything that
+crosses between them, so the SoC needs no phase relation. The macro's timing
+views give the insertion delay of ``core_clk`` from its pin to the port
+registers, which the SoC must balance against its own side of each port.
+
+Resets
+------
+
+Each reset may be asserted at any time and is released by the macro on its
+own clock, so the SoC can drive both from its reset controller without
+synchronizing them first. Both clocks must run for the whole of either reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles and 4 ``fabric_clk`` cycles
+     - cancels every demand, miss, prefetch and return in flight and clears
+       the counters
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` cycles and 16 ``core_clk`` cycles
+     - returns the registers to their reset values, which the core then
+       applies
+
+The texture filter, the return sinks and L2 must be in the core reset domain
+with the TFU. When ``core_rst_n`` is asserted they drop whatever was
+outstanding with the TFU. The filter must not wait for quads that were owed,
+and L2 must not deliver fill beats for requests made before the reset. A beat
+that arrives anyway, with an ID that has no outstanding miss, is accepted and
+dropped, but a beat for an ID that has already been reused would be written
+into the new tile, so this rule is not optional.
+
+After the core reset ends, ``l2_fill_ready`` rises first. The demand and
+predictor ports open only after the core has fetched its configuration from
+the register block and every bank has cleared its tags, which takes about a
+hundred ``core_clk`` cycles. The filter simply waits for ``demandN_ready``.
+
+A fabric reset alone leaves traffic running. If the reset values select a
+different bank hash from the one in use, the demand ports stop briefly while
+the unit drains and invalidates, as described below.
+
+In scan test ``test_mode`` is 1, which bypasses the reset synchronizers so
+that the tester drives the resets directly. It must be 0 in functional use.
+
+Software rules
+--------------
+
+The driver must keep three rules. The testbench checks the unit's side of
+each.
+
+Invalidate after a buffer is rewritten
+  The TFU does not snoop. When the GPU redraws an eye buffer at the same
+  addresses, tiles cached from the last frame stay valid. Before the new
+  content is sampled, software writes 1 to ``COMMAND.invalidate`` and polls
+  ``STATUS`` until ``busy`` reads 0. The unit drains its own traffic first, so
+  no separate drain is needed. For example, a frame loop renders the eye
+  buffer, writes COMMAND = 0x1, waits for STATUS.busy = 0 and only then lets
+  the filter start on it.
+Change the hash only when a short stop is acceptable
+  A write that changes ``CTRL.hash`` closes both demand ports and the
+  predictor port until every accepted demand has returned, every miss has
+  been filled and every tag has been cleared. The stop lasts about the L2
+  miss latency plus a hundred ``core_clk`` cycles, and the cache is cold
+  afterwards. Choose the hash once at start-up where possible.
+Keep tags unique per port
+  Quads may return in any order, and the filter matches them by tag. A tag
+  must not be reused on a port while a demand with that tag is outstanding
+  there. The same tag may be outstanding on both ports, because each quad
+  returns on its own port.
+
+Process monitor keep-out
+------------------------
+
+The SoC's ring-oscillator process monitor goes in a keep-out on the spine's
+centre line, 150 um east of the macro's centre (at about x = 505 um, y = 115
+um from its lower-left corner with the estimated outline). The macro's LEF
+gives the final position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - area
+     - rule
+   * - 15 x 15 um keep-out
+     - free for the monitor, on M1 to M4. The macro's supply rails and straps
+       pass through it, and the monitor may tap them. The macro routes no
+       signal below M5 there, while its M5 to M7 wires may cross above.
+   * - 25 x 25 um around it
+     - no cell of the macro (taps, fill and clock buffers included), so
+       nothing switches within 5 um of the monitor. The SoC must place
+       nothing else there either.
+
+The floorplan reserves no tracks for the monitor's own signal wires. Their
+route out of the macro has to be agreed with the macro's layout before the
+top is routed.
+
+Power
+-----
+
+The macro has two rails, VDD and VSS, on M8 and M9 straps. The SoC feeds each
+rail from bumps every 50 um along the M9 straps. The macro's static drop
+analysis models each bump by its pad footprint, and the macro keeps its own
+drop within 3% of the supply (0.6% in a partition, 2.4% at the top). The drop
+above the bumps is the SoC's. The macro draws roughly 270 mW at
+``core_clk`` (an estimate, until sign-off's power figure from the workload
+run replaces it).
+
+Scan
+----
+
+The macro has 54 scan chains on ``scan_in[53:0]`` and ``scan_out[53:0]``,
+all shifted at 10 ns with ``scan_en`` high. Each chain holds flops of one
+clock only, and no chain is longer than 1,500 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - chains
+     - clock
+     - flops
+   * - 0 to 47
+     - ``core_clk``
+     - bank ``b`` on chains ``6b`` to ``6b+5``
+   * - 48 to 52
+     - ``core_clk``
+     - the top's own logic
+   * - 53
+     - ``fabric_clk``
+     - the register block
+
+The clock gates pass the clock while ``scan_en`` is high. The synchronizers'
+first stages are not scanned. In functional use ``scan_en``, ``test_mode``
+and ``scan_in`` must be held at 0. The macro's SDC for shift mode gives
+every port 2 ns of the 10 ns.
+
+Hand-off views
+--------------
+
+The Makefile's hand-off target builds every view from a clean checkout. None
+of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - contents
+   * - GDS
+     - the whole macro, partitions merged
+   * - LEF
+     - abstract of ``tfu``, with pins, the supply straps and the keep-out's
+       blockages
+   * - Liberty
+     - timing view of ``tfu`` for each sign-off corner
+   * - netlists
+     - routed Verilog of ``tfu`` and of ``tfu_bank``
+   * - SPEF
+     - extracted parasitics of both levels for each corner
+   * - SDC
+     - constraints of ``tfu`` in ``func`` and ``shift`` modes
+
+The macro is signed off only when sign-off passes at both levels. Until then
+the README lists what is still open, and views handed over before that are
+for floorplanning only.
