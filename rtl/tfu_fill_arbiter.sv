@@ -1,0 +1,234 @@
+// East-edge fill arbiter.
+// Miss requests wait in a small buffer per bank and go out on the L2 request
+// port in turn, with the bank and the bank's entry as the ID. Fill beats enter
+// a two-entry skid and leave on the fill bus toward the bank in their ID, but
+// only against a fill credit of that bank.
+module tfu_fill_arbiter
+  import tfu_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            core_rst_n,
+
+  // miss requests from the stops
+  input  logic [BANKS-1:0]                miss_valid,
+  input  logic [BANKS-1:0][MISS_BITS-1:0] miss_data,
+  output logic [BANKS-1:0]                miss_credit,
+
+  // L2 request pins
+  output logic                            l2_request_valid,
+  input  logic                            l2_request_ready,
+  output logic [39:0]                     l2_request_data,
+
+  // L2 fill pins
+  input  logic                            l2_fill_valid,
+  output logic                            l2_fill_ready,
+  input  logic [255:0]                    l2_fill_data,
+  input  logic [5:0]                      l2_fill_id,
+
+  // fill bus
+  output logic [BANKS-1:0]                fill_valid,
+  output logic [2:0]                      fill_entry,
+  output logic [255:0]                    fill_data,
+  input  logic [BANKS-1:0]                fill_credit
+);
+
+  localparam int BANK_BITS = $clog2(BANKS);
+  localparam int MISS_POINTER_BITS = $clog2(MISS_BUFFER);
+  localparam int MISS_COUNT_BITS = $clog2(MISS_BUFFER + 1);
+  localparam int FILL_COUNT_BITS = $clog2(FILL_CREDITS + 1);
+
+  logic reset_n;
+
+  // local reset register
+  always_ff @(posedge clk) begin
+    reset_n <= core_rst_n;
+  end
+
+  // miss requests
+
+  logic [MISS_BITS-1:0]         miss_entries [BANKS][MISS_BUFFER];
+  logic [MISS_POINTER_BITS-1:0] miss_write_pointer [BANKS];
+  logic [MISS_POINTER_BITS-1:0] miss_read_pointer [BANKS];
+  logic [MISS_COUNT_BITS-1:0]   miss_count [BANKS];
+  logic [BANKS-1:0]             miss_waiting;
+  logic [BANKS-1:0]             miss_grant;
+  logic [BANK_BITS-1:0]         miss_first;
+  logic [BANK_BITS-1:0]         miss_bank;
+  logic                         request_load;
+  logic                         request_moved;
+  logic [39:0]                  request_next;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      miss_waiting[b] = miss_count[b] != 0;
+    end
+  end
+
+  // round robin over the banks
+  always_comb begin
+    miss_grant = '0;
+    miss_bank = miss_first;
+    for (int k = BANKS - 1; k >= 0; k--) begin
+      if (miss_waiting[BANK_BITS'(miss_first + BANK_BITS'(k))]) begin
+        miss_grant = '0;
+        miss_grant[BANK_BITS'(miss_first + BANK_BITS'(k))] = 1'b1;
+        miss_bank = BANK_BITS'(miss_first + BANK_BITS'(k));
+      end
+    end
+  end
+
+  always_comb begin
+    request_next = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (miss_grant[b]) begin
+        request_next = {BANK_BITS'(b), miss_entries[b][miss_read_pointer[b]]};
+      end
+    end
+  end
+
+  assign request_load = ~l2_request_valid | l2_request_ready;
+  assign request_moved = request_load & (|miss_waiting);
+
+  // request register and buffer pointers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      l2_request_valid <= 1'b0;
+      miss_first <= '0;
+      miss_credit <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        miss_write_pointer[b] <= '0;
+        miss_read_pointer[b] <= '0;
+        miss_count[b] <= '0;
+      end
+    end else begin
+      if (request_load) begin
+        l2_request_valid <= |miss_waiting;
+      end
+      if (request_moved) begin
+        miss_first <= miss_bank + 1'b1;
+      end
+      miss_credit <= miss_grant & {BANKS{request_moved}};
+      for (int b = 0; b < BANKS; b++) begin
+        if (miss_valid[b]) begin
+          miss_write_pointer[b] <= miss_write_pointer[b] + 1'b1;
+        end
+        if (miss_grant[b] & request_moved) begin
+          miss_read_pointer[b] <= miss_read_pointer[b] + 1'b1;
+        end
+        miss_count[b] <= miss_count[b] + MISS_COUNT_BITS'(miss_valid[b]) - MISS_COUNT_BITS'(miss_grant[b] & request_moved);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_moved) begin
+      l2_request_data <= request_next;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (miss_valid[b]) begin
+        miss_entries[b][miss_write_pointer[b]] <= miss_data[b];
+      end
+    end
+  end
+
+  // fill beats
+
+  logic [5:0]                 skid_id [2];
+  logic [255:0]               skid_data [2];
+  logic                       skid_write_pointer;
+  logic                       skid_read_pointer;
+  logic [1:0]                 skid_count;
+  logic [1:0]                 skid_count_next;
+  logic                       fill_accept;
+  logic [BANK_BITS-1:0]       head_bank;
+  logic                       send;
+  logic [BANKS-1:0]           returned;
+  logic [FILL_COUNT_BITS-1:0] fill_count [BANKS];
+  logic [FILL_COUNT_BITS-1:0] fill_count_next [BANKS];
+  logic [BANKS-1:0]           fill_ok;
+  logic [BANKS-1:0]           sent;
+
+  assign fill_accept = l2_fill_valid & l2_fill_ready;
+  assign head_bank = skid_id[skid_read_pointer][5:3];
+  assign send = (skid_count != 0) & fill_ok[head_bank];
+  assign skid_count_next = skid_count + 2'(fill_accept) - 2'(send);
+
+  always_comb begin
+    sent = '0;
+    sent[head_bank] = send;
+  end
+
+  // skid with a registered ready
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skid_write_pointer <= 1'b0;
+      skid_read_pointer <= 1'b0;
+      skid_count <= '0;
+      l2_fill_ready <= 1'b0;
+    end else begin
+      if (fill_accept) begin
+        skid_write_pointer <= ~skid_write_pointer;
+      end
+      if (send) begin
+        skid_read_pointer <= ~skid_read_pointer;
+      end
+      skid_count <= skid_count_next;
+      l2_fill_ready <= skid_count_next < 2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_accept) begin
+      skid_id[skid_write_pointer] <= l2_fill_id;
+      skid_data[skid_write_pointer] <= l2_fill_data;
+    end
+  end
+
+  // fill credits, returns registered on arrival
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      fill_count_next[b] = fill_count[b] - FILL_COUNT_BITS'(sent[b]) + FILL_COUNT_BITS'(returned[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      returned <= '0;
+      fill_ok <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        fill_count[b] <= FILL_COUNT_BITS'(FILL_CREDITS);
+      end
+    end else begin
+      returned <= fill_credit;
+      for (int b = 0; b < BANKS; b++) begin
+        fill_count[b] <= fill_count_next[b];
+        fill_ok[b] <= fill_count_next[b] != 0;
+      end
+    end
+  end
+
+  // fill bus register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fill_valid <= '0;
+    end else begin
+      fill_valid <= sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      fill_entry <= skid_id[skid_read_pointer][2:0];
+      fill_data <= skid_data[skid_read_pointer];
+    end
+  end
+
+  // checks
+  for (genvar b = 0; b < BANKS; b++) begin : g_check
+    miss_buffer_not_overrun: assert property (@(posedge clk) disable iff (!reset_n)
+      miss_valid[b] |-> (miss_count[b] < MISS_COUNT_BITS'(MISS_BUFFER)) | (miss_grant[b] & request_moved));
+    fill_credit_in_range: assert property (@(posedge clk) disable iff (!reset_n)
+      fill_count[b] <= FILL_COUNT_BITS'(FILL_CREDITS));
+  end
+
+endmodule
