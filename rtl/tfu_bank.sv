@@ -324,7 +324,7 @@ module tfu_bank
   // because that update was built from an older read of the word.
   logic allocation_clobbers;
 
-  assign allocation_clobbers = (b1_op == OP_REUSE) && (b1_record[16:11] == hit_pending_set);
+  assign allocation_clobbers = hit_pending && (b1_op == OP_REUSE) && (b1_record[16:11] == hit_pending_set);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n)

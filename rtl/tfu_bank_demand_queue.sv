@@ -77,4 +77,8 @@ module tfu_bank_demand_queue
       entry_tile[i] = entries[i][41:8];
   end
 
+  // Credits keep the queue from overflowing
+  write0_free: assert property (@(posedge clk) disable iff (!rst_n) write0 |-> !valid[write_pointer]);
+  write1_free: assert property (@(posedge clk) disable iff (!rst_n) write1 |-> !valid[second_slot]);
+
 endmodule

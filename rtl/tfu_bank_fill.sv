@@ -120,4 +120,7 @@ module tfu_bank_fill
 
   assign empty = ~|valid;
 
+  // Fill credits keep the buffer from overflowing
+  write_free: assert property (@(posedge clk) disable iff (!rst_n) fill_valid |-> !valid[write_pointer]);
+
 endmodule

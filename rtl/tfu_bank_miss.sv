@@ -205,4 +205,7 @@ module tfu_bank_miss
   assign entry_way = way;
   assign entry_beat = beat_done;
 
+  allocate_free: assert property (@(posedge clk) disable iff (!rst_n) allocate |-> free_valid);
+  credit_bound: assert property (@(posedge clk) disable iff (!rst_n) int'(credits) <= MISS_BUFFER);
+
 endmodule

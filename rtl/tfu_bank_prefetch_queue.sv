@@ -71,4 +71,7 @@ module tfu_bank_prefetch_queue
   assign head_data = entries[read_pointer];
   assign empty = ~|valid;
 
+  // Credits keep the queue from overflowing
+  write_free: assert property (@(posedge clk) disable iff (!rst_n) write |-> !valid[write_pointer]);
+
 endmodule

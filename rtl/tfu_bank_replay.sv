@@ -152,4 +152,7 @@ module tfu_bank_replay
   assign entry_starved = valid & starved;
   assign empty = ~|valid;
 
+  // Every demand holds a credit, so a slot is always free
+  enqueue_free: assert property (@(posedge clk) disable iff (!rst_n) enqueue |-> !valid[free_slot]);
+
 endmodule

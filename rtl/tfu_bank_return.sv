@@ -73,4 +73,7 @@ module tfu_bank_return
     assign entries[i] = stored;
   end
 
+  // Every demand holds a credit, so a slot is always free
+  write_free: assert property (@(posedge clk) disable iff (!rst_n) write |-> !valid[write_pointer]);
+
 endmodule
