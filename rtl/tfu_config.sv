@@ -204,9 +204,17 @@ module tfu_config
     end
   end
 
+  // The wanted flag crosses to fabric_clk, so it comes from its own flop.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      config_wanted <= 1'b1;
+    end else begin
+      config_wanted <= (state == WAIT_CONFIG) | (state == SETTLE);
+    end
+  end
+
   // The ports open in the same cycle for both kinds of traffic.
   assign demand_open = ports_open & demand_enable;
   assign predictor_open = ports_open;
-  assign config_wanted = (state == WAIT_CONFIG) | (state == SETTLE);
 
 endmodule

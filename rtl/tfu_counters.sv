@@ -22,7 +22,9 @@ module tfu_counters
   logic        request;
   logic [3:0]  increment [COUNTERS];
   logic [3:0]  sum [COUNTERS];
-  logic [31:0] counters [COUNTERS];
+  logic [15:0] low [COUNTERS];
+  logic        carry [COUNTERS];
+  logic [15:0] high [COUNTERS];
 
   // local reset register
   always_ff @(posedge clk) begin
@@ -48,18 +50,22 @@ module tfu_counters
     sum[6] = 4'(stalls[0]) + 4'(stalls[1]);
   end
 
-  // The sums are registered before the adders, so a count lags its events by
-  // a cycle.
+  // The sums are registered before the adders, and each counter is split into
+  // halves with the carry registered between them, so the adders stay short.
+  // A snapshot adds the carry still in flight.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int e = 0; e < COUNTERS; e++) begin
         increment[e] <= '0;
-        counters[e] <= '0;
+        low[e] <= '0;
+        carry[e] <= 1'b0;
+        high[e] <= '0;
       end
     end else begin
       for (int e = 0; e < COUNTERS; e++) begin
         increment[e] <= sum[e];
-        counters[e] <= counters[e] + 32'(increment[e]);
+        {carry[e], low[e]} <= 17'(low[e]) + 17'(increment[e]);
+        high[e] <= high[e] + 16'(carry[e]);
       end
     end
   end
@@ -78,7 +84,7 @@ module tfu_counters
   always_ff @(posedge clk) begin
     if (request & ~snapshot_acknowledge) begin
       if (snapshot_index < 3'(COUNTERS)) begin
-        snapshot_value <= counters[snapshot_index];
+        snapshot_value <= {high[snapshot_index] + 16'(carry[snapshot_index]), low[snapshot_index]};
       end else begin
         snapshot_value <= '0;
       end

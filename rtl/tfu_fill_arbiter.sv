@@ -133,54 +133,59 @@ module tfu_fill_arbiter
 
   // fill beats
 
-  logic [5:0]                 skid_id [2];
-  logic [255:0]               skid_data [2];
-  logic                       skid_write_pointer;
-  logic                       skid_read_pointer;
-  logic [1:0]                 skid_count;
-  logic [1:0]                 skid_count_next;
+  logic                       head_valid;
+  logic [5:0]                 head_id;
+  logic [255:0]               head_data;
+  logic                       second_valid;
+  logic [5:0]                 second_id;
+  logic [255:0]               second_data;
   logic                       fill_accept;
-  logic [BANK_BITS-1:0]       head_bank;
   logic                       send;
+  logic                       head_free;
+  logic                       head_valid_next;
+  logic                       second_valid_next;
   logic [BANKS-1:0]           returned;
   logic [FILL_COUNT_BITS-1:0] fill_count [BANKS];
   logic [FILL_COUNT_BITS-1:0] fill_count_next [BANKS];
   logic [BANKS-1:0]           fill_ok;
   logic [BANKS-1:0]           sent;
 
+  // The skid keeps its oldest beat in a fixed head register, so the bank of
+  // the head and the bus data come straight from flops.
   assign fill_accept = l2_fill_valid & l2_fill_ready;
-  assign head_bank = skid_id[skid_read_pointer][5:3];
-  assign send = (skid_count != 0) & fill_ok[head_bank];
-  assign skid_count_next = skid_count + 2'(fill_accept) - 2'(send);
+  assign send = head_valid & fill_ok[head_id[5:3]];
+  assign head_free = ~head_valid | send;
+  assign head_valid_next = head_free ? (second_valid | fill_accept) : 1'b1;
+  assign second_valid_next = head_free ? (second_valid & fill_accept) : (second_valid | fill_accept);
 
   always_comb begin
     sent = '0;
-    sent[head_bank] = send;
+    sent[head_id[5:3]] = send;
   end
 
-  // skid with a registered ready
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      skid_write_pointer <= 1'b0;
-      skid_read_pointer <= 1'b0;
-      skid_count <= '0;
+      head_valid <= 1'b0;
+      second_valid <= 1'b0;
       l2_fill_ready <= 1'b0;
     end else begin
-      if (fill_accept) begin
-        skid_write_pointer <= ~skid_write_pointer;
-      end
-      if (send) begin
-        skid_read_pointer <= ~skid_read_pointer;
-      end
-      skid_count <= skid_count_next;
-      l2_fill_ready <= skid_count_next < 2;
+      head_valid <= head_valid_next;
+      second_valid <= second_valid_next;
+      l2_fill_ready <= ~(head_valid_next & second_valid_next);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fill_accept) begin
-      skid_id[skid_write_pointer] <= l2_fill_id;
-      skid_data[skid_write_pointer] <= l2_fill_data;
+    if (head_free & second_valid) begin
+      head_id <= second_id;
+      head_data <= second_data;
+    end else if (head_free & fill_accept) begin
+      head_id <= l2_fill_id;
+      head_data <= l2_fill_data;
+    end
+    if (fill_accept & ~(head_free & ~second_valid)) begin
+      second_id <= l2_fill_id;
+      second_data <= l2_fill_data;
     end
   end
 
@@ -216,11 +221,11 @@ module tfu_fill_arbiter
     end
   end
 
+  // The bus data follows the skid head every cycle, so send drives only the
+  // valid bits.
   always_ff @(posedge clk) begin
-    if (send) begin
-      fill_entry <= skid_id[skid_read_pointer][2:0];
-      fill_data <= skid_data[skid_read_pointer];
-    end
+    fill_entry <= head_id[2:0];
+    fill_data <= head_data;
   end
 
   // checks

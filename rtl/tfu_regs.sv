@@ -43,6 +43,7 @@ module tfu_regs (
   localparam logic [5:0] COMMAND = 6'h03;
   localparam logic [5:0] STATUS = 6'h04;
 
+  logic        core_running;
   logic        core_in_reset;
   logic        acknowledge;
   logic        wanted;
@@ -73,9 +74,11 @@ module tfu_regs (
   // value is held by the core while its acknowledge is high.
   tfu_sync #(.WIDTH(1)) u_reset_sync (
     .clk (clk),
-    .d   (~core_rst_n),
-    .q   (core_in_reset)
+    .d   (core_rst_n),
+    .q   (core_running)
   );
+
+  assign core_in_reset = ~core_running;
 
   tfu_sync #(.WIDTH(1)) u_acknowledge_sync (
     .clk (clk),
@@ -224,8 +227,7 @@ module tfu_regs (
     end
   end
 
-  // hreadyout is high all through a fabric reset
-  assign ahb_hreadyout = ready_q | ~fabric_rst_n;
+  assign ahb_hreadyout = ready_q;
   assign ahb_hresp = 1'b0;
 
 endmodule
