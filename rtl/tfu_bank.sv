@@ -71,7 +71,7 @@ module tfu_bank
 
   // Tag entry {parity, state, tag} with even parity over all 28 bits.
   // State 00 is invalid, 01 filling and 10 valid (11 is never written).
-  // An all-zero entry is therefore a valid invalid entry.
+  // The sweep writes all zeros, an invalid entry with correct parity.
   localparam logic [1:0] STATE_FILLING = 2'b01;
   localparam logic [1:0] STATE_VALID = 2'b10;
 
@@ -103,7 +103,7 @@ module tfu_bank
   logic [2:0]             b1_entry;
   logic                   b1_way;
   logic [REUSE_BITS-1:0]  b1_time;
-  logic [20:0]            b1_reuse_word;
+  logic [1:0][REUSE_BITS-1:0] b1_reuse_times;
 
   logic [2:0]             b2_op;
   logic [DEMAND_BITS-1:0] b2_record;
@@ -314,10 +314,10 @@ module tfu_bank
   // Pending reuse update of a hit
   logic                hit_update;
   logic [SET_BITS-1:0] hit_update_set_next;
-  logic [20:0]         hit_update_word_next;
+  logic [1:0][REUSE_BITS-1:0] hit_update_times_next;
   logic                hit_pending;
   logic [SET_BITS-1:0] hit_pending_set;
-  logic [20:0]         hit_pending_word;
+  logic [1:0][REUSE_BITS-1:0] hit_pending_times;
   logic                hit_reuse_pick;
 
   // The allocation's own write cancels a pending hit update of its set,
@@ -338,7 +338,7 @@ module tfu_bank
   always_ff @(posedge core_clk) begin
     if (hit_update) begin
       hit_pending_set <= hit_update_set_next;
-      hit_pending_word <= hit_update_word_next;
+      hit_pending_times <= hit_update_times_next;
     end
   end
 
@@ -424,7 +424,7 @@ module tfu_bank
       b1_time <= book_time;
     end
     if (hit_reuse_pick)
-      b1_reuse_word <= hit_pending_word;
+      b1_reuse_times <= hit_pending_times;
   end
 
   // B1: tag and reuse SRAM access
@@ -473,14 +473,23 @@ module tfu_bank
 
   // The allocation reads the reuse word in its FILLING slot and writes it
   // back merged in the REUSE slot right behind, so nothing can slip between.
-  logic [1:0][REUSE_BITS-1:0] merged_times;
+  // Parity of the merged word is taken from the kept field's own parity, so
+  // that the read's parity check and the new parity run side by side.
+  logic                  merge_read_ok;
+  logic [REUSE_BITS-1:0] merge_kept;
+  logic                  merge_kept_parity;
+  logic [20:0]           merged_word;
+
+  assign merge_read_ok = ~^reuse_read_data;
+  assign merge_kept = merge_read_ok ? reuse_read_data[REUSE_BITS*(1-b1_way) +: REUSE_BITS] : now;
+  assign merge_kept_parity = merge_read_ok ? ^reuse_read_data[REUSE_BITS*(1-b1_way) +: REUSE_BITS] : ^now;
 
   always_comb begin
-    if (^reuse_read_data)
-      merged_times = {now, now};
+    merged_word[20] = merge_kept_parity ^ (^b1_time);
+    if (b1_way)
+      merged_word[19:0] = {b1_time, merge_kept};
     else
-      merged_times = reuse_read_data[19:0];
-    merged_times[b1_way] = b1_time;
+      merged_word[19:0] = {merge_kept, b1_time};
   end
 
   always_comb begin
@@ -494,7 +503,7 @@ module tfu_bank
       OP_REUSE: begin
         reuse_enable = 1'b1;
         reuse_write = 1'b1;
-        reuse_write_data = reuse_entry(merged_times);
+        reuse_write_data = merged_word;
       end
       OP_SWEEP: begin
         reuse_enable = 1'b1;
@@ -503,7 +512,7 @@ module tfu_bank
       OP_HIT_REUSE: begin
         reuse_enable = 1'b1;
         reuse_write = 1'b1;
-        reuse_write_data = b1_reuse_word;
+        reuse_write_data = reuse_entry(b1_reuse_times);
       end
       default: begin
       end
@@ -603,7 +612,12 @@ module tfu_bank
     );
   end
 
-  // B2 outcome
+  // B2 outcome. Hazards are decided here against the miss entries, which
+  // an allocation writes at the end of its own B2 cycle. The filling state
+  // of a set comes from those entries and not from the tag SRAM, which
+  // bypasses a filling mark still waiting for its B1 slot. A valid entry
+  // read just before its filling mark can still hit; that is safe because
+  // the miss request, and so every fill word, waits for the mark.
   logic [REUSE_BITS-1:0] b2_distance;
   logic                  b2_miss;
 
@@ -630,6 +644,8 @@ module tfu_bank
       end else if (miss_match) begin
         replay_wait_fill = 1'b1;
       end else if (!victim_valid) begin
+        // Once starved the miss ignores demand-queue pins, so if those were
+        // all that stood in its way it can go again at once.
         replay_wait_set = 1'b1;
         replay_starved = 1'b1;
         replay_ready = victim_valid_without_queue;
@@ -647,18 +663,15 @@ module tfu_bank
 
   // Hit reuse update, built from this lookup's read of the reuse word
   logic                       hit_way;
-  logic [1:0][REUSE_BITS-1:0] hit_times;
 
   assign hit_way = hit[1];
   assign hit_update = read_launch || (b2_prefetch && |hit);
   assign hit_update_set_next = b2_record[16:11];
 
   always_comb begin
-    hit_times = stored_time;
-    hit_times[hit_way] = allocate_time;
+    hit_update_times_next = stored_time;
+    hit_update_times_next[hit_way] = allocate_time;
   end
-
-  assign hit_update_word_next = reuse_entry(hit_times);
 
   // Events
   always_ff @(posedge core_clk) begin
@@ -674,6 +687,7 @@ module tfu_bank
       event_miss <= allocate && b2_demand;
       event_prefetch <= allocate && b2_prefetch;
       event_drop <= b2_prefetch && !(|hit) && !(b2_miss && victim_valid && free_valid);
+      // A read blocked by a fill word is retried, not counted as a replay
       event_replay <= replay_enqueue && !read_blocked;
       event_parity <= (b2_demand || b2_prefetch) && parity_error;
     end
@@ -705,22 +719,42 @@ module tfu_bank
     .quad      (b3_quad)
   );
 
-  // B4: return buffer
-  logic return_pop;
-  logic return_empty;
+  // B4: return buffer. Every channel lies in [0, 1], so bits 15:14 of each
+  // half are always zero and are not stored.
+  localparam int CHANNEL_BITS = 14;
+  localparam int STORED_BITS = 1 + 8 + 16 * CHANNEL_BITS;
 
-  tfu_bank_return u_return (
+  logic [16*CHANNEL_BITS-1:0] b3_channels;
+  logic [STORED_BITS-1:0]     return_stored;
+  logic                       return_pop;
+  logic                       return_empty;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++)
+      b3_channels[CHANNEL_BITS*c +: CHANNEL_BITS] = b3_quad[16*c +: CHANNEL_BITS];
+  end
+
+  tfu_bank_return #(
+    .WIDTH (STORED_BITS)
+  ) u_return (
     .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .write        (b3_valid),
-    .write_data   ({b3_port, b3_tag, b3_quad}),
+    .write_data   ({b3_port, b3_tag, b3_channels}),
     .return_valid (return_valid),
     .return_ready (return_ready),
-    .return_data  (return_data),
+    .return_data  (return_stored),
     .pop          (return_pop),
     .empty        (return_empty)
   );
+
+  always_comb begin
+    return_data = '0;
+    return_data[264:256] = return_stored[STORED_BITS-1 -: 9];
+    for (int c = 0; c < 16; c++)
+      return_data[16*c +: CHANNEL_BITS] = return_stored[CHANNEL_BITS*c +: CHANNEL_BITS];
+  end
 
   // Credits and idle
   always_ff @(posedge core_clk) begin

@@ -2,18 +2,19 @@
 module tfu_bank_return
   import tfu_pkg::*;
 #(
-  parameter int DEPTH = DEMAND_CREDITS
+  parameter int DEPTH = DEMAND_CREDITS,
+  parameter int WIDTH = RETURN_BITS
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
 
   input  logic                   write,
-  input  logic [RETURN_BITS-1:0] write_data,
+  input  logic [WIDTH-1:0]       write_data,
 
   output logic                   return_valid,
   input  logic                   return_ready,
-  output logic [RETURN_BITS-1:0] return_data,
+  output logic [WIDTH-1:0]       return_data,
   output logic                   pop,
   output logic                   empty
 );
@@ -24,7 +25,7 @@ module tfu_bank_return
     return (int'(pointer) == DEPTH - 1) ? '0 : pointer + 1'b1;
   endfunction
 
-  logic [RETURN_BITS-1:0]  entries [DEPTH];
+  logic [WIDTH-1:0]        entries [DEPTH];
   logic [DEPTH-1:0]        valid;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
@@ -65,7 +66,7 @@ module tfu_bank_return
       .gated_clk (gated_clk)
     );
 
-    logic [RETURN_BITS-1:0] stored;
+    logic [WIDTH-1:0] stored;
 
     always_ff @(posedge gated_clk)
       stored <= write_data;
