@@ -17,9 +17,9 @@ port. With both demand ports busy on a panning scene we need 1.5 quads per
 cycle, against a peak of two.
 
 Everything visible at the ports and registers is specified in "Bochnia-TFU
-interface", and this plan does not repeat its tables. The rules that the bank
-pipeline must keep were model-checked before the RTL, as "Bochnia-TFU protocol
-models" describes. Figures marked as estimates below come from hand
+interface", and this plan does not repeat its tables. Two small protocol
+models, described in "Bochnia-TFU protocol models", cover the miss and fill
+traffic and the bank's replay rules. Figures marked as estimates below come from hand
 calculation or from the SRAMs' typical-only timing views, and the run records
 hold the measured ones.
 
@@ -106,8 +106,9 @@ cycle after the address. Each sits behind a wrapper whose macro instance is
 
 A tile is four data words, so a hit is one read. In a data word, texel ``k``
 (``k = 2j + i`` for texel ``(2qx + i, 2qy + j)`` of the tile) sits at bits
-``32k+31:32k`` with R in the lowest byte. The tag state is invalid, filling
-or valid, and its encoding and parity sense are given in ``rtl/tfu_bank.sv``.
+``32k+31:32k`` with R in the lowest byte. The tag state is 00 for invalid,
+01 for filling and 10 for valid, with even parity over all 28 bits, so an
+all-zero word is a correct invalid entry and the sweep simply writes zeros.
 A tag parity error counts as a miss on that way and raises ``event_parity``.
 A reuse-distance parity error gives both ways of the set a distance of 0 and
 is not counted, because the distance only steers the victim choice.
@@ -131,11 +132,11 @@ A demand goes through four stages after the bank's demand queue.
    * - stage
      - work
    * - B1
-     - The arbiter picks one request and drives the tag and reuse-distance
-       addresses. Its order is tag bookkeeping (the filling mark at
-       allocation, the valid mark at fill completion and the invalidation
-       sweep), then a replayed demand, a new demand from the demand queue and
-       last a prefetch.
+     - The arbiter picks one operation and drives the tag and reuse-distance
+       addresses. Its order is tag bookkeeping (the invalidation sweep, then
+       valid marks at fill completion, then filling marks at allocation), a
+       replayed demand, a new demand from the demand queue, a prefetch, and
+       last a pending reuse-distance update of a hit.
    * - B2
      - Both ways' tag words are checked and compared, the way is chosen and
        the data SRAM read is launched in the same cycle. Hazards against the
@@ -158,29 +159,46 @@ Reading both data ways beside the tags instead would double the data SRAM
 power and block fills on both ways at once. We therefore keep only the
 compare, the select and the address mux on this path.
 
-Reuse-distance updates for a hit use B1 slots that are otherwise idle and may
-be dropped. Updates at allocation always get their slot.
+The reuse-distance SRAM is single-port too. At allocation the filling mark's
+B1 slot reads the set's reuse word, and the slot right behind it writes the
+word back with the new way's time, so nothing can come between the read and
+the write. A hit instead leaves its update in a single pending register,
+which goes to B1 only when nothing else wants the slot. A newer hit replaces
+a pending update, and an allocation in the same set cancels it because it
+was built from an older read. Hit updates can therefore be lost, which only
+weakens the victim choice.
 
 Miss entries and fills
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each bank has eight miss entries (MSHRs), each holding the tile, way, set,
 the beats received and a live bit. A miss in B2 takes a free entry and a
-victim way, and a filling mark for that way goes to B1 bookkeeping. The miss
-request ``{entry, tile}`` leaves on ``miss_valid`` against a credit from the
-east-edge miss buffer, and the L2 ID is ``{bank, entry}``.
+victim way, and a filling mark for that way goes to B1 bookkeeping. Only
+after the mark is written does the miss request ``{entry, tile}`` leave on
+``miss_valid``, against a credit from the east-edge miss buffer, so the mark
+always precedes the first fill word. The L2 ID is ``{bank, entry}``.
 
 A fill beat carries 32 bytes, two data words. Beat 0 holds quads 0 and 1
 (texel rows 0 and 1), and beat 1 holds quads 2 and 3. Byte ``n`` of the tile
 is at ``fill_data[8n+7:8n]`` of its beat, and texel ``(x, y)`` starts at byte
-``16y + 4x``. Beats wait in a four-beat fill buffer and are written one word
-a cycle. A fill write has priority on its way's data SRAM, so a read of the
-other way goes on in the same cycle and a read of the same way waits one
-cycle. The fill buffer returns ``fill_credit`` each time a beat leaves it,
-written or dropped. A beat whose entry is not live is dropped.
+``16y + 4x``. Beats wait in a four-beat fill buffer and are written in
+order, one word a cycle. A fill write has priority on its way's data SRAM, so
+a read of the other way goes on in the same cycle. A demand that hits the way
+being written goes round the replay queue, eligible at once and not counted
+as a replay. The fill buffer returns ``fill_credit`` each time a beat leaves
+it, written or dropped. A beat is dropped unless its entry is live, has its
+filling mark written and has not completed.
 
 When the last word of beat 1 is written, a valid-mark request goes to B1
 bookkeeping. The entry is freed when that valid mark has passed B2.
+
+Tag writes (marks and the sweep) are made in B1, the stage where lookups read
+the tags, so a lookup always reads every tag write issued before it. The only
+gap is between an allocation in B2 and its filling mark a few cycles later,
+and the miss entries cover it. B2 compares its tile with every live entry,
+and a match is treated as "filling". A live entry in the same set also keeps
+its way from being a victim. These compares read registers only, so no
+bypass or stall of the tag SRAM is needed.
 
 Replay queue
 ~~~~~~~~~~~~
@@ -241,10 +259,12 @@ costs a miss and never wrong data.
 Return buffer
 ~~~~~~~~~~~~~
 
-The return buffer has ``DEMAND_CREDITS`` (8) entries of 265 bits
-``{port, tag, quad}`` and drives the bank's ``return_valid`` and
-``return_data``. A data read is launched in B2 only with a return-buffer slot
-reserved. Each quad that leaves raises ``demand_credit`` once.
+The return buffer has ``DEMAND_CREDITS`` (8) entries for ``{port, tag,
+quad}`` and drives the bank's ``return_valid`` and ``return_data``. Every FP16
+channel lies between 0 and 1, so its two top bits are always 0 and are not
+stored, which saves 32 flops an entry. With one entry per credit a data read
+always has a slot. Each quad that leaves raises ``demand_credit`` once, a
+cycle later.
 
 Further hazard rules
 ~~~~~~~~~~~~~~~~~~~~
@@ -272,7 +292,9 @@ design review").
    out without bound. Once such a miss is refused a victim, new demands to
    its set are held out of B1, and pins from the demand queue no longer count
    for that miss. Pins from B1 to B3 and from the replay queue still count,
-   so the set drains and the miss gets a victim in bounded time.
+   so the set drains and the miss gets a victim in bounded time. If the
+   demand-queue pins were the only obstacle, the miss is eligible again at
+   once.
 
 Top units
 ---------
@@ -284,12 +306,13 @@ edge, and L2 traffic enters and leaves at the east edge.
 Demand input
 ~~~~~~~~~~~~
 
-Each demand port has an input register at the west edge. It takes the demand,
-decodes its bank with the current hash and holds it until that bank has a
-demand credit. Each bank has ``DEMAND_CREDITS`` (8) credits, shared by both
-ports, and both ports may take a credit of the same bank in one cycle.
-``demandN_ready`` comes from registers and never depends on
-``demandN_valid``. Ready is low during the core reset, until the first
+Each demand port has a head register at the west edge with a skid register
+behind it. A demand is decoded to its bank with the current hash on its way
+into the head, which drives the request bus as soon as that bank has a
+demand credit. The skid lets ``demandN_ready`` come straight from a flop, so
+it never depends on ``demandN_valid``. Each bank has ``DEMAND_CREDITS`` (8)
+credits, shared by both ports, and both ports may take a credit of the same
+bank in one cycle. With one credit left the ports take it in turn. Ready is low during the core reset, until the first
 configuration has arrived, while the ports are closed for a drain and while
 ``CTRL.demand`` is clear. The STALLS counter counts here.
 
@@ -301,19 +324,23 @@ in one cycle. The stop of column ``c`` serves banks ``c`` and ``c + 4``, and
 registers the requests for its two banks. The link from a stop to its bank
 carries two demand slots and one prefetch slot in every cycle, so no request
 waits at a stop outside a credit loop, and a demand wins over a prefetch in
-the bank's arbiter (DR17). The stop also carries the register that brings
-the core reset to its banks, along with ``record_tick``, ``hit_reuse`` and
-``invalidate``, and it registers the banks' credits and ``idle`` on their way
-west.
+the bank's arbiter (DR17). The stop also holds the register that brings the
+core reset to its banks, and it registers everything else that passes
+between the edges and its banks, once in each direction: ``record_tick``,
+``hit_reuse`` and ``invalidate``, the fill bus and miss credits from the
+east, and the banks' credits, ``idle``, miss requests and event pulses on
+their way back. Data registers there load every cycle, so no enable logic
+sits at the end of a spine wire.
 
 Footprint predictor
 ~~~~~~~~~~~~~~~~~~~
 
-The predictor sits at the south centre. It registers a record, shifts the
-box corner by the motion vector, enumerates the ``(width + 1) * (height + 1)``
-tiles at the record's mip level and builds each tile address as "Bochnia-TFU
-interface" gives it. Each tile is hashed to its bank, and at most one
-prefetch per bank leaves per cycle. A record therefore takes as many cycles as
+The predictor sits at the south centre. A record passes an input stage (head
+and skid), a stage that shifts the box corner by the motion vector, and a
+stage that enumerates the ``(width + 1) * (height + 1)`` tiles at the
+record's mip level, builds each tile address as "Bochnia-TFU interface" gives
+it and hashes it to its bank. The dispatch stage then sends the first waiting
+tile of every bank, at most one prefetch per bank per cycle. A record therefore takes as many cycles as
 the largest number of its tiles in one bank, at least one and two for a full
 4x4 box under hash 0. Each bank has ``PREFETCH_DEPTH`` prefetch credits,
 returned by its ``prefetch_credit``. ``predictor_ready`` is low while the next
@@ -324,14 +351,23 @@ record sends ``record_tick`` to every bank.
 Return stops and west-edge buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each column has a return stop that picks round-robin between its two banks
-and drives a 265-bit column bus ``{port, tag, quad}`` west. It sends a quad
-only against a credit for the west-edge buffer of that quad's port, and the
-banks' ``return_ready`` comes from a register in the stop. At the west edge
-each column has a two-entry buffer per return port, so a stalled return port
-never blocks the other. Each return port takes round-robin from its four
-column buffers into its output register, and an empty buffer is bypassed.
-Credits go back to the stops through a register.
+Each column has a return stop that takes quads from its two banks and drives
+a column bus ``{tag, quad}`` west, with an arrival bit per port. The banks'
+``return_ready`` comes from a register in the stop. A stop spends a credit
+for the west-edge buffer of the quad's port when it takes the quad, and a
+side register holds the second quad when both banks hand one over in the
+same cycle. Because the stop cannot know in advance which port a bank's next
+quad is for, it offers ready only while both ports have a credit, and both
+banks are ready only while both ports have two.
+
+At the west edge each column has a two-entry buffer per return port. Each
+return port takes round-robin from its four column buffers into its output
+register, and a quad that finds its buffer empty goes straight through.
+Every quad that enters the output register sends a credit back to its stop
+through a register. Note that the ports are independent only over short
+stalls. A return port that stays stalled fills its two entries in a column,
+and that column then holds back the other port too. The bank's return buffer
+is first in, first out, so it couples the ports in the same way.
 
 No signal crosses the spine and comes back in the same cycle, on this path
 or any other (DR10).
@@ -343,9 +379,10 @@ The fill arbiter sits at the east edge. Each bank has a two-entry miss buffer
 there, written by its ``miss_valid`` and returning ``miss_credit`` when an
 entry leaves. The arbiter takes the buffers round-robin onto
 ``l2_request_data`` with the ID ``{bank, entry}``. Fill beats enter a
-two-entry skid buffer, which gives a registered ``l2_fill_ready``. That ready
-falls while the beat at the head has no fill credit for its bank
-(``FILL_CREDITS``, 4 per bank). Beats run west on the fill bus, registered at
+two-entry skid buffer, which gives a registered ``l2_fill_ready``. The head
+beat leaves only with a fill credit of its bank (``FILL_CREDITS``, 4 per
+bank), and ready falls once both skid entries are full, which happens while
+the head has no credit. Beats run west on the fill bus, registered at
 each column stop, to the bank named by the ID with ``fill_entry = ID[2:0]``.
 
 Register block and handshakes
@@ -387,15 +424,20 @@ Enables and ``HIT_REUSE`` take effect at once. A hash change or an invalidate
 runs this sequence before it acknowledges:
 
 #. close the demand and predictor ports,
-#. wait until every demand credit and prefetch credit is back and every bank
-   is idle,
+#. wait until the unit is quiet (every demand credit back, the demand ports,
+   predictor, banks, return stops and return ports idle) for 15 cycles in a
+   row,
 #. pulse ``invalidate`` to every bank,
-#. wait until every bank is idle again (the sweep takes 64 cycles or more),
+#. wait until the unit is quiet again for 15 cycles (the sweep takes 64
+   cycles or more),
 #. switch the hash and reopen the ports,
 #. acknowledge, which clears ``STATUS.busy``.
 
-After a core reset the ports stay closed until the configuration has arrived
-and every bank reports idle after its sweep. The counters sum the banks'
+The 15 cycles cover the registers between a bank's ``idle`` and the check,
+so an ``idle`` from before the invalidate cannot be taken for the end of the
+sweep. After a core reset the ports stay closed until the configuration has
+arrived and the unit has been quiet for 15 cycles after the banks' sweeps,
+about 100 cycles in all. The counters sum the banks'
 event pulses through registers along the way, which is enough because a
 count needs to be exact only once the unit is quiet.
 
@@ -444,20 +486,23 @@ The bound is 11, so two cycles are left for a spine stage if layout needs
 one. The testbench's latency run measures it and prints ``FIGURE
 hit_latency_cycles N``.
 
-Throughput rests on three loops, worked here for a run of hits.
+Throughput rests on three loops, counted here in cycles of the latency table
+for a run of hits. A credit spent in one cycle can be spent again a loop
+length later.
 
 Bank
-  B1 takes one request per cycle, so a bank returns at most one quad per
-  cycle. A demand credit is taken when the demand leaves the input register
-  (edge 1) and comes back when its quad leaves the return buffer (edge 7),
-  through the stop's register and the input's credit counter, so it can be
-  used again about 9 cycles after it was taken. Eight credits then carry
-  ``8 / 9 = 0.89`` quads per cycle through one bank.
+  B1 takes one operation per cycle, so a bank returns at most one quad per
+  cycle. A demand credit is spent when the demand leaves the head register
+  (cycle 1) and returned when its quad leaves the return buffer (cycle 7).
+  The return then passes the bank's ``demand_credit`` register, the stop's
+  register, the arrival register at the west edge and the registered credit
+  check, so the credit can be spent again in cycle 11. Eight credits over a
+  10-cycle loop carry ``8 / 10 = 0.8`` quads per cycle through one bank.
 Column
-  A column bus carries one quad per cycle. A west-edge credit is used when the
-  stop sends (edge 7) and is back in the stop about 3 cycles later, so two
-  entries carry ``2 / 3 = 0.67`` quads per cycle from one column to one
-  port, and one column can feed both ports at its bus's full rate.
+  A column bus carries one quad per cycle. A west-edge credit is spent when
+  the stop takes a quad (cycle 7) and is back in the stop's counter for
+  cycle 10, so two entries carry ``2 / 3 = 0.67`` quads per cycle from one
+  column to one port.
 Port
   Each return port takes one quad per cycle.
 
@@ -465,16 +510,17 @@ For 1.5 quads per cycle we therefore need at least two banks and at least
 three column-to-port streams busy at a time. A panning workload gives that.
 Under hash 0 the four quads of a tile go to one bank, neighbouring tiles in x
 go to neighbouring banks, and those banks sit in different columns. Two ports
-working on different tiles keep four to eight banks busy. Misses need L2
-bandwidth. Even if every tile were new, 1.5 quads per cycle is 0.375 tiles or
-0.75 beats per cycle, within the fill port's one beat per cycle. The
-testbench's workload run measures the rate and prints ``FIGURE
-quads_per_cycle X``, which must be 1.5 or more.
+working on different tiles keep four to eight banks busy, which could carry
+3.2 to 6.4 quads per cycle. Misses need L2 bandwidth. Even if every tile were
+new, 1.5 quads per cycle is 0.375 tiles or 0.75 beats per cycle, within the
+fill port's one beat per cycle. The testbench's workload run measures the
+rate and prints ``FIGURE quads_per_cycle X``, which must be 1.5 or more.
 
 Credits and buffer depths
 -------------------------
 
-Every queue is sized by a credit loop, so none can overflow.
+Every queue is sized by a credit loop, so none can overflow. The loop lengths
+count the registers of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -489,20 +535,21 @@ Every queue is sized by a credit loop, so none can overflow.
        B3, replay queue or return buffer) until its quad leaves, and only then
        is its credit returned. The demand queue, the replay queue and the
        return buffer have 8 entries each, so none overflows even when all 8
-       demands gather in one of them. Eight credits also cover the 9-cycle
-       loop to 0.89 quads per cycle per bank.
+       demands gather in one of them. Over the 10-cycle loop the 8 credits
+       carry 0.8 quads per cycle per bank.
    * - fill, per bank
      - 4
-     - A bank writes a beat in two cycles, 0.5 beats per cycle. A credit goes
-       from the skid over the fill bus and the stop register into the fill
-       buffer and back through two registers, about 6 cycles with the write,
-       so 4 credits carry ``4 / 6 = 0.67`` beats per cycle, above the write
-       rate.
+     - A bank writes a beat in two cycles, 0.5 beats per cycle. A credit
+       spent at the east edge comes back 8 cycles later (the fill bus and
+       stop registers, the two write cycles, the bank's ``fill_credit``
+       register, the stop and the arrival register), so 4 credits carry
+       ``4 / 8 = 0.5`` beats per cycle and just keep the writer busy.
    * - miss buffer, per bank
      - 2
-     - A bank sends at most one miss per cycle, and the L2 request port takes
-       one request per cycle for all eight banks, 0.125 per bank. Two
-       entries over a loop of about 5 cycles carry 0.4 misses per cycle.
+     - The L2 request port takes one request per cycle for all eight banks,
+       0.125 per bank on average. The loop from the bank's credit counter
+       through the stop, the east-edge buffer and back is 6 cycles, so two
+       entries carry 0.33 misses per cycle, well above that share.
    * - prefetch, per bank
      - ``PREFETCH_DEPTH``
      - The predictor sends only against a credit, so the queue of that depth
@@ -510,12 +557,8 @@ Every queue is sized by a credit loop, so none can overflow.
        the banks' idle B1 slots, not the peak rate.
    * - west-edge buffer, per column and port
      - 2
-     - The loop from the stop to the buffer and back is about 3 cycles, so
-       two entries carry 0.67 quads per cycle from a column to a port, and
-       four columns carry more than one port can take.
-
-The loop lengths above count the registers in the plan and will be checked
-against the RTL and the testbench's workload figure.
+     - The 3-cycle loop gives 0.67 quads per cycle from a column to a port,
+       and four columns carry more than one port can take.
 
 Resets
 ------
@@ -524,8 +567,9 @@ Each clock domain has a reset synchronizer ``tfu_reset_sync``, which asserts
 at once and releases on its clock's edge. In test mode ``test_mode``
 bypasses it. All other logic resets synchronously, because the kit's scan
 flops have no reset pin, and only control state is reset (valids, pointers,
-counters and state machines). The core reset reaches each bank through one
-register at its column stop. A clock gate ORs its enable with its domain's
+counters and state machines). Each top unit takes the core reset through a
+local register of its own, and each bank through one register at its column
+stop. A clock gate ORs its enable with its domain's
 reset, so gated registers see the reset too (DR13). The SRAMs are not reset.
 
 Both clocks must run while either reset is asserted. No port accepts a
@@ -540,20 +584,23 @@ transfer while the logic behind it is in reset.
      - what needs it
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles and 4 ``fabric_clk`` cycles
-     - Three core edges clear the core logic (synchronizer output, stop
-       register, bank). The core-in-reset flag needs up to three fabric edges
-       to cross, and the register block one more to drop a transfer in
-       progress. That drop must then cross back to the core (three core
-       edges) before the reset ends, so the core leaves reset with a quiet
-       handshake. At the rated clocks that is ``4 x 2.5 + 3 x 0.937 =
-       12.8 ns``, and 16 cycles (15 ns) leave margin.
+     - Two core edges clear the core logic, one to load the local and stop
+       reset registers and one to reset the flops behind them. The
+       core-in-reset flag needs up to three fabric edges to cross, and the
+       register block one more to drop a transfer in progress. That drop must
+       then cross back to the core (up to three core edges) before the reset
+       ends, so the core leaves reset with a quiet handshake. At the rated
+       clocks that is ``4 x 2.5 + 3 x 0.937 = 12.8 ns``, and 16 cycles (15
+       ns) leave margin.
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles and 16 ``core_clk`` cycles
-     - One fabric edge clears the register block. Its synchronizers have no
-       reset, so they need two more edges before they show the core side's
-       current state, and the core side needs a few core cycles to see the
-       request fall and drop its acknowledge. The same 16 core cycles cover
-       a full round of the handshake.
+     - One fabric edge clears the register block and drops its request. The
+       core sees the drop within three core edges and lowers its acknowledge
+       on the next, and the register block's synchronizer shows that within
+       three fabric edges. If the reset ended sooner, a stale acknowledge
+       could be taken as the answer to the new transfer of the reset values.
+       The round takes ``4 x 2.5 + 4 x 0.937 = 13.7 ns``, within 16 core
+       cycles.
 
 What each reset does:
 
@@ -564,7 +611,9 @@ What each reset does:
   core is ready, ``demandN_ready``, ``predictor_ready`` and ``l2_fill_ready``
   are low, and ``returnN_valid`` and ``l2_request_valid`` are low. When it
   ends, ``l2_fill_ready`` rises first and any beat for an ID with no live
-  entry is dropped. The core asks for the whole configuration, every bank
+  entry is dropped. That only holds until the ports reopen, because a later
+  stray beat could meet a new miss that was given its ID, so L2 must present
+  no beat of a request made before the reset after that. The core asks for the whole configuration, every bank
   sweeps its tags, and then the demand and predictor ports open. In the
   meantime the register block answers counter reads with 0 and keeps
   configuration writes for the transfer.
@@ -616,8 +665,9 @@ Partition
 
 The 256x128 data SRAM is 16.72 x 84.0 um and sets the partition's least
 height. With 0.27 um rows, 312 rows (84.24 um) is the least core that holds it,
-and the data SRAMs sit flush with the core's bottom and top. The 2:1 outline
-then makes the core 168.48 x 84.24 um, about 170 x 85 um with its margin.
+and the data SRAMs sit flush with the core's bottom and top. A margin of two
+rows (0.54 um) on every side makes the outline 85.32 um high, and the 2:1
+ratio makes it 170.64 um wide, a core of 169.56 um or 3,140 sites.
 
 .. list-table::
    :header-rows: 1
@@ -625,31 +675,33 @@ then makes the core 168.48 x 84.24 um, about 170 x 85 um with its margin.
 
    * - item
      - area
-   * - core, 168.48 x 84.24 um
-     - 14,193 um2
+   * - core, 169.56 x 84.24 um
+     - 14,284 um2
    * - at 54% utilization
-     - 7,664 um2
+     - 7,713 um2
    * - SRAMs, 2 x 16.72 x 84.0 + 2 x 14.63 x 6.0 + 5.51 x 11.2
      - 3,046 um2
    * - left for standard cells and taps
-     - about 4,600 um2
+     - about 4,670 um2
    * - expected at synthesis (estimate, 26,000 cells, 6,000 flops)
      - about 4,100 um2
    * - after the clock tree and repair (plus 10 to 15%)
      - 4,500 to 4,700 um2
 
-The expected area lands between 53% and 55%. Utilization is measured on the
-routed partition. If it stays short of 54% with the design complete, the
-figure and this cause are listed, and no logic is added to fill the outline.
+The expected area gives 53% to 54%. Utilization is measured on the routed
+partition. If it stays short of 54% with the design complete, the figure and
+this cause are listed, and no logic is added to fill the outline.
 
 The data SRAMs stand upright at the two short ends, way 0 at the west end
 mirrored (MY) and way 1 at the east end (R0). Their pins are on one vertical
 edge, so both pin edges face the logic between them. They are never turned
 by 90 degrees, because a FinFET macro's gates must keep the rows' orientation
-and its M4 supply strips would then run parallel to the M5 straps. The tag
-and reuse-distance SRAMs sit in the middle near the B1 and B2 logic, with
-their pins toward it, so the tag-to-data path crosses at most half the
-partition (about 80 um) to reach a data SRAM.
+and its M4 supply strips would then run parallel to the M5 straps. The data
+SRAMs' address and enable pins are at their top ends, so the two tag SRAMs
+sit against the top of the core in the middle, facing each other across a
+20 um channel that holds the tag compare. The reuse-distance SRAM abuts the
+east tag SRAM. The tag-to-data path then runs about 70 um across the top of
+the core to either data SRAM.
 
 Every signal pin is on the long south edge, on a vertical layer, grouped by
 interface in the order the column stop below needs them. The supply pins are
@@ -668,14 +720,22 @@ the one abstract faces the spine from both sides.
 
    * - size
      - value
-   * - width, 4 x 170 + 3 x 10 um channels
-     - 710 um
-   * - height, 2 x 85 + 60 um spine
-     - 230 um
-   * - channels
-     - 10 um (12 at most)
-   * - die (estimate, margins come from the floorplan script)
-     - about 710 x 230 um
+   * - partition
+     - 170.64 x 85.32 um
+   * - channel, 10 um rounded up to the 0.432 um grid of sites and M3 and
+       M5 tracks
+     - 10.37 um (12 at most)
+   * - spine, 60 um rounded up to whole rows
+     - 60.21 um
+   * - margin on every side
+     - 2.16 um
+   * - width, 2 x 2.16 + 4 x 170.64 + 3 x 10.37
+     - 718.0 um
+   * - height, 2 x 2.16 + 2 x 85.32 + 60.21
+     - 235.2 um
+
+The die is therefore about 718 x 235 um, and the figures follow the
+partition's final abstract.
 
 The spine's height comes from its wire count (DR9). About 1,374 wires run
 along it west of column 1, mostly the four 265-bit column buses, the fill bus
@@ -710,7 +770,7 @@ Process monitor keep-out
 
 The SoC places a ring-oscillator process monitor in a 15 x 15 um keep-out
 centred on the spine's centre line, 150 um east of the die's centre (at
-about x = 505 um, y = 115 um). Ring oscillators lock to nearby switching
+about x = 509 um, y = 118 um). Ring oscillators lock to nearby switching
 through the supply, as Bochard, Bernard, Fischer and Valtchanov show in "True-
 randomness and Pseudo-randomness in Ring Oscillator-based True Random Number
 Generators", Section VI (Mutual Dependence of Rings and its Impact on the
@@ -774,7 +834,7 @@ A quick estimate follows, until layout gives the real drop. The SRAMs are
 taken at 6 mW for each ``fakeram_256x128`` and 1 mW for each smaller one, 15
 mW a bank. With about as much again in a bank's logic and about 30 mW in the
 top's own logic and buses, the unit draws roughly 270 mW, about 0.4 A at
-0.7 V, or 1.7 W/mm2 on average. A measured case on this kit read 1.3% at the
+0.7 V, or 1.6 W/mm2 on average. A measured case on this kit read 1.3% at the
 top with pad-sized feed points at 1.6 W/mm2 and a block's own drop of about
 0.2%. Where two partitions' data SRAMs face each other across a channel
 (2 x 6 mW over about 44 x 84 um) the density reaches about 3.1 W/mm2, which
@@ -875,7 +935,7 @@ The tag-to-data path (estimate from the SS views):
      - about 585
 
 That holds the XOR and reduction of a 25-bit compare, the way select and the
-address mux, with about 80 um of wire, at roughly 20 to 30 ps a stage at SS.
+address mux, with about 70 um of wire, at roughly 20 to 30 ps a stage at SS.
 Every other path in the bank stays within about 12 to 15 cell levels.
 
 The partitions' pins are registered on both sides, with the column stop's
