@@ -62,7 +62,9 @@ testbench runs are named by their ``+test=`` argument.
      - serious
      - A core reset cancels every transaction on the demand, return and L2
        ports, whose partners share the reset and drop outstanding work. A
-       beat with no live miss entry is dropped.
+       beat with no live miss entry is dropped. The message model then showed
+       that a stray beat is safe only until the ports reopen, which the
+       integration notes now require of L2.
      - message model, ``core_reset`` (misses outstanding, a stray beat for a
        freed ID)
    * - DR6

@@ -1,7 +1,7 @@
 Bochnia-TFU integration notes
 =============================
 
-The TFU is delivered as one hard macro, ``tfu``, about 710 x 230 um, and the
+The TFU is delivered as one hard macro, ``tfu``, about 718 x 235 um, and the
 GPU places six of them, one beside each texture processor. Inside it eight
 copies of the bank partition sit in two rows around a horizontal spine. The
 demand and return ports are on the west edge, L2 on the east edge, and the
@@ -63,9 +63,11 @@ The texture filter, the return sinks and L2 must be in the core reset domain
 with the TFU. When ``core_rst_n`` is asserted they drop whatever was
 outstanding with the TFU. The filter must not wait for quads that were owed,
 and L2 must not deliver fill beats for requests made before the reset. A beat
-that arrives anyway, with an ID that has no outstanding miss, is accepted and
-dropped, but a beat for an ID that has already been reused would be written
-into the new tile, so this rule is not optional.
+that arrives anyway while the demand and predictor ports are still closed is
+accepted and dropped. Once the ports have reopened, a new miss may be given
+the same ID, and a late beat would then be written into the new tile. L2
+must therefore present any beat of a pre-reset request before the TFU's
+``demandN_ready`` first rises again, and preferably none at all.
 
 After the core reset ends, ``l2_fill_ready`` rises first. The demand and
 predictor ports open only after the core has fetched its configuration from
@@ -109,9 +111,8 @@ Process monitor keep-out
 ------------------------
 
 The SoC's ring-oscillator process monitor goes in a keep-out on the spine's
-centre line, 150 um east of the macro's centre (at about x = 505 um, y = 115
-um from its lower-left corner with the estimated outline). The macro's LEF
-gives the final position.
+centre line, 150 um east of the macro's centre (at about x = 509 um, y = 118
+um from its lower-left corner). The macro's LEF gives the final position.
 
 .. list-table::
    :header-rows: 1
