@@ -77,7 +77,7 @@ module tfu_demand_credits
 
   // no bank is overdrawn or overfilled
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    credit_in_range: assert property (@(posedge clk) disable iff (!reset_n)
+    credit_in_range: assert property (@(posedge clk) disable iff ((core_rst_n !== 1'b1) || (reset_n !== 1'b1))
       count[b] <= COUNT_BITS'(DEMAND_CREDITS));
   end
 

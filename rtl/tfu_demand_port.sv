@@ -110,7 +110,7 @@ module tfu_demand_port
   assign idle = ~head_valid & ~skid_valid;
 
   // The skid is only written while empty, because ready is low whenever it is full.
-  skid_never_overwritten: assert property (@(posedge clk) disable iff (!reset_n)
+  skid_never_overwritten: assert property (@(posedge clk) disable iff ((core_rst_n !== 1'b1) || (reset_n !== 1'b1))
     skid_valid |-> ~accept);
 
 endmodule

@@ -230,9 +230,9 @@ module tfu_fill_arbiter
 
   // checks
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    miss_buffer_not_overrun: assert property (@(posedge clk) disable iff (!reset_n)
+    miss_buffer_not_overrun: assert property (@(posedge clk) disable iff ((core_rst_n !== 1'b1) || (reset_n !== 1'b1))
       miss_valid[b] |-> (miss_count[b] < MISS_COUNT_BITS'(MISS_BUFFER)) | (miss_grant[b] & request_moved));
-    fill_credit_in_range: assert property (@(posedge clk) disable iff (!reset_n)
+    fill_credit_in_range: assert property (@(posedge clk) disable iff ((core_rst_n !== 1'b1) || (reset_n !== 1'b1))
       fill_count[b] <= FILL_COUNT_BITS'(FILL_CREDITS));
   end
 

@@ -185,7 +185,7 @@ module tfu_return_port
 
   // credits keep every buffer within its entries
   for (genvar c = 0; c < COLUMNS; c++) begin : g_check
-    buffer_not_overrun: assert property (@(posedge clk) disable iff (!reset_n)
+    buffer_not_overrun: assert property (@(posedge clk) disable iff ((core_rst_n !== 1'b1) || (reset_n !== 1'b1))
       push[c] |-> (count[c] < COUNT_BITS'(ENTRIES)) | pop[c]);
   end
 

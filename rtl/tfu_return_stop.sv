@@ -150,7 +150,7 @@ module tfu_return_stop
   end
 
   // the side register never holds two quads
-  one_waiting_quad: assert property (@(posedge clk) disable iff (!reset_n)
+  one_waiting_quad: assert property (@(posedge clk) disable iff ((core_rst_n !== 1'b1) || (reset_n !== 1'b1))
     wait_valid |-> ~&take);
 
 endmodule
