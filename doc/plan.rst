@@ -19,9 +19,9 @@ cycle, against a peak of two.
 Everything visible at the ports and registers is specified in "Bochnia-TFU
 interface", and this plan does not repeat its tables. Two small protocol
 models, described in "Bochnia-TFU protocol models", cover the miss and fill
-traffic and the bank's replay rules. Figures marked as estimates below come from hand
-calculation or from the SRAMs' typical-only timing views, and the run records
-hold the measured ones.
+traffic and the bank's replay rules. Figures marked as estimates below come
+from hand calculation or from the SRAMs' typical-only timing views, and the
+run records hold the measured ones.
 
 Levels and names
 ----------------
@@ -198,7 +198,9 @@ gap is between an allocation in B2 and its filling mark a few cycles later,
 and the miss entries cover it. B2 compares its tile with every live entry,
 and a match is treated as "filling". A live entry in the same set also keeps
 its way from being a victim. These compares read registers only, so no
-bypass or stall of the tag SRAM is needed.
+bypass or stall of the tag SRAM is needed. A lookup that reads the victim's
+old entry in that gap still hits the old tile, which is safe because no fill
+word can reach the way before the mark.
 
 Replay queue
 ~~~~~~~~~~~~
@@ -308,13 +310,14 @@ Demand input
 
 Each demand port has a head register at the west edge with a skid register
 behind it. A demand is decoded to its bank with the current hash on its way
-into the head, which drives the request bus as soon as that bank has a
-demand credit. The skid lets ``demandN_ready`` come straight from a flop, so
-it never depends on ``demandN_valid``. Each bank has ``DEMAND_CREDITS`` (8)
-credits, shared by both ports, and both ports may take a credit of the same
-bank in one cycle. With one credit left the ports take it in turn. Ready is low during the core reset, until the first
-configuration has arrived, while the ports are closed for a drain and while
-``CTRL.demand`` is clear. The STALLS counter counts here.
+into the head, which drives the request bus as soon as that bank has a demand
+credit. The skid lets ``demandN_ready`` come straight from a flop, so it never
+depends on ``demandN_valid``. Each bank has ``DEMAND_CREDITS`` (8) credits,
+shared by both ports, and both ports may take a credit of the same bank in one
+cycle. With one credit left the ports take it in turn. Ready is low during the
+core reset, until the first configuration has arrived, while the ports are
+closed for a drain and while ``CTRL.demand`` is clear. The STALLS counter
+counts here.
 
 Request stops
 ~~~~~~~~~~~~~
@@ -337,16 +340,17 @@ Footprint predictor
 
 The predictor sits at the south centre. A record passes an input stage (head
 and skid), a stage that shifts the box corner by the motion vector, and a
-stage that enumerates the ``(width + 1) * (height + 1)`` tiles at the
-record's mip level, builds each tile address as "Bochnia-TFU interface" gives
-it and hashes it to its bank. The dispatch stage then sends the first waiting
-tile of every bank, at most one prefetch per bank per cycle. A record therefore takes as many cycles as
-the largest number of its tiles in one bank, at least one and two for a full
-4x4 box under hash 0. Each bank has ``PREFETCH_DEPTH`` prefetch credits,
-returned by its ``prefetch_credit``. ``predictor_ready`` is low while the next
-record cannot start, in reset and while the ports are closed. With
-``CTRL.prefetch`` clear, records are accepted and dropped. Every accepted
-record sends ``record_tick`` to every bank.
+stage that enumerates the ``(width + 1) * (height + 1)`` tiles at the record's
+mip level, builds each tile address as "Bochnia-TFU interface" gives it and
+hashes it to its bank. The dispatch stage then sends the first waiting tile of
+every bank, at most one prefetch per bank per cycle. A record therefore takes
+as many cycles as the largest number of its tiles in one bank. A full 4x4 box
+takes four cycles under hash 0, where the bank comes from the tile's x alone,
+and two to four under the other hashes. Each bank has ``PREFETCH_DEPTH``
+prefetch credits, returned by its ``prefetch_credit``. ``predictor_ready`` is
+low while the next record cannot start, in reset and while the ports are
+closed. With ``CTRL.prefetch`` clear, records are accepted and dropped. Every
+accepted record sends ``record_tick`` to every bank.
 
 Return stops and west-edge buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,12 +382,12 @@ Fill arbiter
 The fill arbiter sits at the east edge. Each bank has a two-entry miss buffer
 there, written by its ``miss_valid`` and returning ``miss_credit`` when an
 entry leaves. The arbiter takes the buffers round-robin onto
-``l2_request_data`` with the ID ``{bank, entry}``. Fill beats enter a
-two-entry skid buffer, which gives a registered ``l2_fill_ready``. The head
-beat leaves only with a fill credit of its bank (``FILL_CREDITS``, 4 per
-bank), and ready falls once both skid entries are full, which happens while
-the head has no credit. Beats run west on the fill bus, registered at
-each column stop, to the bank named by the ID with ``fill_entry = ID[2:0]``.
+``l2_request_data`` with the ID ``{bank, entry}``. Fill beats enter a two-
+entry skid buffer, which gives a registered ``l2_fill_ready``. The head beat
+leaves only with a fill credit of its bank (``FILL_CREDITS``, 4 per bank), and
+ready falls once both skid entries are full, which happens while the head has
+no credit. Beats run west on the fill bus, registered at each column stop, to
+the bank named by the ID with ``fill_entry = ID[2:0]``.
 
 Register block and handshakes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -433,13 +437,15 @@ runs this sequence before it acknowledges:
 #. switch the hash and reopen the ports,
 #. acknowledge, which clears ``STATUS.busy``.
 
-The 15 cycles cover the registers between a bank's ``idle`` and the check,
-so an ``idle`` from before the invalidate cannot be taken for the end of the
+The 15 cycles cover the registers between a bank's ``idle`` and the check, so
+an ``idle`` from before the invalidate cannot be taken for the end of the
 sweep. After a core reset the ports stay closed until the configuration has
 arrived and the unit has been quiet for 15 cycles after the banks' sweeps,
-about 100 cycles in all. The counters sum the banks'
-event pulses through registers along the way, which is enough because a
-count needs to be exact only once the unit is quiet.
+about 100 cycles in all. The counters sum the banks' event pulses through
+registers along the way, and each is split into two 16-bit halves with the
+carry registered between them. A snapshot adds the carry still in flight. The
+counts lag their events by a few cycles, which is enough because a count needs
+to be exact only once the unit is quiet.
 
 Latency and throughput
 ----------------------
@@ -644,13 +650,18 @@ the RTL. Each chain holds flops of one clock only, and none holds more than
      - length (estimate)
    * - 0 to 47
      - bank ``b`` on chains ``6b`` to ``6b+5``, on its own pins
-     - about 1,000 (6,000 flops a bank)
+     - about 900 (5,409 flops a bank at first synthesis)
    * - 48 to 52
      - the top's ``core_clk`` flops
-     - under 1,000
+     - about 2,410 (12,046 flops at first synthesis)
    * - 53
      - the top's ``fabric_clk`` flops
-     - a few hundred
+     - 91
+
+Five chains cannot hold the top's core flops within the 1,500 limit. That
+needs at least nine chains (12,046 / 1,500), or fewer than 7,500 flops. Both
+ways change the unit, either the scan ports of "Bochnia-TFU interface" or the
+spine's registers, so the limit is open for now.
 
 Both clocks shift at 10 ns. Clock gates are the kit's ``ICGx1_ASAP7_75t_L``
 inside ``tfu_clock_gate``, with its test enable on ``scan_en``, so gated
@@ -683,14 +694,21 @@ ratio makes it 170.64 um wide, a core of 169.56 um or 3,140 sites.
      - 3,046 um2
    * - left for standard cells and taps
      - about 4,670 um2
-   * - expected at synthesis (estimate, 26,000 cells, 6,000 flops)
+   * - planned at synthesis (estimate, 26,000 cells, 6,000 flops)
      - about 4,100 um2
+   * - first synthesis of the RTL, untimed (15,978 cells, 5,409 flops)
+     - 2,475 um2
    * - after the clock tree and repair (plus 10 to 15%)
-     - 4,500 to 4,700 um2
+     - 2,700 to 2,850 um2
 
-The expected area gives 53% to 54%. Utilization is measured on the routed
-partition. If it stays short of 54% with the design complete, the figure and
-this cause are listed, and no logic is added to fill the outline.
+The planned area would have given 53% to 54%. The RTL came out at about 60%
+of it. The flops are close to the plan (5,409 against 6,000), but the logic
+between them is about half of what we assumed (about 10,500 cells against
+20,000). The routed partition is therefore expected at
+about 40% utilization. Utilization is measured on the routed partition, and
+if it stays short of 54% the figure and this cause are listed as a miss. No
+logic is added to fill the outline, and the outline stays at the height that
+the data SRAM sets.
 
 The data SRAMs stand upright at the two short ends, way 0 at the west end
 mirrored (MY) and way 1 at the east end (R0). Their pins are on one vertical
@@ -736,6 +754,32 @@ the one abstract faces the spine from both sides.
 
 The die is therefore about 718 x 235 um, and the figures follow the
 partition's final abstract.
+
+The top's own logic came out far above its estimate of about 16,000 cells. Its
+first synthesis gave 38,919 cells and 12,155 flops (6,252 um2), and nearly
+all the flops are the registers that the spine needs so that no wire crosses
+it and returns in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - flops
+   * - west-edge return buffers and output registers, both ports
+     - 4,810
+   * - request and return stops, four columns
+     - 4,476
+   * - fill arbiter (miss buffers, skid, fill bus)
+     - 1,511
+   * - predictor
+     - 595
+   * - counters, demand inputs, credits, configuration, registers
+     - about 760
+
+That is over the top's cell limit of 32,000, and it sets the scan chain
+lengths below. The spine has room for the cells (about 6,250 um2 in some
+48,000 um2 of spine and channels).
 
 The spine's height comes from its wire count (DR9). About 1,374 wires run
 along it west of column 1, mostly the four 265-bit column buses, the fill bus
