@@ -60,6 +60,7 @@ module tfu
   output logic                   ahb_hresp
 );
 
+  // west-edge buffer entries per column and return port
   localparam int RETURN_ENTRIES = 2;
 
   // resets
@@ -80,8 +81,6 @@ module tfu
     .test_mode   (test_mode),
     .reset_out_n (fabric_reset_n)
   );
-
-  // nets
 
   // configuration in effect
   logic                   demand_open;
@@ -133,7 +132,7 @@ module tfu
   logic [BANKS-1:0]       prefetch_credit;
   logic [BANKS-1:0]       fill_credit;
   logic [BANKS-1:0]       banks_idle;
-  logic [BANKS-1:0][5:0]  bank_events;
+  logic [BANKS-1:0][5:0]  counted_events;
 
   // column buses
   logic [COLUMNS-1:0][1:0]             column_arrive;
@@ -286,7 +285,7 @@ module tfu
       .idle_out             ({banks_idle[c+4], banks_idle[c]}),
       .miss_valid_out       ({miss_valid[c+4], miss_valid[c]}),
       .miss_data_out        ({miss_data[c+4], miss_data[c]}),
-      .events_out           ({bank_events[c+4], bank_events[c]})
+      .events_out           ({counted_events[c+4], counted_events[c]})
     );
 
     // the south bank shares the north bank's copies
@@ -650,7 +649,7 @@ module tfu
   tfu_counters u_counters (
     .clk                  (core_clk),
     .core_rst_n           (core_reset_n),
-    .bank_events          (bank_events),
+    .bank_events          (counted_events),
     .stalls               (stalls),
     .snapshot_request     (snapshot_request),
     .snapshot_index       (snapshot_index),
