@@ -1,3 +1,10 @@
+// The bank looks up 2x2 quads in a two-way cache of 128 tiles and returns
+// them as FP16 RGBA. An arbiter issues one operation per cycle into a fixed
+// pipeline: B1 addresses the tag and reuse SRAMs, B2 compares the tags and
+// launches the data read, B3 decides misses and hazards and converts the
+// data, and B4 is the return buffer. Nothing in the pipeline stalls, so a
+// demand that can't finish goes to the replay queue and comes back through
+// the arbiter.
 module tfu_bank
   import tfu_pkg::*;
 (
@@ -49,15 +56,6 @@ module tfu_bank
   output logic                      event_replay,
   output logic                      event_parity
 );
-
-
-  // The bank looks up 2x2 quads in a two-way cache of 128 tiles and returns
-  // them as FP16. An arbiter feeds one operation per cycle into a fixed
-  // pipeline: B1 addresses the tag and reuse SRAMs, B2 compares tags and
-  // launches the data read, B3 converts the data and B4 is the return
-  // buffer. Misses, fills and hazards never stall the pipeline; a demand
-  // that can't finish goes to the replay queue and comes back through the
-  // arbiter.
 
   // Pipeline operations
   localparam logic [2:0] OP_NONE = 3'd0;
@@ -111,12 +109,14 @@ module tfu_bank
   logic [2:0]             b2_entry;
 
   logic                   b3_valid;
+  logic [2:0]             b3_op;
+  logic [DEMAND_BITS-1:0] b3_record;
+  logic                   b3_starved;
   logic                   b3_way;
-  logic [TILE_BITS-1:0]   b3_tile;
-  logic                   b3_port;
-  logic [7:0]             b3_tag;
-  logic                   b3_swap_rb;
-  logic                   b3_alpha_one;
+  logic [1:0]             b3_hit;
+  logic                   b3_blocked;
+  logic [1:0][27:0]       b3_tag_data;
+  logic [20:0]            b3_reuse_data;
 
   // Demand queue
   logic                                        demand_pick;
@@ -183,7 +183,7 @@ module tfu_bank
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .enqueue            (replay_enqueue),
-    .enqueue_data       (b2_record),
+    .enqueue_data       (b3_record),
     .enqueue_ready      (replay_ready),
     .enqueue_wait_fill  (replay_wait_fill),
     .enqueue_entry      (replay_entry),
@@ -194,7 +194,7 @@ module tfu_bank
     .release_entry      (b2_entry),
     .release_set        (b2_record[16:11]),
     .leave_valid        (b3_valid),
-    .leave_set          (b3_tile[8:3]),
+    .leave_set          (b3_record[16:11]),
     .entry_free         (entry_free),
     .issue              (replay_pick),
     .issue_valid        (replay_valid),
@@ -234,12 +234,12 @@ module tfu_bank
     .clk             (core_clk),
     .rst_n           (rst_n),
     .allocate        (allocate),
-    .allocate_tile   (b2_record[41:8]),
+    .allocate_tile   (b3_record[41:8]),
     .allocate_way    (allocate_way),
     .allocate_time   (allocate_time),
     .free_valid      (free_valid),
     .free_index      (free_index),
-    .lookup_tile     (b2_record[41:8]),
+    .lookup_tile     (b3_record[41:8]),
     .lookup_match    (miss_match),
     .lookup_index    (miss_match_index),
     .lookup_filling  (way_filling),
@@ -351,6 +351,8 @@ module tfu_bank
   always_comb begin
     demand_held = (b1_op == OP_DEMAND) && b1_starved && (b1_record[16:11] == demand_head_set);
     if ((b2_op == OP_DEMAND) && b2_starved && (b2_record[16:11] == demand_head_set))
+      demand_held = 1'b1;
+    if ((b3_op == OP_DEMAND) && b3_starved && (b3_record[16:11] == demand_head_set))
       demand_held = 1'b1;
     for (int i = 0; i < DEMAND_CREDITS; i++) begin
       if (replay_entry_starved[i] && replay_entry_tile[i][8:3] == demand_head_set)
@@ -553,41 +555,18 @@ module tfu_bank
   end
 
   // B2: tag compare and data read
-  logic                       b2_demand;
-  logic                       b2_prefetch;
-  logic [1:0]                 hit;
-  logic                       parity_error;
-  logic                       victim_valid;
-  logic                       victim_valid_without_queue;
-  logic                       victim_way;
-  logic [1:0][REUSE_BITS-1:0] stored_time;
-  logic [DEMAND_CREDITS+1:0]  other_valid;
-  logic [DEMAND_CREDITS+1:0][TILE_BITS-1:0] other_tile;
+  logic       b2_demand;
+  logic       b2_prefetch;
+  logic [1:0] b2_hit;
 
   assign b2_demand = b2_op == OP_DEMAND;
   assign b2_prefetch = b2_op == OP_PREFETCH;
 
-  assign other_valid = {b1_op == OP_DEMAND, b3_valid, replay_entry_valid};
-  assign other_tile = {b1_record[41:8], b3_tile, replay_entry_tile};
-
-  tfu_bank_lookup u_lookup (
-    .tag_data                   (tag_read_data),
-    .reuse_data                 (reuse_read_data),
-    .tile                       (b2_record[41:11]),
-    .now                        (now),
-    .queue_valid                (demand_entry_valid),
-    .queue_tile                 (demand_entry_tile),
-    .other_valid                (other_valid),
-    .other_tile                 (other_tile),
-    .filling                    (way_filling),
-    .ignore_queue               (b2_starved),
-    .hit                        (hit),
-    .parity_error               (parity_error),
-    .victim_valid               (victim_valid),
-    .victim_valid_without_queue (victim_valid_without_queue),
-    .victim_way                 (victim_way),
-    .stored_time                (stored_time)
-  );
+  for (genvar w = 0; w < 2; w++) begin : g_compare
+    assign b2_hit[w] = ~^tag_read_data[w]
+                     & (tag_read_data[w][26:25] == STATE_VALID)
+                     & (tag_read_data[w][24:0] == b2_record[41:17]);
+  end
 
   // Fill words own their way in this cycle. A demand that hits the way
   // being written goes round the replay queue again, ready at once.
@@ -595,9 +574,9 @@ module tfu_bank
   logic       read_launch;
   logic       read_blocked;
 
-  assign read_way = {2{b2_demand}} & hit & ~fill_write_way;
+  assign read_way = {2{b2_demand}} & b2_hit & ~fill_write_way;
   assign read_launch = |read_way;
-  assign read_blocked = b2_demand & |(hit & fill_write_way);
+  assign read_blocked = b2_demand & |(b2_hit & fill_write_way);
 
   logic [1:0][127:0] data_read_data;
 
@@ -612,19 +591,82 @@ module tfu_bank
     );
   end
 
-  // B2 outcome. Hazards are decided here against the miss entries, which
-  // an allocation writes at the end of its own B2 cycle. The filling state
-  // of a set comes from those entries and not from the tag SRAM, which
-  // bypasses a filling mark still waiting for its B1 slot. A valid entry
-  // read just before its filling mark can still hit; that is safe because
-  // the miss request, and so every fill word, waits for the mark.
-  logic [REUSE_BITS-1:0] b2_distance;
-  logic                  b2_miss;
+  // B2 to B3. The tag and reuse words are registered here so that the
+  // hazard decisions below start from flops.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      b3_valid <= 1'b0;
+      b3_op <= OP_NONE;
+    end else begin
+      b3_valid <= read_launch;
+      b3_op <= (b2_demand || b2_prefetch) ? b2_op : OP_NONE;
+    end
+  end
 
-  assign b2_distance = (b2_demand && b2_record[55:46] == '0) ? hit_reuse : b2_record[55:46];
-  assign allocate_time = now + b2_distance;
+  always_ff @(posedge core_clk) begin
+    b3_record <= b2_record;
+    b3_starved <= b2_starved;
+    b3_way <= read_way[1];
+    b3_hit <= b2_hit;
+    b3_blocked <= read_blocked;
+    b3_tag_data <= tag_read_data;
+    b3_reuse_data <= reuse_read_data;
+  end
+
+  // B3: hazards, victim and miss entry. They are decided here on registered
+  // copies of the B2 reads, one cycle after the compare. This is equivalent
+  // to deciding in B2 because every state they read is taken in this same
+  // cycle: the miss entries, the pins of B1, B2 and the replay queue, and a
+  // release by a valid mark now in B2, which the replay queue applies to
+  // the entry it writes. The demand that left B3 a cycle ago had already
+  // read its data and needs no pin.
+  //
+  // The filling state of a set comes from the miss entries and not from the
+  // tag SRAM, which bypasses a filling mark still waiting for its B1 slot.
+  // A valid entry read just before its filling mark can still hit in B2;
+  // that is safe because the miss request, and so every fill word, waits
+  // for the mark.
+  logic                       b3_demand;
+  logic                       b3_prefetch;
+  logic                       parity_error;
+  logic                       victim_valid;
+  logic                       victim_valid_without_queue;
+  logic                       victim_way;
+  logic [1:0][REUSE_BITS-1:0] stored_time;
+  logic [DEMAND_CREDITS+1:0]  other_valid;
+  logic [DEMAND_CREDITS+1:0][TILE_BITS-1:0] other_tile;
+
+  assign b3_demand = b3_op == OP_DEMAND;
+  assign b3_prefetch = b3_op == OP_PREFETCH;
+
+  assign other_valid = {b1_op == OP_DEMAND, b2_demand, replay_entry_valid};
+  assign other_tile = {b1_record[41:8], b2_record[41:8], replay_entry_tile};
+
+  tfu_bank_lookup u_lookup (
+    .tag_data                   (b3_tag_data),
+    .reuse_data                 (b3_reuse_data),
+    .set                        (b3_record[16:11]),
+    .now                        (now),
+    .queue_valid                (demand_entry_valid),
+    .queue_tile                 (demand_entry_tile),
+    .other_valid                (other_valid),
+    .other_tile                 (other_tile),
+    .filling                    (way_filling),
+    .ignore_queue               (b3_starved),
+    .parity_error               (parity_error),
+    .victim_valid               (victim_valid),
+    .victim_valid_without_queue (victim_valid_without_queue),
+    .victim_way                 (victim_way),
+    .stored_time                (stored_time)
+  );
+
+  logic [REUSE_BITS-1:0] b3_distance;
+  logic                  b3_miss;
+
+  assign b3_distance = (b3_demand && b3_record[55:46] == '0) ? hit_reuse : b3_record[55:46];
+  assign allocate_time = now + b3_distance;
   assign allocate_way = victim_way;
-  assign b2_miss = !(|hit) && !miss_match;
+  assign b3_miss = !(|b3_hit) && !miss_match;
   assign release_valid = b2_op == OP_VALID;
   assign entry_free = free_valid | release_valid;
 
@@ -636,10 +678,10 @@ module tfu_bank
     replay_entry = miss_match_index;
     replay_wait_set = 1'b0;
     replay_wait_entry = 1'b0;
-    replay_starved = b2_starved;
-    if (b2_demand && !read_launch) begin
+    replay_starved = b3_starved;
+    if (b3_demand && !b3_valid) begin
       replay_enqueue = 1'b1;
-      if (read_blocked) begin
+      if (b3_blocked) begin
         replay_ready = 1'b1;
       end else if (miss_match) begin
         replay_wait_fill = 1'b1;
@@ -657,20 +699,23 @@ module tfu_bank
         replay_entry = free_index;
       end
     end
-    if (b2_prefetch && b2_miss && victim_valid && free_valid)
+    if (b3_prefetch && b3_miss && victim_valid && free_valid)
       allocate = 1'b1;
   end
 
-  // Hit reuse update, built from this lookup's read of the reuse word
-  logic                       hit_way;
+  // Hit reuse update, built from this lookup's read of the reuse word. An
+  // allocation's write in B1 or B2 came after that read, so the update is
+  // dropped rather than let it undo the allocation's distance.
+  logic hit_update_stale;
 
-  assign hit_way = hit[1];
-  assign hit_update = read_launch || (b2_prefetch && |hit);
-  assign hit_update_set_next = b2_record[16:11];
+  assign hit_update_stale = ((b1_op == OP_REUSE) && (b1_record[16:11] == b3_record[16:11]))
+                          || ((b2_op == OP_REUSE) && (b2_record[16:11] == b3_record[16:11]));
+  assign hit_update = (b3_valid || (b3_prefetch && |b3_hit)) && !hit_update_stale;
+  assign hit_update_set_next = b3_record[16:11];
 
   always_comb begin
     hit_update_times_next = stored_time;
-    hit_update_times_next[hit_way] = allocate_time;
+    hit_update_times_next[b3_hit[1]] = allocate_time;
   end
 
   // Events
@@ -684,38 +729,22 @@ module tfu_bank
       event_parity <= 1'b0;
     end else begin
       event_hit <= read_launch;
-      event_miss <= allocate && b2_demand;
-      event_prefetch <= allocate && b2_prefetch;
-      event_drop <= b2_prefetch && !(|hit) && !(b2_miss && victim_valid && free_valid);
+      event_miss <= allocate && b3_demand;
+      event_prefetch <= allocate && b3_prefetch;
+      event_drop <= b3_prefetch && !(|b3_hit) && !(b3_miss && victim_valid && free_valid);
       // A read blocked by a fill word is retried, not counted as a replay
-      event_replay <= replay_enqueue && !read_blocked;
-      event_parity <= (b2_demand || b2_prefetch) && parity_error;
+      event_replay <= replay_enqueue && !b3_blocked;
+      event_parity <= (b3_demand || b3_prefetch) && parity_error;
     end
   end
 
   // B3: conversion into the return buffer
-  always_ff @(posedge core_clk) begin
-    if (!rst_n)
-      b3_valid <= 1'b0;
-    else
-      b3_valid <= read_launch;
-  end
-
-  always_ff @(posedge core_clk) begin
-    b3_way <= read_way[1];
-    b3_tile <= b2_record[41:8];
-    b3_port <= b2_record[56];
-    b3_tag <= b2_record[7:0];
-    b3_swap_rb <= b2_record[44];
-    b3_alpha_one <= b2_record[45];
-  end
-
   logic [255:0] b3_quad;
 
   tfu_bank_convert u_convert (
     .word      (data_read_data[b3_way]),
-    .swap_rb   (b3_swap_rb),
-    .alpha_one (b3_alpha_one),
+    .swap_rb   (b3_record[44]),
+    .alpha_one (b3_record[45]),
     .quad      (b3_quad)
   );
 
@@ -741,7 +770,7 @@ module tfu_bank
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .write        (b3_valid),
-    .write_data   ({b3_port, b3_tag, b3_channels}),
+    .write_data   ({b3_record[56], b3_record[7:0], b3_channels}),
     .return_valid (return_valid),
     .return_ready (return_ready),
     .return_data  (return_stored),
@@ -769,7 +798,7 @@ module tfu_bank
            && demand_empty && prefetch_empty && replay_empty && !miss_live && fill_empty
            && (b1_op == OP_NONE || b1_op == OP_HIT_REUSE)
            && (b2_op == OP_NONE || b2_op == OP_HIT_REUSE)
-           && !b3_valid && return_empty;
+           && b3_op == OP_NONE && return_empty;
     end
   end
 

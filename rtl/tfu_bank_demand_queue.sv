@@ -21,56 +21,69 @@ module tfu_bank_demand_queue
   output logic                             empty
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  // The queue shifts towards entry 0 on every pop, so that the head the
+  // arbiter reads is a register. The late pop only picks between two next
+  // states that are formed beforehand.
+  logic [DEMAND_BITS-1:0] entries [DEPTH];
+  logic [DEPTH-1:0]       valid;
 
-  function automatic logic [POINTER_BITS-1:0] next(input logic [POINTER_BITS-1:0] pointer);
-    return (int'(pointer) == DEPTH - 1) ? '0 : pointer + 1'b1;
+  // Next state with and without a pop
+  logic [DEMAND_BITS-1:0] next_kept [DEPTH];
+  logic [DEMAND_BITS-1:0] next_shifted [DEPTH];
+  logic [DEPTH-1:0]       valid_kept;
+  logic [DEPTH-1:0]       valid_shifted;
+
+  function automatic logic [DEPTH-1:0] with_writes(input logic [DEPTH-1:0] occupied,
+                                                   input logic first, input logic second);
+    logic [DEPTH-1:0] result;
+    logic             first_done;
+    logic             second_done;
+    result = occupied;
+    first_done = !first;
+    second_done = !second;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (!occupied[i] && !first_done) begin
+        result[i] = 1'b1;
+        first_done = 1'b1;
+      end else if (!occupied[i] && !second_done) begin
+        result[i] = 1'b1;
+        second_done = 1'b1;
+      end
+    end
+    return result;
   endfunction
 
-  logic [DEMAND_BITS-1:0]  entries [DEPTH];
-  logic [DEPTH-1:0]        valid;
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS-1:0] second_slot;
-
-  assign second_slot = write0 ? next(write_pointer) : write_pointer;
-
-  // Pointers and valids
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= '0;
-      write_pointer <= '0;
-      read_pointer <= '0;
-    end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (pop && int'(read_pointer) == i)
-          valid[i] <= 1'b0;
-        if ((write0 && int'(write_pointer) == i) || (write1 && int'(second_slot) == i))
-          valid[i] <= 1'b1;
-      end
-      if (write1)
-        write_pointer <= next(second_slot);
-      else if (write0)
-        write_pointer <= next(write_pointer);
-      if (pop)
-        read_pointer <= next(read_pointer);
-    end
-  end
-
-  // Entries
-  always_ff @(posedge clk) begin
+  always_comb begin
+    logic [DEPTH-1:0] shifted;
+    shifted = valid >> 1;
+    valid_kept = with_writes(valid, write0, write1);
+    valid_shifted = with_writes(shifted, write0, write1);
     for (int i = 0; i < DEPTH; i++) begin
-      if (write0 && int'(write_pointer) == i)
-        entries[i] <= data0;
-      else if (write1 && int'(second_slot) == i)
-        entries[i] <= data1;
+      next_kept[i] = entries[i];
+      next_shifted[i] = (i == DEPTH - 1) ? entries[i] : entries[(i + 1) % DEPTH];
+      if (!valid[i] && valid_kept[i])
+        next_kept[i] = (write0 && (i == 0 || valid[(i + DEPTH - 1) % DEPTH])) ? data0 : data1;
+      if (!shifted[i] && valid_shifted[i])
+        next_shifted[i] = (write0 && (i == 0 || shifted[(i + DEPTH - 1) % DEPTH])) ? data0 : data1;
     end
   end
 
-  assign head_valid = valid[read_pointer];
-  assign head_data = entries[read_pointer];
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      valid <= '0;
+    else
+      valid <= pop ? valid_shifted : valid_kept;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++)
+      entries[i] <= pop ? next_shifted[i] : next_kept[i];
+  end
+
+  assign head_valid = valid[0];
+  assign head_data = entries[0];
   assign entry_valid = valid;
-  assign empty = ~|valid;
+  assign empty = !valid[0];
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++)
@@ -78,7 +91,9 @@ module tfu_bank_demand_queue
   end
 
   // Credits keep the queue from overflowing
-  write0_free: assert property (@(posedge clk) disable iff (!rst_n) write0 |-> !valid[write_pointer]);
-  write1_free: assert property (@(posedge clk) disable iff (!rst_n) write1 |-> !valid[second_slot]);
+  one_write_fits: assert property (@(posedge clk) disable iff (!rst_n)
+                                   (write0 ^ write1) |-> !valid[DEPTH-1] || pop);
+  two_writes_fit: assert property (@(posedge clk) disable iff (!rst_n)
+                                   (write0 && write1) |-> !valid[DEPTH-2] || (pop && !valid[DEPTH-1]));
 
 endmodule

@@ -44,27 +44,45 @@ module tfu_bank_fill
   // Head beat
   logic         head_valid;
   logic [2:0]   head_entry;
-  logic [255:0] head_beat;
   logic         head_accept;
   logic         head_drop;
   logic         head_done;
 
   assign head_valid = valid[read_pointer];
   assign head_entry = beat_entries[read_pointer];
-  assign head_beat = beats[read_pointer];
   assign head_accept = head_valid & entry_accept[head_entry];
   assign head_drop = head_valid & ~entry_accept[head_entry];
   assign head_done = head_drop | (head_accept & second_word);
 
-  // Word of quad {beat, second_word}: rows 2*beat and 2*beat+1, texels 2*second_word and up
-  logic [5:0] head_set;
+  // Write commands are issued a cycle ahead into registers, so that the
+  // data SRAM enables and the B2 way check start from flops. A legal beat
+  // always finds its entry marked by then, because the miss request leaves
+  // only after the filling mark.
+  logic [1:0]              command_way;
+  logic [7:0]              command_address;
+  logic [POINTER_BITS-1:0] command_slot;
+  logic                    command_half;
+  logic [255:0]            command_beat;
 
-  assign head_set = entry_tile[head_entry][8:3];
-  assign write_way[0] = head_accept & ~entry_way[head_entry];
-  assign write_way[1] = head_accept & entry_way[head_entry];
-  assign write_address = {head_set, entry_beat[head_entry], second_word};
-  assign write_data = second_word ? {head_beat[255:192], head_beat[127:64]}
-                                  : {head_beat[191:128], head_beat[63:0]};
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      command_way <= '0;
+    else
+      command_way <= {head_accept & entry_way[head_entry], head_accept & ~entry_way[head_entry]};
+  end
+
+  always_ff @(posedge clk) begin
+    command_address <= {entry_tile[head_entry][8:3], entry_beat[head_entry], second_word};
+    command_slot <= read_pointer;
+    command_half <= second_word;
+  end
+
+  // Quad {beat, half} takes texels 2*half and 2*half+1 of both rows in the beat
+  assign command_beat = beats[command_slot];
+  assign write_way = command_way;
+  assign write_address = command_address;
+  assign write_data = command_half ? {command_beat[255:192], command_beat[127:64]}
+                                   : {command_beat[191:128], command_beat[63:0]};
   assign beat_written = head_accept & second_word;
   assign beat_entry = head_entry;
 

@@ -1,4 +1,4 @@
-// B2 tag compare, pins and victim choice
+// Way state, pins and victim choice of a lookup
 module tfu_bank_lookup
   import tfu_pkg::*;
 #(
@@ -7,7 +7,7 @@ module tfu_bank_lookup
 ) (
   input  logic [1:0][27:0]                      tag_data,
   input  logic [20:0]                           reuse_data,
-  input  logic [TILE_BITS-1:3]                  tile,
+  input  logic [SET_BITS-1:0]                   set,
   input  logic [REUSE_BITS-1:0]                 now,
 
   // demands that pin the tile they target
@@ -19,7 +19,6 @@ module tfu_bank_lookup
   input  logic [1:0]                            filling,
   input  logic                                  ignore_queue,
 
-  output logic [1:0]                            hit,
   output logic                                  parity_error,
   output logic                                  victim_valid,
   output logic                                  victim_valid_without_queue,
@@ -30,15 +29,7 @@ module tfu_bank_lookup
   localparam logic [1:0] STATE_FILLING = 2'b01;
   localparam logic [1:0] STATE_VALID = 2'b10;
 
-  // The bank bits tile[2:0] follow from the tag under the bank hash, so
-  // tiles in one bank are told apart by tile[33:3] alone.
-  logic [SET_BITS-1:0] set;
-  logic [TAG_BITS-1:0] tag;
-
-  assign set = tile[8:3];
-  assign tag = tile[33:9];
-
-  // Tag compare, kept short because it launches the data read
+  // Way state
   logic [1:0] parity_ok;
   logic [1:0] way_valid;
   logic [1:0] way_filling;
@@ -47,12 +38,13 @@ module tfu_bank_lookup
     assign parity_ok[w] = ~^tag_data[w];
     assign way_valid[w] = parity_ok[w] & (tag_data[w][26:25] == STATE_VALID);
     assign way_filling[w] = filling[w] | (parity_ok[w] & (tag_data[w][26:25] == STATE_FILLING));
-    assign hit[w] = way_valid[w] & (tag_data[w][24:0] == tag);
   end
 
   assign parity_error = ~&parity_ok;
 
-  // Pins, from the demand queue and from everything else
+  // Pins, from the demand queue and from everything else. The bank bits
+  // tile[2:0] follow from the tag under the bank hash, so tiles in one
+  // bank are told apart by tile[33:3] alone.
   logic [1:0] queue_pin;
   logic [1:0] other_pin;
 
