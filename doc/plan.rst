@@ -117,8 +117,8 @@ The kit's simulation models OR a write into the old word, and the 64x28 one is
 an empty stub. We simulate with our own models under ``tb/models/``, in which
 a write replaces the word and the output is unknown in the cycle after one
 with ``ce_in`` low. The kit has only a typical timing view of these macros,
-so they are timed with a 10% derate, and every SRAM timing figure in this plan
-is an estimate.
+so they are timed with a 10% derate, and the SRAM timing figures in this plan
+are estimates.
 
 Hit pipeline
 ~~~~~~~~~~~~
@@ -325,7 +325,7 @@ Request stops
 The west-edge registers broadcast east along the spine to four request stops
 in one cycle. The stop of column ``c`` serves banks ``c`` and ``c + 4``, and
 registers the requests for its two banks. The link from a stop to its bank
-carries two demand slots and one prefetch slot in every cycle, so no request
+carries two demand slots and one prefetch slot in each cycle, so no request
 waits at a stop outside a credit loop, and a demand wins over a prefetch in
 the bank's arbiter (DR17). The stop also holds the register that brings the
 core reset to its banks, and it registers everything else that passes
@@ -441,7 +441,7 @@ The 15 cycles cover the registers between a bank's ``idle`` and the check, so
 an ``idle`` from before the invalidate cannot be taken for the end of the
 sweep. After a core reset the ports stay closed until the configuration has
 arrived and the unit has been quiet for 15 cycles after the banks' sweeps,
-about 100 cycles in all. The counters sum the banks' event pulses through
+about 90 cycles in all. The counters sum the banks' event pulses through
 registers along the way, and each is split into two 16-bit halves with the
 carry registered between them. A snapshot adds the carry still in flight. The
 counts lag their events by a few cycles, which is enough because a count needs
@@ -508,7 +508,8 @@ Column
   A column bus carries one quad per cycle. A west-edge credit is spent when
   the stop takes a quad (cycle 7) and is back in the stop's counter for
   cycle 10, so two entries carry ``2 / 3 = 0.67`` quads per cycle from one
-  column to one port.
+  column to one port. Both ports together get less than the bus's full rate,
+  because the stop offers ready only while both ports have a credit.
 Port
   Each return port takes one quad per cycle.
 
@@ -521,6 +522,27 @@ working on different tiles keep four to eight banks busy, which could carry
 new, 1.5 quads per cycle is 0.375 tiles or 0.75 beats per cycle, within the
 fill port's one beat per cycle. The testbench's workload run measures the
 rate and prints ``FIGURE quads_per_cycle X``, which must be 1.5 or more.
+
+We checked the loops with a short scratch simulation of the RTL, hits only,
+with every return port ready. It is not part of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - traffic
+     - quads per cycle
+   * - one bank, from both ports
+     - 0.80
+   * - one column (banks 0 and 4), to one port
+     - 0.67
+   * - one column, to both ports
+     - 0.78
+   * - four banks in two columns, tiles taken in turn, both ports
+     - 2.00
+
+The same run saw ``return_valid`` sampled high at edge 9 after an
+uncontended hit, and the demand ports open 88 cycles after the reset ended.
 
 Credits and buffer depths
 -------------------------
@@ -537,7 +559,7 @@ count the registers of the RTL.
      - why it is enough
    * - demand, per bank
      - 8
-     - A demand inside a bank is in exactly one place (demand queue, B1 to
+     - A demand inside a bank is in one place only (demand queue, B1 to
        B3, replay queue or return buffer) until its quad leaves, and only then
        is its credit returned. The demand queue, the replay queue and the
        return buffer have 8 entries each, so none overflows even when all 8
