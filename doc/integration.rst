@@ -71,8 +71,8 @@ must therefore present any beat of a pre-reset request before the TFU's
 
 After the core reset ends, ``l2_fill_ready`` rises first. The demand and
 predictor ports open only after the core has fetched its configuration from
-the register block and every bank has cleared its tags, which takes about a
-hundred ``core_clk`` cycles. The filter simply waits for ``demandN_ready``.
+the register block and every bank has cleared its tags, which takes about 90
+``core_clk`` cycles. The filter simply waits for ``demandN_ready``.
 
 A fabric reset alone leaves traffic running. If the reset values select a
 different bank hash from the one in use, the demand ports stop briefly while
