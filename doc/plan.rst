@@ -138,14 +138,15 @@ A demand goes through four stages after the bank's demand queue.
        replayed demand, a new demand from the demand queue, a prefetch, and
        last a pending reuse-distance update of a hit.
    * - B2
-     - Both ways' tag words are checked and compared, the way is chosen and
-       the data SRAM read is launched in the same cycle. Hazards against the
-       miss entries are decided here, and misses take a victim and a miss
-       entry.
+     - Both ways' tag words are checked and compared, and for a demand that
+       hits, the way is chosen and the data SRAM read is launched in the same
+       cycle. The tag and reuse words are registered for B3.
    * - B3
-     - The data word is converted from RGBA8 UNORM to FP16 (nearest to
-       ``v/255``, ties to even), ``swap_rb`` and ``alpha_one`` are applied,
-       and the quad is registered.
+     - Misses and hazards are decided on the registered words: the compare
+       with the miss entries, the pins, the victim, the miss entry and the
+       replay cause. Beside that, the data word is converted from RGBA8 UNORM
+       to FP16 (nearest to ``v/255``, ties to even), ``swap_rb`` and
+       ``alpha_one`` are applied, and the quad is registered.
    * - B4
      - The quad waits in the return buffer at the partition's pins.
 
@@ -157,22 +158,31 @@ every hit and use up one of the two spare cycles between the 9-cycle hit and
 the 11-cycle bound, which we hold for a spine stage that layout may need.
 Reading both data ways beside the tags instead would double the data SRAM
 power and block fills on both ways at once. We therefore keep only the
-compare, the select and the address mux on this path.
+compare, the select and the address mux on this path, and the hazard
+decisions wait for B3.
+
+Deciding the hazards in B3 gives the same result as deciding them in B2,
+because everything they read is taken in the B3 cycle itself: the miss
+entries, the pins of the demand queue, B1, B2 and the replay queue, and a
+release by a valid mark that is in B2 at that moment, which the replay queue
+applies to the entry it is writing. A demand that left B3 the cycle before has
+already read its data and needs no pin.
 
 The reuse-distance SRAM is single-port too. At allocation the filling mark's
 B1 slot reads the set's reuse word, and the slot right behind it writes the
 word back with the new way's time, so nothing can come between the read and
 the write. A hit instead leaves its update in a single pending register,
 which goes to B1 only when nothing else wants the slot. A newer hit replaces
-a pending update, and an allocation in the same set cancels it because it
-was built from an older read. Hit updates can therefore be lost, which only
-weakens the victim choice.
+a pending update. An update is also dropped, pending or new, when an
+allocation writes its set after the hit read the word, since writing it
+would undo the allocation's distance. Hit updates can therefore be lost,
+which only weakens the victim choice.
 
 Miss entries and fills
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each bank has eight miss entries (MSHRs), each holding the tile, way, set,
-the beats received and a live bit. A miss in B2 takes a free entry and a
+the beats received and a live bit. A miss in B3 takes a free entry and a
 victim way, and a filling mark for that way goes to B1 bookkeeping. Only
 after the mark is written does the miss request ``{entry, tile}`` leave on
 ``miss_valid``, against a credit from the east-edge miss buffer, so the mark
@@ -194,8 +204,8 @@ bookkeeping. The entry is freed when that valid mark has passed B2.
 
 Tag writes (marks and the sweep) are made in B1, the stage where lookups read
 the tags, so a lookup always reads every tag write issued before it. The only
-gap is between an allocation in B2 and its filling mark a few cycles later,
-and the miss entries cover it. B2 compares its tile with every live entry,
+gap is between an allocation in B3 and its filling mark a few cycles later,
+and the miss entries cover it. B3 compares its tile with every live entry,
 and a match is treated as "filling". A live entry in the same set also keeps
 its way from being a victim. These compares read registers only, so no
 bypass or stall of the tag SRAM is needed. A lookup that reads the victim's
@@ -205,7 +215,7 @@ word can reach the way before the mark.
 Replay queue
 ~~~~~~~~~~~~
 
-A demand that cannot be served in B2 goes to the replay queue
+A demand that cannot be served goes from B3 to the replay queue
 (``event_replay``), which has one entry per demand credit. Each entry records
 why it waits, and it becomes eligible for B1 again on the event that matches.
 
@@ -230,8 +240,9 @@ the valid mark (DR2 in "Bochnia-TFU design review").
 Pins and victims
 ~~~~~~~~~~~~~~~~
 
-A way is pinned while any demand in the bank's demand queue, in B1 to B3 or
-in the replay queue targets the tile it holds. A way whose tile is filling is
+A way is pinned while any demand in the bank's demand queue, in the pipeline
+or in the replay queue targets the tile it holds (with the decision in B3,
+the pipeline pins come from B1 and B2). A way whose tile is filling is
 never a victim. Of the remaining ways an invalid way is taken first (way 0 if
 both are invalid), then the way with the larger predicted reuse distance, and
 ties go to way 0.
@@ -293,7 +304,7 @@ design review").
 #. Continuous hits on both ways of a set could keep a demand miss to that set
    out without bound. Once such a miss is refused a victim, new demands to
    its set are held out of B1, and pins from the demand queue no longer count
-   for that miss. Pins from B1 to B3 and from the replay queue still count,
+   for that miss. Pins from the pipeline and from the replay queue still count,
    so the set drains and the miss gets a victim in bounded time. If the
    demand-queue pins were the only obstacle, the miss is eligible again at
    once.
@@ -476,7 +487,7 @@ With no contention a hit takes 9 cycles. The demand's transfer is edge 0, and
      - B2, compare, way select, data address
      - bank
    * - 6
-     - B3, FP16 conversion
+     - B3, hazards, FP16 conversion
      - bank
    * - 7
      - B4, return buffer
