@@ -613,19 +613,17 @@ module tfu_bank
     b3_reuse_data <= reuse_read_data;
   end
 
-  // B3: hazards, victim and miss entry. They are decided here on registered
-  // copies of the B2 reads, one cycle after the compare. This is equivalent
-  // to deciding in B2 because every state they read is taken in this same
-  // cycle: the miss entries, the pins of B1, B2 and the replay queue, and a
-  // release by a valid mark now in B2, which the replay queue applies to
-  // the entry it writes. The demand that left B3 a cycle ago had already
-  // read its data and needs no pin.
+  // B3: hazards, victim and miss entry, decided on registered copies of
+  // the B2 reads. This matches a decision in B2 because the state they are
+  // checked against is taken in this same cycle: the miss entries, the
+  // pins of B1, B2 and the replay queue, and a release by a valid mark now
+  // in B2. The demand that left B3 a cycle earlier has read its data and
+  // needs no pin.
   //
-  // The filling state of a set comes from the miss entries and not from the
-  // tag SRAM, which bypasses a filling mark still waiting for its B1 slot.
-  // A valid entry read just before its filling mark can still hit in B2;
-  // that is safe because the miss request, and so every fill word, waits
-  // for the mark.
+  // A set's filling state comes from the miss entries, not the tag SRAM, so
+  // a filling mark still waiting for its B1 slot is bypassed. A valid entry
+  // read just before its filling mark can still hit in B2. That is safe
+  // because the miss request, and so every fill word, waits for the mark.
   logic                       b3_demand;
   logic                       b3_prefetch;
   logic                       parity_error;

@@ -63,7 +63,7 @@ module tfu_bank_lookup
     end
   end
 
-  // Distances; a parity error gives both ways distance 0
+  // Distances, zero for both ways on a parity error
   logic                  reuse_ok;
   logic [REUSE_BITS-1:0] distance [2];
 

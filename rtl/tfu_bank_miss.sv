@@ -5,7 +5,7 @@ module tfu_bank_miss
   input  logic                                    clk,
   input  logic                                    rst_n,
 
-  // allocation in B2
+  // allocation in B3
   input  logic                                    allocate,
   input  logic [TILE_BITS-1:0]                    allocate_tile,
   input  logic                                    allocate_way,
@@ -13,7 +13,7 @@ module tfu_bank_miss
   output logic                                    free_valid,
   output logic [2:0]                              free_index,
 
-  // lookup in B2
+  // lookup in B3
   input  logic [TILE_BITS-1:0]                    lookup_tile,
   output logic                                    lookup_match,
   output logic [2:0]                              lookup_index,

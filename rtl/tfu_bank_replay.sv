@@ -8,7 +8,7 @@ module tfu_bank_replay
   input  logic                             rst_n,
   input  logic                             scan_en,
 
-  // from B2
+  // from B3
   input  logic                             enqueue,
   input  logic [DEMAND_BITS-1:0]           enqueue_data,
   input  logic                             enqueue_ready,
