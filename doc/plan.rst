@@ -683,7 +683,7 @@ the RTL. Each chain holds flops of one clock only, and none holds more than
      - length (estimate)
    * - 0 to 47
      - bank ``b`` on chains ``6b`` to ``6b+5``, on its own pins
-     - about 900 (5,409 flops a bank at first synthesis)
+     - about 920 (5,513 flops a bank)
    * - 48 to 52
      - the top's ``core_clk`` flops
      - about 2,410 (12,046 flops at first synthesis)
@@ -729,19 +729,19 @@ ratio makes it 170.64 um wide, a core of 169.56 um or 3,140 sites.
      - about 4,670 um2
    * - planned at synthesis (estimate, 26,000 cells, 6,000 flops)
      - about 4,100 um2
-   * - first synthesis of the RTL, untimed (15,978 cells, 5,409 flops)
-     - 2,475 um2
+   * - untimed synthesis of the current RTL (16,869 cells, 5,513 flops)
+     - 2,561 um2
    * - after the clock tree and repair (plus 10 to 15%)
-     - 2,700 to 2,850 um2
+     - 2,820 to 2,950 um2
 
-The planned area would have given 53% to 54%. The RTL came out at about 60%
-of it. The flops are close to the plan (5,409 against 6,000), but the logic
-between them is about half of what we assumed (about 10,500 cells against
-20,000). The routed partition is therefore expected at
-about 40% utilization. Utilization is measured on the routed partition, and
-if it stays short of 54% the figure and this cause are listed as a miss. No
-logic is added to fill the outline, and the outline stays at the height that
-the data SRAM sets.
+The planned area would have given 53% to 54%. The RTL came out at about 62% of
+it. The flops are close to the plan (5,513 against 6,000), but the logic
+between them is little more than half of what we assumed (about 11,300 cells
+against 20,000). The routed partition is therefore expected at about 41%
+utilization. Utilization is measured on the routed partition, and if it stays
+short of 54% the figure and this cause are listed as a miss. No logic is added
+to fill the outline, and the outline stays at the height that the data SRAM
+sets.
 
 The data SRAMs stand upright at the two short ends, way 0 at the west end
 mirrored (MY) and way 1 at the east end (R0). Their pins are on one vertical
