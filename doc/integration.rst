@@ -149,7 +149,7 @@ Scan
 
 The macro has 54 scan chains on ``scan_in[53:0]`` and ``scan_out[53:0]``,
 all shifted at 10 ns with ``scan_en`` high. Each chain holds flops of one
-clock only. The bank chains hold about 900 flops each. The top's five core
+clock only. The bank chains hold about 920 flops each. The top's five core
 chains hold about 2,400 each in the first synthesis, over the 1,500-flop
 limit, and the number of chains may still change for that reason.
 
