@@ -67,7 +67,8 @@ that arrives anyway while the demand and predictor ports are still closed is
 accepted and dropped. Once the ports have reopened, a new miss may be given
 the same ID, and a late beat would then be written into the new tile. L2
 must therefore present any beat of a pre-reset request before the TFU's
-``demandN_ready`` first rises again, and preferably none at all.
+``predictor_ready`` or ``demandN_ready`` first rises again, and preferably
+none at all.
 
 After the core reset ends, ``l2_fill_ready`` rises first. The demand and
 predictor ports open only after the core has fetched its configuration from
