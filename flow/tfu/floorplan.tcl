@@ -142,5 +142,11 @@ foreach group [list $predictor $ahb $test] {
 place_pin -pin_name core_clk -layer M7 -location [list $centre 0] -force_to_die_boundary
 place_pins -hor_layers {M4 M6} -ver_layers M7
 
-write_db $::env(RESULTS_DIR)/1_floorplan.odb
-write_def $::env(RESULTS_DIR)/1_floorplan.def
+# scan flops
+# The reset synchronizers' flops have an asynchronous clear and no scan
+# twin, and the first stage of every synchronizer stays off the chains.
+source $::env(COMMON_DIR)/scan.tcl
+scan_swap -enable scan_en -exclude {u_core_reset.* u_fabric_reset.* *_sync.meta*}
+
+write_db $::env(RESULTS_DIR)/2_1_floorplan.odb
+write_def $::env(RESULTS_DIR)/2_1_floorplan.def

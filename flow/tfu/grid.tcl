@@ -104,5 +104,5 @@ puts "grid: $widened M8 strap pieces widened to 3.2 um"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $::env(RESULTS_DIR)/2_grid.odb
-write_def $::env(RESULTS_DIR)/2_grid.def
+write_db $::env(RESULTS_DIR)/2_2_grid.odb
+write_def $::env(RESULTS_DIR)/2_2_grid.def

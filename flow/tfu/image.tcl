@@ -5,8 +5,6 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible true
-gui::set_display_controls "Blockages/*" visible true
-save_image -resolution 0.5 $::env(IMAGE_FILE)
+save_image -width 1500 $::env(IMAGE_FILE)
+save_image -width 1500 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} [file rootname $::env(IMAGE_FILE)]_cells.png

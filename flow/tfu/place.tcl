@@ -1,0 +1,129 @@
+# tfu placement at the functional clock, with estimated wires
+
+source [file dirname [info script]]/setup.tcl
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# port buffers
+buffer_ports
+
+# unit placement guides
+# The placer alone draws the west-edge return buffers and the fill
+# arbiter's miss buffers toward the middle of the spine, between the columns
+# that feed them. We hold those units' registers in inclusive regions at
+# their edges, and their logic follows. The column stops and the predictor
+# land under their partitions and at the south centre unaided. Regions must
+# not overlap, or the legalizer finds no sites for one of them.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set reach [expr {round(70 * $dbu)}]
+
+proc guide {name patterns x_min x_max} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x_min [$core yMin] $x_max [$core yMax]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "guide: $count cells of $patterns in $name"
+}
+
+guide west {u_demand_port* u_return_port*} [$core xMin] [expr {[$core xMin] + $reach}]
+guide east {u_fill_arbiter*} [expr {[$core xMax] - $reach}] [$core xMax]
+
+# first placement
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# scan chains by location
+# Chains 0 to 47 run inside the banks. The top's core_clk flops take chains
+# 48 to 52 and its fabric_clk flops chain 53.
+source $::env(COMMON_DIR)/scan.tcl
+set chains {}
+for {set chain 48} {$chain < 53} {incr chain} {
+  lappend chains [list "scan_in\[$chain\]" "scan_out\[$chain\]" core_clk]
+}
+lappend chains {scan_in[53] scan_out[53] fabric_clk}
+set unchained {u_core_reset.* u_fabric_reset.* *_sync.meta*}
+
+# When the top's flops overflow five chains of 1,500, the miss is reported
+# and the chains are stitched longer, so that placement and timing go on.
+if {[catch {scan_stitch -chains $chains -exclude $unchained -report $reports/3_place_scan.txt} message]} {
+  puts "scan: MISSED $message"
+  scan_stitch -chains $chains -exclude $unchained -max_length 1000000 -report $reports/3_place_scan.txt
+}
+
+# repair
+# A second round follows legalization, which moves a few cells of the
+# guided units far enough to undo the first round's buffering.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+detailed_placement
+check_placement -verbose
+
+# timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+  > $reports/3_place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.txt
+check_setup -verbose
+
+# spine paths of the design review's DR10
+# Credits from the west-edge return buffers run to column 3's stop, and the
+# fill arbiter's beats run west to bank 0 through column 0's stop. Both
+# cross the spine in one cycle.
+set dr10 $reports/3_place_dr10.txt
+set west [get_cells {u_return_port*}]
+set column0 [get_cells {g_column\[0\].u_request_stop.*}]
+set column3 [get_cells {g_column\[3\].u_return_stop.*}]
+set arbiter [get_cells {u_fill_arbiter.*}]
+report_checks -from $west -to $column3 -path_delay max -digits 1 > $dr10
+report_checks -from $arbiter -to $column0 -path_delay max -digits 1 >> $dr10
+report_checks -from $column0 -to [get_pins u_bank0/*] -path_delay max -digits 1 >> $dr10
+report_checks -from [get_pins u_bank0/*] -to $arbiter -path_delay max -digits 1 >> $dr10
+
+# figures
+# Taps and partitions are left out of the cell count. SLVT (the _SL cells)
+# is held to 32% of the cells at each level.
+set cells 0
+set slvt 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+puts [format "place: %d cells, %.0f um2, SLVT %.1f%%, die %.3f x %.3f um, worst slack %.1f ps, TNS %.1f ps" \
+  $cells [expr {$area / $dbu / $dbu}] [expr {100.0 * $slvt / $cells}] \
+  [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v
