@@ -41,12 +41,12 @@ module tfu_bank_demand_queue
     result = occupied;
     first_done = !first;
     second_done = !second;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (!occupied[i] && !first_done) begin
-        result[i] = 1'b1;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (!occupied[slot] && !first_done) begin
+        result[slot] = 1'b1;
         first_done = 1'b1;
-      end else if (!occupied[i] && !second_done) begin
-        result[i] = 1'b1;
+      end else if (!occupied[slot] && !second_done) begin
+        result[slot] = 1'b1;
         second_done = 1'b1;
       end
     end
