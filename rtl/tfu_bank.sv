@@ -109,7 +109,8 @@ module tfu_bank
   logic [2:0]             b2_entry;
 
   logic                   b3_valid;
-  logic [2:0]             b3_op;
+  logic                   b3_demand;
+  logic                   b3_prefetch;
   logic [DEMAND_BITS-1:0] b3_record;
   logic                   b3_starved;
   logic                   b3_way;
@@ -352,7 +353,7 @@ module tfu_bank
     demand_held = (b1_op == OP_DEMAND) && b1_starved && (b1_record[16:11] == demand_head_set);
     if ((b2_op == OP_DEMAND) && b2_starved && (b2_record[16:11] == demand_head_set))
       demand_held = 1'b1;
-    if ((b3_op == OP_DEMAND) && b3_starved && (b3_record[16:11] == demand_head_set))
+    if (b3_demand && b3_starved && (b3_record[16:11] == demand_head_set))
       demand_held = 1'b1;
     for (int i = 0; i < DEMAND_CREDITS; i++) begin
       if (replay_entry_starved[i] && replay_entry_tile[i][8:3] == demand_head_set)
@@ -596,10 +597,12 @@ module tfu_bank
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       b3_valid <= 1'b0;
-      b3_op <= OP_NONE;
+      b3_demand <= 1'b0;
+      b3_prefetch <= 1'b0;
     end else begin
       b3_valid <= read_launch;
-      b3_op <= (b2_demand || b2_prefetch) ? b2_op : OP_NONE;
+      b3_demand <= b2_demand;
+      b3_prefetch <= b2_prefetch;
     end
   end
 
@@ -624,8 +627,6 @@ module tfu_bank
   // a filling mark still waiting for its B1 slot is bypassed. A valid entry
   // read just before its filling mark can still hit in B2. That is safe
   // because the miss request, and so every fill word, waits for the mark.
-  logic                       b3_demand;
-  logic                       b3_prefetch;
   logic                       parity_error;
   logic                       victim_valid;
   logic                       victim_valid_without_queue;
@@ -634,8 +635,6 @@ module tfu_bank
   logic [DEMAND_CREDITS+1:0]  other_valid;
   logic [DEMAND_CREDITS+1:0][TILE_BITS-1:0] other_tile;
 
-  assign b3_demand = b3_op == OP_DEMAND;
-  assign b3_prefetch = b3_op == OP_PREFETCH;
 
   assign other_valid = {b1_op == OP_DEMAND, b2_demand, replay_entry_valid};
   assign other_tile = {b1_record[41:8], b2_record[41:8], replay_entry_tile};
@@ -796,7 +795,7 @@ module tfu_bank
            && demand_empty && prefetch_empty && replay_empty && !miss_live && fill_empty
            && (b1_op == OP_NONE || b1_op == OP_HIT_REUSE)
            && (b2_op == OP_NONE || b2_op == OP_HIT_REUSE)
-           && b3_op == OP_NONE && return_empty;
+           && !b3_demand && !b3_prefetch && return_empty;
     end
   end
 
