@@ -15,21 +15,21 @@ asynchronous to each other.
 Clocks, resets and test
 -----------------------
 
-================  =====  ======================================================
-port              dir    use
-================  =====  ======================================================
-``core_clk``      in     core clock, 1.067 GHz (0.937 ns)
-``fabric_clk``    in     register clock, 400 MHz (2.5 ns)
-``core_rst_n``    in     core reset, active low, asserted asynchronously
-``fabric_rst_n``  in     register reset, active low, asserted asynchronously
-``scan_en``       in     scan shift enable, 0 in functional use
-``test_mode``     in     1 in scan test, bypasses the reset synchronizers
-``scan_in[53:0]`` in     scan chain inputs, 0 in functional use
-``scan_out[53:0]`` out   scan chain outputs
-================  =====  ======================================================
+====================  =====  ======================================================
+port                  dir    use
+====================  =====  ======================================================
+``core_clk``          in     core clock, 1.067 GHz (0.937 ns)
+``fabric_clk``        in     register clock, 400 MHz (2.5 ns)
+``core_rst_n``        in     core reset, active low, asserted asynchronously
+``fabric_rst_n``      in     register reset, active low, asserted asynchronously
+``scan_en``           in     scan shift enable, 0 in functional use
+``test_mode``         in     1 in scan test, bypasses the reset synchronizers
+``scan_in[58:0]``     in     scan chain inputs, 0 in functional use
+``scan_out[58:0]``    out    scan chain outputs
+====================  =====  ======================================================
 
 Chains 0 to 47 belong to the banks, six each (bank ``b`` has chains ``6b`` to
-``6b+5``). Chains 48 to 52 hold the top's ``core_clk`` flops and chain 53 its
+``6b+5``). Chains 48 to 57 hold the top's ``core_clk`` flops and chain 58 its
 ``fabric_clk`` flops.
 
 Valid/ready ports
@@ -142,20 +142,20 @@ beat whose ID has no outstanding miss is accepted and dropped.
 AHB-Lite registers
 ------------------
 
-===================  =====  ==================================================
-port                 dir    use
-===================  =====  ==================================================
-``ahb_hsel``         in     slave select
-``ahb_haddr[7:0]``   in     byte address; bits 1:0 are ignored
-``ahb_htrans[1:0]``  in     IDLE, BUSY, NONSEQ, SEQ
-``ahb_hwrite``       in     1 for a write
-``ahb_hsize[2:0]``   in     transfer size; every access acts on the whole word
-``ahb_hwdata[31:0]`` in     write data, in the data phase
-``ahb_hready``       in     the previous transfer is complete
-``ahb_hreadyout``    out    this slave's transfer is complete
-``ahb_hrdata[31:0]`` out    read data
-``ahb_hresp``        out    always 0 (OKAY)
-===================  =====  ==================================================
+=====================  =====  ==================================================
+port                   dir    use
+=====================  =====  ==================================================
+``ahb_hsel``           in     slave select
+``ahb_haddr[7:0]``     in     byte address; bits 1:0 are ignored
+``ahb_htrans[1:0]``    in     IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``         in     1 for a write
+``ahb_hsize[2:0]``     in     transfer size; every access acts on the whole word
+``ahb_hwdata[31:0]``   in     write data, in the data phase
+``ahb_hready``         in     the previous transfer is complete
+``ahb_hreadyout``      out    this slave's transfer is complete
+``ahb_hrdata[31:0]``   out    read data
+``ahb_hresp``          out    always 0 (OKAY)
+=====================  =====  ==================================================
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high. Reads of unmapped addresses return 0 and writes to them are ignored.

@@ -1,7 +1,7 @@
 package tfu_pkg;
 
   // sizing
-  localparam int PREFETCH_DEPTH = 16;
+  localparam int PREFETCH_DEPTH = 24;
   localparam int BANKS = 8;
   localparam int COLUMNS = 4;
   localparam int DEMAND_CREDITS = 8;
@@ -9,7 +9,7 @@ package tfu_pkg;
   localparam int MISS_ENTRIES = 8;
   localparam int MISS_BUFFER = 2;
   localparam int BANK_SCAN_CHAINS = 6;
-  localparam int SCAN_CHAINS = 54;
+  localparam int SCAN_CHAINS = 59;
 
   // address fields
   localparam int TILE_BITS = 34;
