@@ -214,6 +214,7 @@ module tfu
   tfu_return_port #(.ENTRIES(RETURN_ENTRIES)) u_return_port0 (
     .clk          (core_clk),
     .core_rst_n   (core_reset_n),
+    .scan_en      (scan_en),
     .arrive       ({column_arrive[3][0], column_arrive[2][0], column_arrive[1][0], column_arrive[0][0]}),
     .column_data  (column_data),
     .credit       (return0_credit),
@@ -227,6 +228,7 @@ module tfu
   tfu_return_port #(.ENTRIES(RETURN_ENTRIES)) u_return_port1 (
     .clk          (core_clk),
     .core_rst_n   (core_reset_n),
+    .scan_en      (scan_en),
     .arrive       ({column_arrive[3][1], column_arrive[2][1], column_arrive[1][1], column_arrive[0][1]}),
     .column_data  (column_data),
     .credit       (return1_credit),
@@ -301,6 +303,7 @@ module tfu
     tfu_return_stop #(.ENTRIES(RETURN_ENTRIES)) u_return_stop (
       .clk               (core_clk),
       .core_rst_n        (core_reset_n),
+      .scan_en           (scan_en),
       .bank_return_valid ({bank_return_valid[c+4], bank_return_valid[c]}),
       .bank_return_ready ({bank_return_ready[c+4], bank_return_ready[c]}),
       .bank_return_data  ({bank_return_data[c+4], bank_return_data[c]}),
@@ -609,6 +612,7 @@ module tfu
   tfu_predictor u_predictor (
     .clk               (core_clk),
     .core_rst_n        (core_reset_n),
+    .scan_en           (scan_en),
     .predictor_valid   (predictor_valid),
     .predictor_ready   (predictor_ready),
     .predictor_data    (predictor_data),
@@ -685,6 +689,7 @@ module tfu
   tfu_fill_arbiter u_fill_arbiter (
     .clk              (core_clk),
     .core_rst_n       (core_reset_n),
+    .scan_en          (scan_en),
     .miss_valid       (miss_valid),
     .miss_data        (miss_data),
     .miss_credit      (miss_credit),
@@ -701,7 +706,7 @@ module tfu
     .fill_credit      (fill_credit)
   );
 
-  // chains 48 to 53 are stitched in layout
+  // the top's own chains are stitched in layout
   assign scan_out[SCAN_CHAINS-1:BANKS*BANK_SCAN_CHAINS] = '0;
 
 endmodule

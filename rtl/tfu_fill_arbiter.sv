@@ -8,6 +8,7 @@ module tfu_fill_arbiter
 (
   input  logic                            clk,
   input  logic                            core_rst_n,
+  input  logic                            scan_en,
 
   // miss requests from the stops
   input  logic [BANKS-1:0]                miss_valid,
@@ -57,6 +58,7 @@ module tfu_fill_arbiter
   logic                         request_load;
   logic                         request_moved;
   logic [39:0]                  request_next;
+  logic                         request_clk;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -120,14 +122,39 @@ module tfu_fill_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_moved) begin
-      l2_request_data <= request_next;
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      if (miss_valid[b]) begin
-        miss_entries[b][miss_write_pointer[b]] <= miss_data[b];
+  // The gate keeps l2_request_ready a few gates short of the data flops.
+  tfu_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (request_moved),
+    .rst_n     (reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    l2_request_data <= request_next;
+  end
+
+  // miss entries, each behind its own clock gate
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    for (genvar e = 0; e < MISS_BUFFER; e++) begin : g_entry
+      logic entry_clk;
+
+      tfu_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (miss_valid[b] & (miss_write_pointer[b] == MISS_POINTER_BITS'(e))),
+        .rst_n     (reset_n),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      logic [MISS_BITS-1:0] stored;
+
+      always_ff @(posedge entry_clk) begin
+        stored <= miss_data[b];
       end
+
+      assign miss_entries[b][e] = stored;
     end
   end
 
@@ -143,6 +170,10 @@ module tfu_fill_arbiter
   logic                       send;
   logic                       head_free;
   logic                       head_valid_next;
+  logic                       head_load;
+  logic                       second_load;
+  logic                       head_clk;
+  logic                       second_clk;
   logic                       second_valid_next;
   logic [BANKS-1:0]           returned;
   logic [FILL_COUNT_BITS-1:0] fill_count [BANKS];
@@ -175,18 +206,38 @@ module tfu_fill_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free & second_valid) begin
+  assign head_load = head_free & (second_valid | fill_accept);
+  assign second_load = fill_accept & ~(head_free & ~second_valid);
+
+  tfu_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .rst_n     (reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  tfu_clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (second_load),
+    .rst_n     (reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (second_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (second_valid) begin
       head_id <= second_id;
       head_data <= second_data;
-    end else if (head_free & fill_accept) begin
+    end else begin
       head_id <= l2_fill_id;
       head_data <= l2_fill_data;
     end
-    if (fill_accept & ~(head_free & ~second_valid)) begin
-      second_id <= l2_fill_id;
-      second_data <= l2_fill_data;
-    end
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_id <= l2_fill_id;
+    second_data <= l2_fill_data;
   end
 
   // fill credits, returns registered on arrival

@@ -9,6 +9,7 @@ module tfu_predictor
 (
   input  logic                   clk,
   input  logic                   core_rst_n,
+  input  logic                   scan_en,
 
   // pins
   input  logic                   predictor_valid,
@@ -54,6 +55,9 @@ module tfu_predictor
   logic        head_free;
   logic        skid_next;
   logic        shift_take;
+  logic        head_clk;
+  logic        skid_clk;
+  logic        shift_clk;
 
   assign accept = predictor_valid & ready_q;
   assign store = accept & prefetch_enable;
@@ -76,15 +80,34 @@ module tfu_predictor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free & skid_valid) begin
+  // The record registers sit behind clock gates, which also keeps the stall
+  // chain from the dispatch stage short of their 64 data flops.
+  tfu_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_free & (skid_valid | store)),
+    .rst_n     (reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  tfu_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (~head_free & store),
+    .rst_n     (reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid) begin
       head_record <= skid_record;
-    end else if (head_free & store) begin
+    end else begin
       head_record <= predictor_data;
     end
-    if (~head_free & store) begin
-      skid_record <= predictor_data;
-    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_record <= predictor_data;
   end
 
   assign predictor_ready = ready_q;
@@ -116,16 +139,22 @@ module tfu_predictor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (shift_take) begin
-      shift_tx <= corner_tx;
-      shift_ty <= corner_ty;
-      shift_width <= head_record[25:24];
-      shift_height <= head_record[27:26];
-      shift_mip <= head_record[31:28];
-      shift_reuse <= head_record[57:48];
-      shift_surface <= head_record[63:58];
-    end
+  tfu_clock_gate u_shift_gate (
+    .clk       (clk),
+    .enable    (shift_take),
+    .rst_n     (reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    shift_tx <= corner_tx;
+    shift_ty <= corner_ty;
+    shift_width <= head_record[25:24];
+    shift_height <= head_record[27:26];
+    shift_mip <= head_record[31:28];
+    shift_reuse <= head_record[57:48];
+    shift_surface <= head_record[63:58];
   end
 
   // tiles of the record and their banks

@@ -11,6 +11,7 @@ module tfu_return_port
 ) (
   input  logic                                clk,
   input  logic                                core_rst_n,
+  input  logic                                scan_en,
 
   // column buses, {tag, data}
   input  logic [COLUMNS-1:0]                  arrive,
@@ -49,6 +50,7 @@ module tfu_return_port
   logic [COLUMNS-1:0]      pop;
   logic                    out_valid;
   logic [WIDTH-1:0]        out_data;
+  logic                    out_clk;
   logic                    buffers_empty;
 
   // local reset register
@@ -126,10 +128,17 @@ module tfu_return_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (moved) begin
-      out_data <= selected;
-    end
+  // Wide registers sit behind clock gates rather than hold multiplexers.
+  tfu_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (moved),
+    .rst_n     (reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= selected;
   end
 
   // column buffers
@@ -153,11 +162,25 @@ module tfu_return_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (push[c]) begin
-        entries[c][write_pointer[c]] <= column_data[c];
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      logic entry_clk;
+
+      tfu_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push[c] & (write_pointer[c] == POINTER_BITS'(e))),
+        .rst_n     (reset_n),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      logic [WIDTH-1:0] stored;
+
+      always_ff @(posedge entry_clk) begin
+        stored <= column_data[c];
       end
+
+      assign entries[c][e] = stored;
     end
   end
 

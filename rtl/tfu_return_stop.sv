@@ -10,6 +10,7 @@ module tfu_return_stop
 ) (
   input  logic                      clk,
   input  logic                      core_rst_n,
+  input  logic                      scan_en,
 
   // banks, north at index 0
   input  logic [1:0]                bank_return_valid,
@@ -38,6 +39,8 @@ module tfu_return_stop
   logic [COUNT_BITS-1:0]  credit_next [2];
   logic [1:0]             single;
   logic                   favor;
+  logic                   bus_clk;
+  logic                   wait_clk;
 
   // local reset register
   always_ff @(posedge clk) begin
@@ -124,17 +127,36 @@ module tfu_return_stop
     end
   end
 
-  always_ff @(posedge clk) begin
+  tfu_clock_gate u_bus_gate (
+    .clk       (clk),
+    .enable    (next_valid),
+    .rst_n     (reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
     if (wait_valid) begin
       bus_data <= wait_data[RETURN_BITS-2:0];
     end else if (take[0]) begin
       bus_data <= bank_return_data[0][RETURN_BITS-2:0];
-    end else if (take[1]) begin
+    end else begin
       bus_data <= bank_return_data[1][RETURN_BITS-2:0];
     end
+  end
+
+  tfu_clock_gate u_wait_gate (
+    .clk       (clk),
+    .enable    (wait_next),
+    .rst_n     (reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
     if (wait_valid & take[0]) begin
       wait_data <= bank_return_data[0];
-    end else if (take[1]) begin
+    end else begin
       wait_data <= bank_return_data[1];
     end
   end
