@@ -3,8 +3,6 @@
 source [file dirname [info script]]/setup.tcl
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 
 # partitions by master
@@ -66,20 +64,14 @@ foreach inst $banks {
 
 # process monitor keep-out
 # The ring oscillators lock to nearby switching, so no cell of any kind may
-# stand within 5 um of the 15 x 15 um site, and no signal may run below M5
-# over it. Rows stay, so that the rails run through for the monitor to tap.
+# stand within 5 um of the 15 x 15 um site. Rows stay, so that the rails run
+# through for the monitor to tap. The grid stage adds the routing blockage
+# over the site once the rails are drawn.
 set monitor_x [expr {$die_width / 2 + 150}]
 set monitor_y [expr {($south_top + $north_bottom) / 2}]
-set monitor_half 7.5
-set clearance 5.0
-set keepout [expr {$monitor_half + $clearance}]
+set keepout [expr {7.5 + 5.0}]
 create_blockage -region [list [expr {$monitor_x - $keepout}] [expr {$monitor_y - $keepout}] \
   [expr {$monitor_x + $keepout}] [expr {$monitor_y + $keepout}]]
-foreach layer {M1 M2 M3 M4} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [expr {round(($monitor_x - $monitor_half) * $dbu)}] [expr {round(($monitor_y - $monitor_half) * $dbu)}] \
-    [expr {round(($monitor_x + $monitor_half) * $dbu)}] [expr {round(($monitor_y + $monitor_half) * $dbu)}]
-}
 
 # taps and endcaps
 # Rows are cut 1.08 um clear of the partitions at their sides and one row

@@ -101,6 +101,19 @@ foreach net_name {VDD VSS} {
 }
 puts "grid: $widened M8 strap pieces widened to 3.2 um"
 
+# monitor site
+# Signals may not run below M5 over the 15 x 15 um site, which sits in the
+# middle of the keep-out's placement blockage. The blockage is drawn after
+# the grid, because the grid generator cuts rails at it and they must pass.
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+set x_centre [expr {([$keepout xMin] + [$keepout xMax]) / 2}]
+set y_centre [expr {([$keepout yMin] + [$keepout yMax]) / 2}]
+set half [expr {round(7.5 * $dbu)}]
+foreach layer {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$x_centre - $half}] [expr {$y_centre - $half}] \
+    [expr {$x_centre + $half}] [expr {$y_centre + $half}]
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
