@@ -11,10 +11,8 @@ create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
 set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
-# test pins held off
-# Scan shift is timed in its own mode, so the enables stay at 0 here.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# scan_en and test_mode are left free, so that the layout repairs the shift
+# paths too. Sign-off holds both at 0 in this mode.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -67,10 +65,12 @@ set_output_delay {*}$core -max 515 $fill_out
 set_output_delay {*}$core -min 0 $fill_out
 
 # core_clk: test pins
-# Chain 53 holds the fabric_clk flops and is constrained with the registers.
+# The last chain holds the fabric_clk flops and is constrained with the
+# registers.
+set fabric_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set test_in {scan_en test_mode}
 set test_out {}
-for {set chain 0} {$chain < 53} {incr chain} {
+for {set chain 0} {$chain < $fabric_chain} {incr chain} {
   lappend test_in "scan_in\[$chain\]"
   lappend test_out "scan_out\[$chain\]"
 }
@@ -89,11 +89,11 @@ set_input_delay {*}$fabric -min 0 $ahb_in
 set_output_delay {*}$fabric -max 1250 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
-# fabric_clk: scan chain 53
-set_input_delay {*}$fabric -max 375 [get_ports {scan_in[53]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[53]}]
-set_output_delay {*}$fabric -max 375 [get_ports {scan_out[53]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[53]}]
+# fabric_clk: last scan chain
+set_input_delay {*}$fabric -max 375 [get_ports "scan_in\[$fabric_chain\]"]
+set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
+set_output_delay {*}$fabric -max 375 [get_ports "scan_out\[$fabric_chain\]"]
+set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
 # clock crossings
 # The two clocks are asynchronous. Every crossing goes through a two-flop

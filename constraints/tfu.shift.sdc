@@ -23,7 +23,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fabric_clk]
 
-# core_clk: every port but the registers and chain 53
+# core_clk: every port but the registers and the last chain
+set fabric_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_in {}
 set core_out {}
 foreach pattern {demand* return* predictor* l2_* scan_en test_mode} {
@@ -35,7 +36,7 @@ foreach pattern {demand* return* predictor* l2_* scan_en test_mode} {
     }
   }
 }
-for {set chain 0} {$chain < 53} {incr chain} {
+for {set chain 0} {$chain < $fabric_chain} {incr chain} {
   lappend core_in "scan_in\[$chain\]"
   lappend core_out "scan_out\[$chain\]"
 }
@@ -44,9 +45,10 @@ set_input_delay {*}$core -min 0 [get_ports $core_in]
 set_output_delay {*}$core -max 2000 [get_ports $core_out]
 set_output_delay {*}$core -min 0 [get_ports $core_out]
 
-# fabric_clk: registers and chain 53
-set fabric_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[53]}]
-set fabric_out [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp scan_out[53]}]
+# fabric_clk: registers and the last chain
+set fabric_in [get_ports [list ahb_hsel ahb_haddr\[*\] ahb_htrans\[*\] ahb_hwrite ahb_hsize\[*\] ahb_hwdata\[*\] ahb_hready \
+  "scan_in\[$fabric_chain\]"]]
+set fabric_out [get_ports [list ahb_hreadyout ahb_hrdata\[*\] ahb_hresp "scan_out\[$fabric_chain\]"]]
 set_input_delay {*}$fabric -max 2000 $fabric_in
 set_input_delay {*}$fabric -min 0 $fabric_in
 set_output_delay {*}$fabric -max 2000 $fabric_out

@@ -49,22 +49,26 @@ guide east {u_fill_arbiter*} [expr {[$core xMax] - $reach}] [$core xMax]
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
 # scan chains by location
-# Chains 0 to 47 run inside the banks. The top's core_clk flops take chains
-# 48 to 52 and its fabric_clk flops chain 53.
+# The banks' chains come first, as many a bank as its abstract has scan
+# inputs. Then come the top's core_clk chains, and the last chain takes the
+# fabric_clk flops.
 source $::env(COMMON_DIR)/scan.tcl
+set bank_chains 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tfu_bank"} continue
+  foreach pin [[$inst getMaster] getMTerms] {
+    if {[string match {scan_in*} [$pin getName]]} {
+      incr bank_chains
+    }
+  }
+}
+set last [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set chains {}
-for {set chain 48} {$chain < 53} {incr chain} {
+for {set chain $bank_chains} {$chain < $last} {incr chain} {
   lappend chains [list "scan_in\[$chain\]" "scan_out\[$chain\]" core_clk]
 }
-lappend chains {scan_in[53] scan_out[53] fabric_clk}
-set unchained {u_core_reset.* u_fabric_reset.* *_sync.meta*}
-
-# When the top's flops overflow five chains of 1,500, the miss is reported
-# and the chains are stitched longer, so that placement and timing go on.
-if {[catch {scan_stitch -chains $chains -exclude $unchained -report $reports/3_place_scan.txt} message]} {
-  puts "scan: MISSED $message"
-  scan_stitch -chains $chains -exclude $unchained -max_length 1000000 -report $reports/3_place_scan.txt
-}
+lappend chains [list "scan_in\[$last\]" "scan_out\[$last\]" fabric_clk]
+scan_stitch -chains $chains -exclude {u_core_reset.* u_fabric_reset.* *_sync.meta*} -report $reports/3_place_scan.txt
 
 # repair
 # A second round follows legalization, which moves a few cells of the
