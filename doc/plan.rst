@@ -53,8 +53,8 @@ that joins them.
      - ``core_rst_n`` and ``fabric_rst_n``, active low, asserted
        asynchronously
    * - sizing parameter
-     - ``tfu_pkg::PREFETCH_DEPTH``, entries of each bank's prefetch queue
-       (16, with 8 to 24 accepted)
+     - ``tfu_pkg::PREFETCH_DEPTH``, entries of each bank's prefetch queue,
+       8 to 24 accepted and set to 24
    * - sign-off configurations
      - ``signoff/tfu.toml`` and ``signoff/tfu_bank.toml``, each with its
        limits file, and one ECO configuration per level
@@ -590,7 +590,7 @@ count the registers of the RTL.
        through the stop, the east-edge buffer and back is 6 cycles, so two
        entries carry 0.33 misses per cycle, well above that share.
    * - prefetch, per bank
-     - ``PREFETCH_DEPTH``
+     - ``PREFETCH_DEPTH`` (24)
      - The predictor sends only against a credit, so the queue of that depth
        never overflows. The depth sets how far prefetches may run ahead of
        the banks' idle B1 slots, not the peak rate.
@@ -683,23 +683,22 @@ the RTL. Each chain holds flops of one clock only, and none holds more than
      - length (estimate)
    * - 0 to 47
      - bank ``b`` on chains ``6b`` to ``6b+5``, on its own pins
-     - about 920 (5,513 flops a bank)
-   * - 48 to 52
+     - about 980 (5,875 flops a bank)
+   * - 48 to 57
      - the top's ``core_clk`` flops
-     - about 2,410 (12,046 flops at first synthesis)
-   * - 53
+     - about 1,206 (12,054 flops)
+   * - 58
      - the top's ``fabric_clk`` flops
      - 91
 
-Five chains cannot hold the top's core flops within the 1,500 limit. That
-needs at least nine chains (12,046 / 1,500), or fewer than 7,500 flops. Both
-ways change the unit, either the scan ports of "Bochnia-TFU interface" or the
-spine's registers, so the limit is open for now.
+The unit first had five chains for the top's core flops. At 12,054 flops they
+would have held about 2,400 each, so the top now has ten.
 
 Both clocks shift at 10 ns. Clock gates are the kit's ``ICGx1_ASAP7_75t_L``
 inside ``tfu_clock_gate``, with its test enable on ``scan_en``, so gated
-registers shift. We gate wide registers that load rarely (return, fill and
-queue entries), 10 to 40 gates a bank.
+registers shift. We gate wide registers that load rarely (return, fill,
+replay and prefetch queue entries), 44 gates a bank, and the top's wide
+buffers in the same way.
 
 Floorplan
 ---------
@@ -729,19 +728,19 @@ ratio makes it 170.64 um wide, a core of 169.56 um or 3,140 sites.
      - about 4,670 um2
    * - planned at synthesis (estimate, 26,000 cells, 6,000 flops)
      - about 4,100 um2
-   * - untimed synthesis of the current RTL (16,869 cells, 5,513 flops)
-     - 2,561 um2
+   * - untimed synthesis of the current RTL (17,725 cells, 5,875 flops)
+     - 2,703 um2
    * - after the clock tree and repair (plus 10 to 15%)
-     - 2,820 to 2,950 um2
+     - 2,970 to 3,110 um2
 
-The planned area would have given 53% to 54%. The RTL came out at about 62% of
-it. The flops are close to the plan (5,513 against 6,000), but the logic
-between them is little more than half of what we assumed (about 11,300 cells
-against 20,000). The routed partition is therefore expected at about 41%
-utilization. Utilization is measured on the routed partition, and if it stays
-short of 54% the figure and this cause are listed as a miss. No logic is added
-to fill the outline, and the outline stays at the height that the data SRAM
-sets.
+The planned area would have given 53% to 54%. The RTL came out at about two
+thirds of it, with the prefetch queue already at its largest accepted depth
+(24). The flops are close to the plan (5,875 against 6,000), but the logic
+between them is well under what we assumed (about 11,800 cells against
+20,000). The routed partition is therefore expected at about 42% utilization.
+Utilization is measured on the routed partition, and if it stays short of 54%
+the figure and this cause are listed as a miss. No logic is added to fill the
+outline, and the outline stays at the height that the data SRAM sets.
 
 The data SRAMs stand upright at the two short ends, way 0 at the west end
 mirrored (MY) and way 1 at the east end (R0). Their pins are on one vertical
@@ -788,10 +787,10 @@ the one abstract faces the spine from both sides.
 The die is therefore about 718 x 235 um, and the figures follow the
 partition's final abstract.
 
-The top's own logic came out far above its estimate of about 16,000 cells. Its
-first synthesis gave 38,919 cells and 12,155 flops (6,252 um2), and nearly
-all the flops are the registers that the spine needs so that no wire crosses
-it and returns in one cycle.
+The top's own logic came out well above its estimate of about 16,000 cells. Its
+synthesis gives 29,654 cells and 12,155 flops (5,147 um2), and nearly all the
+flops are the registers that the spine needs so that no wire crosses it and
+returns in one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -810,9 +809,9 @@ it and returns in one cycle.
    * - counters, demand inputs, credits, configuration, registers
      - about 760
 
-That is over the top's cell limit of 32,000, and it sets the scan chain
-lengths below. The spine has room for the cells (about 6,250 um2 in some
-48,000 um2 of spine and channels).
+That is within the top's cell limit of 32,000, with little to spare, and it
+sets the number of scan chains below. The spine has room for the cells (about
+5,150 um2 in some 48,000 um2 of spine and channels).
 
 The spine's height comes from its wire count (DR9). About 1,374 wires run
 along it west of column 1, mostly the four 265-bit column buses, the fill bus
