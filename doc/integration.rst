@@ -148,11 +148,9 @@ run replaces it).
 Scan
 ----
 
-The macro has 54 scan chains on ``scan_in[53:0]`` and ``scan_out[53:0]``,
+The macro has 59 scan chains on ``scan_in[58:0]`` and ``scan_out[58:0]``,
 all shifted at 10 ns with ``scan_en`` high. Each chain holds flops of one
-clock only. The bank chains hold about 920 flops each. The top's five core
-chains hold about 2,400 each in the first synthesis, over the 1,500-flop
-limit, and the number of chains may still change for that reason.
+clock only, and none holds more than 1,500.
 
 .. list-table::
    :header-rows: 1
@@ -163,13 +161,13 @@ limit, and the number of chains may still change for that reason.
      - flops
    * - 0 to 47
      - ``core_clk``
-     - bank ``b`` on chains ``6b`` to ``6b+5``
-   * - 48 to 52
+     - bank ``b`` on chains ``6b`` to ``6b+5``, about 980 each
+   * - 48 to 57
      - ``core_clk``
-     - the top's own logic
-   * - 53
+     - the top's own logic, about 1,206 each
+   * - 58
      - ``fabric_clk``
-     - the register block
+     - the register block, 91
 
 The clock gates pass the clock while ``scan_en`` is high. The synchronizers'
 first stages are not scanned. In functional use ``scan_en``, ``test_mode``
