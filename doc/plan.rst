@@ -810,7 +810,11 @@ returns in one cycle.
      - about 760
 
 That is within the top's cell limit of 32,000, with little to spare, and it
-sets the number of scan chains below. The spine has room for the cells (about
+sets the number of scan chains below. Left alone, the placer draws the
+west-edge return buffers and the fill arbiter's miss buffers toward the middle
+of the spine, between the columns that feed them, so the placement holds
+those registers in regions at their edges. The column stops and the predictor
+land under their partitions and at the south centre without help. The spine has room for the cells (about
 5,150 um2 in some 48,000 um2 of spine and channels).
 
 The spine's height comes from its wire count (DR9). About 1,374 wires run
@@ -880,11 +884,31 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A partition routes signals on M1 to M5, and its grid is M1 and M2 rails with
-M5 straps, which are also its supply pins. The top routes signals on M1 to M7.
-Its grid is M1 and M2 rails in the spine and channels with an M8 and M9 mesh,
-joined by via stacks to those rails and to the partitions' M5 straps. The SoC
-feeds each rail from bumps every 50 um on the M9 straps, each modelled by its
-pad footprint.
+M5 straps, which are also its supply pins. The top routes signals on M1 to M7
+and keeps M8 and M9 for supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - layer
+     - top-level grid
+   * - M1, M2
+     - rails in the spine and the channels
+   * - M8
+     - straps over the partitions only, 1.6 um at a 10.8 um pitch, joined by
+       via stacks to the partitions' M5 straps. They are doubled to 3.2 um
+       over the strips where two partitions' data SRAMs face each other. In
+       the spine and channels M8 would run along the rails and block their
+       via stacks.
+   * - M9
+     - straps at a quarter of the column pitch (about 45 um), with the pair in
+       each channel 4 um wide and the others 1.6 um, so every column sees the
+       same straps and every channel gets both supplies
+
+The SoC feeds each rail from bumps every 50 um along its M9 straps. The drop
+analysis models each bump by its 16 um pad, as five feed points 4 um apart,
+because a single point would crowd the current into the thin M9.
 
 The static drop of 3% of the supply is shared, because the drops of the two
 levels add. At the 0.7 V typical supply that is 21 mV in all.
