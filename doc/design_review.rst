@@ -192,6 +192,8 @@ testbench runs are named by their ``+test=`` argument.
      - serious
      - Once the miss is refused a victim, new demands to its set are held out
        of B1 and demand-queue pins no longer count for it. Pins in B1 to B3
-       and the replay queue still do.
+       and the replay queue still do. The pipeline model then showed that a
+       miss refused only by demand-queue pins got no wake-up, so such a miss
+       is eligible again at once.
      - pipeline model, ``hazards`` (hits on both ways from one port while the
        other misses, bounded at 2,000 cycles)
