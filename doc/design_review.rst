@@ -9,7 +9,7 @@ grid) and reported only faults they could show with a failing case. The plan
 was then fixed, and "Bochnia-TFU design plan" holds the fixes. DR18 to DR22
 came from a second reading of the fixed plan.
 
-The last column names where each case is tested. The message model and the
+The last column names where each case is tested. The messages model and the
 pipeline model are described in "Bochnia-TFU protocol models", and the
 testbench runs are named by their ``+test=`` argument.
 
@@ -54,7 +54,7 @@ testbench runs are named by their ``+test=`` argument.
      - serious
      - A four-beat fill buffer per bank, fill credits at the east edge and a
        two-entry skid with a registered ready.
-     - message model, ``hazards`` (every outstanding tile of one bank and way
+     - messages model, ``hazards`` (every outstanding tile of one bank and way
        returned back to back, data checked, no beat lost)
    * - DR5
      - A core reset in mid-traffic frees miss {1,4} of tile T, a new miss for
@@ -62,10 +62,10 @@ testbench runs are named by their ``+test=`` argument.
      - serious
      - A core reset cancels every transaction on the demand, return and L2
        ports, whose partners share the reset and drop outstanding work. A
-       beat with no live miss entry is dropped. The message model then showed
+       beat with no live miss entry is dropped. The messages model then showed
        that a stray beat is safe only until the ports reopen, which the
        integration notes now require of L2.
-     - message model, ``core_reset`` (misses outstanding, a stray beat for a
+     - messages model, ``core_reset`` (misses outstanding, a stray beat for a
        freed ID)
    * - DR6
      - The kit's SRAM models OR a write into the old word and the 64x28 model
