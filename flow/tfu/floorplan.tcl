@@ -73,6 +73,17 @@ set keepout [expr {7.5 + 5.0}]
 create_blockage -region [list [expr {$monitor_x - $keepout}] [expr {$monitor_y - $keepout}] \
   [expr {$monitor_x + $keepout}] [expr {$monitor_y + $keepout}]]
 
+# room for the core_clk trunk
+# The trunk rises from the south pin up the central channel and runs east
+# and west along the spine's centre line. Soft blockages keep the placer's
+# cells off that path, and the tree's buffers may still stand there.
+set centre [expr {$die_width / 2}]
+set trunk_half 1.5
+create_blockage -soft -region [list [expr {$centre - $channel / 2}] $margin \
+  [expr {$centre + $channel / 2}] $south_top]
+create_blockage -soft -region [list $margin [expr {$monitor_y - $trunk_half}] \
+  [expr {$die_width - $margin}] [expr {$monitor_y + $trunk_half}]]
+
 # taps and endcaps
 # Rows are cut 1.08 um clear of the partitions at their sides and one row
 # clear at their pin edges.
@@ -105,7 +116,6 @@ proc port_names {patterns} {
   return $names
 }
 set spine_range "[expr {$south_top + 2}]-[expr {$north_bottom - 2}]"
-set centre [expr {$die_width / 2}]
 set south_range "[expr {$centre - 40}]-[expr {$centre + 40}]"
 
 set return0 [port_names {return0_*}]

@@ -105,7 +105,11 @@ puts "grid: $widened M8 strap pieces widened to 3.2 um"
 # Signals may not run below M5 over the 15 x 15 um site, which sits in the
 # middle of the keep-out's placement blockage. The blockage is drawn after
 # the grid, because the grid generator cuts rails at it and they must pass.
-set keepout [[lindex [$block getBlockages] 0] getBBox]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set keepout [$blockage getBBox]
+  }
+}
 set x_centre [expr {([$keepout xMin] + [$keepout xMax]) / 2}]
 set y_centre [expr {([$keepout yMin] + [$keepout yMax]) / 2}]
 set half [expr {round(7.5 * $dbu)}]

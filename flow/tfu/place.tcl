@@ -20,7 +20,7 @@ buffer_ports
 # not overlap, or the legalizer finds no sites for one of them.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set reach [expr {round(70 * $dbu)}]
+set reach [expr {round(140 * $dbu)}]
 
 proc guide {name patterns x_min x_max} {
   set block [ord::get_db_block]
@@ -46,7 +46,7 @@ guide west {u_demand_port* u_return_port*} [$core xMin] [expr {[$core xMin] + $r
 guide east {u_fill_arbiter*} [expr {[$core xMax] - $reach}] [$core xMax]
 
 # first placement
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
 
 # scan chains by location
 # The banks' chains come first, as many a bank as its abstract has scan
