@@ -1,0 +1,80 @@
+# Equivalence of each level's netlist with its RTL
+
+include $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))/common.mk
+
+EQCHECK ?= eqcheck
+EQ_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
+EQ := build/eqcheck
+EQ_WALL_S ?= 540
+
+# The proved netlist is the placed one (scan chains stitched) when it was
+# written after the synthesized one. An older placed netlist comes from an
+# earlier synthesis, so the synthesized one is taken instead.
+eq_netlist = $(if $(and $(wildcard $($(1)_PLACED)),$(shell test $($(1)_PLACED) -nt $($(1)_FLOW)/1_synth.v && echo newer)),$($(1)_PLACED),$($(1)_FLOW)/1_synth.v)
+eq_kind = $(if $(filter $($(1)_PLACED),$(call eq_netlist,$(1))),placed with scan chains,synthesized)
+
+# $(call eq_env,LEVEL,FOLDER) for the level's *_EQ_ variables
+eq_env = EQ_NAME=$($(1)_NAME) EQ_DESIGN=$($(1)_DESIGN) \
+  EQ_NETLIST=$(call eq_netlist,$(1)) EQ_KIND="$(call eq_kind,$(1))" \
+  EQ_STAGES=$($(1)_FLOW)/reports/synth/stages EQ_LIBS="$($(1)_LIBS)" EQ_BOXES="$($(1)_BOXES)" \
+  EQ_FOLDER=$(2) EQ_WALL_S=$(EQ_WALL_S) THREADS=$(THREADS) GATESYN=$(GATESYN) EQCHECK=$(EQCHECK)
+
+eq_inputs = $(call eq_netlist,$(1)) $($(1)_DESIGN) $(shell python3 $(TOOLS_DIR)/eqcheck_job.py files $($(1)_DESIGN)) \
+  $($(1)_LIBS) $(TOOLS_DIR)/eqcheck.sh $(TOOLS_DIR)/eqcheck_job.py
+
+# A fault run passes only when the check finds the changed gate (exit 1).
+define eq_expect_fault
+	@status=0; $(call eq_env,$(1),$(2)) EQ_NAME=$@ EQ_FAULT=1 $(TOOLS_DIR)/eqcheck.sh || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "$@: the changed gate was found"; \
+	else echo "$@: the changed gate was not found (exit $$status)"; exit 1; fi
+endef
+
+.PHONY: tfu_bank-eqcheck tfu_bank-eqcheck-fault tfu-eqcheck tfu-eqcheck-fault
+
+# bank partition
+
+TFU_BANK_EQ_NAME := tfu_bank-eqcheck
+TFU_BANK_EQ_DESIGN := designs/tfu_bank.json
+TFU_BANK_EQ_FLOW ?= build/tfu_bank
+TFU_BANK_EQ_PLACED ?= $(TFU_BANK_EQ_FLOW)/3_place.v
+TFU_BANK_EQ_LIBS = $(LIBS_SS) $(call sram_libs,$(TFU_BANK_SRAMS))
+TFU_BANK_EQ_BOXES :=
+
+tfu_bank-eqcheck: $(EQ)/tfu_bank/proved
+	@cat $<
+
+$(EQ)/tfu_bank/inputs: $(TFU_BANK_EQ_FLOW)/1_synth.v FORCE
+	$(call stamp_inputs,$@,$(call eq_inputs,TFU_BANK_EQ),$(EQ_VERSION) $(SYNTH_VERSION) $(call eq_env,TFU_BANK_EQ,$(EQ)/tfu_bank))
+
+$(EQ)/tfu_bank/proved: $(EQ)/tfu_bank/inputs
+	@rm -f $@
+	@$(call eq_env,TFU_BANK_EQ,$(EQ)/tfu_bank) $(TOOLS_DIR)/eqcheck.sh > $(EQ)/tfu_bank.log 2>&1 \
+	  || { cat $(EQ)/tfu_bank.log; exit 1; }
+	@cp $(EQ)/tfu_bank/verdict.txt $@
+
+tfu_bank-eqcheck-fault: $(TFU_BANK_EQ_FLOW)/1_synth.v
+	$(call eq_expect_fault,TFU_BANK_EQ,$(EQ)/tfu_bank_fault)
+
+# top level, with the banks as boxes
+
+TFU_EQ_NAME := tfu-eqcheck
+TFU_EQ_DESIGN := design.json
+TFU_EQ_FLOW ?= build/tfu
+TFU_EQ_PLACED ?= $(TFU_EQ_FLOW)/3_place.v
+TFU_EQ_LIBS = $(LIBS_SS)
+TFU_EQ_BOXES := tfu_bank
+
+tfu-eqcheck: $(EQ)/tfu/proved
+	@cat $<
+
+$(EQ)/tfu/inputs: $(TFU_EQ_FLOW)/1_synth.v FORCE
+	$(call stamp_inputs,$@,$(call eq_inputs,TFU_EQ),$(EQ_VERSION) $(SYNTH_VERSION) $(call eq_env,TFU_EQ,$(EQ)/tfu))
+
+$(EQ)/tfu/proved: $(EQ)/tfu/inputs
+	@rm -f $@
+	@$(call eq_env,TFU_EQ,$(EQ)/tfu) $(TOOLS_DIR)/eqcheck.sh > $(EQ)/tfu.log 2>&1 \
+	  || { cat $(EQ)/tfu.log; exit 1; }
+	@cp $(EQ)/tfu/verdict.txt $@
+
+tfu-eqcheck-fault: $(TFU_EQ_FLOW)/1_synth.v
+	$(call eq_expect_fault,TFU_EQ,$(EQ)/tfu_fault)
