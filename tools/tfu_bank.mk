@@ -1,0 +1,100 @@
+# Stages of the bank partition tfu_bank
+
+include $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))/common.mk
+
+TFU_BANK := build/tfu_bank
+TFU_BANK_FLOW := flow/tfu_bank
+TFU_BANK_SRAMS := fakeram_256x128 fakeram7_64x28 fakeram7_64x21
+
+TFU_BANK_RTL ?= rtl/tfu_pkg.sv rtl/tfu_bank.sv $(sort $(wildcard rtl/tfu_bank_*.sv)) \
+  rtl/tfu_data_ram.sv rtl/tfu_tag_ram.sv rtl/tfu_reuse_ram.sv rtl/tfu_clock_gate.sv
+TFU_BANK_SDC := constraints/tfu_bank.sdc
+TFU_BANK_SHIFT_SDC := constraints/tfu_bank.shift.sdc
+
+# synthesis settings
+TFU_BANK_SYNTH_EFFORT ?= high
+TFU_BANK_SYNTH_LEAK_PRICE ?= 0.04
+TFU_BANK_SYNTH_EXTRA_DERATE ?= 0.05
+
+TFU_BANK_SYNTH_ENV = \
+  SYNTH_TOP=tfu_bank \
+  SYNTH_RTL="$(TFU_BANK_RTL)" \
+  SYNTH_SDC=$(TFU_BANK_SDC) \
+  SYNTH_LIBS="$(LIBS_SS)" \
+  SYNTH_MACRO_LIBS="$(call sram_libs,$(TFU_BANK_SRAMS))" \
+  SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(call sram_lefs,$(TFU_BANK_SRAMS))" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_THREADS=$(THREADS) \
+  SYNTH_EFFORT=$(TFU_BANK_SYNTH_EFFORT) \
+  SYNTH_LEAK_PRICE=$(TFU_BANK_SYNTH_LEAK_PRICE) \
+  SYNTH_EXTRA_DERATE=$(TFU_BANK_SYNTH_EXTRA_DERATE) \
+  SYNTH_CAPPED_FLAVOUR=*_SL \
+  SYNTH_CAPPED_SHARE=0.32 \
+  SYNTH_NETLIST=$(TFU_BANK)/1_synth.v \
+  SYNTH_REPORTS=$(TFU_BANK)/reports/synth
+
+# layout environment, in the flow's variable names
+TFU_BANK_PNR_ENV = \
+  DESIGN_NAME=tfu_bank \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_DIR=$(TFU_BANK_FLOW) \
+  COMMON_DIR=flow/common \
+  TECH_LEF=$(TECH_LEF) \
+  SC_LEF="$(SC_LEF)" \
+  ADDITIONAL_LEFS="$(call sram_lefs,$(TFU_BANK_SRAMS))" \
+  LIB_FILES="$(LIBS_SS)" \
+  ADDITIONAL_LIBS="$(call sram_libs,$(TFU_BANK_SRAMS))" \
+  SDC_FILE=$(TFU_BANK_SDC) \
+  DONT_USE_CELLS="$(PNR_DONT_USE)" \
+  RESULTS_DIR=$(TFU_BANK) \
+  REPORTS_DIR=$(TFU_BANK)/reports \
+  LOG_DIR=$(TFU_BANK)/logs \
+  NUM_CORES=$(THREADS)
+
+.PHONY: tfu_bank-synth tfu_bank-floorplan tfu_bank-place tfu_bank-abstract tfu_bank-check tfu_bank-early
+
+# 1 synthesis
+
+tfu_bank-synth: $(TFU_BANK)/1_synth.v
+
+$(TFU_BANK)/1_synth.inputs: FORCE
+	$(call stamp_inputs,$@,$(TFU_BANK_RTL) $(TFU_BANK_SDC) /opt/signoff/sdc.tcl $(TOOLS_DIR)/synth.tcl $(LIBS_SS) $(call sram_libs,$(TFU_BANK_SRAMS)),$(SYNTH_VERSION) $(TFU_BANK_SYNTH_ENV))
+
+$(TFU_BANK)/1_synth.v: $(TFU_BANK)/1_synth.inputs
+	@mkdir -p $(TFU_BANK)/logs
+	@echo "tfu_bank: synthesis"
+	@$(TFU_BANK_SYNTH_ENV) $(GATESYN) $(TOOLS_DIR)/synth.tcl > $(TFU_BANK)/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(TFU_BANK)/logs/1_synth.log; exit 1; }
+	@grep '^synthesis:' $(TFU_BANK)/logs/1_synth.log
+
+# 2 floorplan, power grid, pins and scan flops
+
+TFU_BANK_COMMON_TCL := flow/common/setup.tcl flow/common/scan.tcl
+TFU_BANK_FLOORPLAN_TCL := $(TFU_BANK_FLOW)/config.tcl $(TFU_BANK_FLOW)/floorplan.tcl $(TFU_BANK_FLOW)/pdn.tcl
+
+tfu_bank-floorplan: $(TFU_BANK)/2_floorplan.odb
+
+$(TFU_BANK)/2_floorplan.inputs: $(TFU_BANK)/1_synth.v FORCE
+	$(call stamp_inputs,$@,$< $(TFU_BANK_SDC) $(TFU_BANK_COMMON_TCL) $(TFU_BANK_FLOORPLAN_TCL) $(SC_LEF) $(TECH_LEF),$(PNR_VERSION) $(TFU_BANK_PNR_ENV))
+
+$(TFU_BANK)/2_floorplan.odb: $(TFU_BANK)/2_floorplan.inputs
+	@mkdir -p $(TFU_BANK)/logs $(TFU_BANK)/reports
+	@echo "tfu_bank: floorplan"
+	@$(TFU_BANK_PNR_ENV) $(call pnr_run,$(TFU_BANK_FLOW)/floorplan.tcl,$(TFU_BANK)/logs/2_floorplan.log) > /dev/null \
+	  || { tail -30 $(TFU_BANK)/logs/2_floorplan.log; exit 1; }
+	@grep -E '^(scan|pins|Design area)' $(TFU_BANK)/logs/2_floorplan.log
+
+# 3 placement, with the chains stitched
+
+TFU_BANK_PLACE_TCL := $(TFU_BANK_FLOW)/config.tcl $(TFU_BANK_FLOW)/place.tcl
+
+tfu_bank-place: $(TFU_BANK)/3_place.odb
+
+$(TFU_BANK)/3_place.inputs: $(TFU_BANK)/2_floorplan.odb FORCE
+	$(call stamp_inputs,$@,$< $(TFU_BANK_SDC) $(TFU_BANK_COMMON_TCL) $(TFU_BANK_PLACE_TCL),$(PNR_VERSION) $(TFU_BANK_PNR_ENV))
+
+$(TFU_BANK)/3_place.odb: $(TFU_BANK)/3_place.inputs
+	@echo "tfu_bank: placement"
+	@$(TFU_BANK_PNR_ENV) $(call pnr_run,$(TFU_BANK_FLOW)/place.tcl,$(TFU_BANK)/logs/3_place.log) > /dev/null \
+	  || { tail -30 $(TFU_BANK)/logs/3_place.log; exit 1; }
+	@grep -E '^(scan|placement)' $(TFU_BANK)/logs/3_place.log
