@@ -1,0 +1,86 @@
+# tfu_bank layout settings, by stage
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M5
+set min_clock_layer M4
+
+# Floorplan. The data SRAM (84.0 um) sets the height, so the core is 312
+# rows of 0.27 um (84.24 um). A margin of two rows on every side gives a
+# die of 85.32 um, and the 2:1 outline makes it 170.64 um wide, which is a
+# core of 169.56 um or 3140 sites of 0.054 um.
+set site asap7sc7p5t
+set core_rows 312
+set core_sites 3140
+set core_margin 0.54
+
+# macros, found by master
+set data_sram fakeram_256x128
+set tag_sram fakeram7_64x28
+set reuse_sram fakeram7_64x21
+
+# The tag SRAMs sit against the core top, facing each other across a 20 um
+# channel that holds the tag compare, because the data SRAMs' address and
+# enable pins are at their top ends. The reuse SRAM abuts the east tag SRAM
+# and faces east.
+set tag_channel 20.0
+
+# Rows stop this far from a macro, which leaves the pins room for vias.
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+
+# Taps every 25 um, so every cell is within 12.5 um of one.
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# pins on the south edge, clear of the data SRAMs, west to east by interface
+set pin_layers {M3 M5}
+set pin_keepout 1.5
+set pin_groups {
+  return {return_valid return_ready return_data[*]}
+  demand {demand0_valid demand0_data[*] demand1_valid demand1_data[*] demand_credit}
+  prefetch {prefetch_valid prefetch_data[*] prefetch_credit}
+  control {rst_n scan_en scan_in[*] scan_out[*] hit_reuse[*] invalidate record_tick idle event_*}
+  miss {miss_valid miss_data[*] miss_credit}
+  fill {fill_valid fill_entry[*] fill_data[*] fill_credit}
+}
+set middle_pin_group control
+set clock_port core_clk
+
+# power grid: M1 and M2 rails, M5 straps that are also the supply pins
+set rail_width 0.018
+set strap_width 0.12
+set strap_pitch 4.32
+set strap_offset 1.08
+
+# scan
+set scan_enable scan_en
+set scan_chains {
+  {scan_in[0] scan_out[0] core_clk}
+  {scan_in[1] scan_out[1] core_clk}
+  {scan_in[2] scan_out[2] core_clk}
+  {scan_in[3] scan_out[3] core_clk}
+  {scan_in[4] scan_out[4] core_clk}
+  {scan_in[5] scan_out[5] core_clk}
+}
+set scan_max_length 1500
+# Synchronizer first stages stay off the chains; the bank has none.
+set scan_excluded {}
+
+# placement
+set place_density 0.60
+
+# floorplan targets held by scripts/check_floorplan.tcl
+set check_utilization_max 0.54
+set check_outline_ratio {2.0 0.02}
+set check_macro_orientations {
+  fakeram_256x128 {MY R0}
+  fakeram7_64x28 {R0 MY}
+  fakeram7_64x21 {R0 MY}
+}
+set check_pin_edges {
+  * bottom
+}
+set check_max_routing_layer M5
+set check_scan_chains 6
+set check_scan_max_length 1500

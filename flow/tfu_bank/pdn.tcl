@@ -1,0 +1,25 @@
+# tfu_bank power grid: M1 and M2 rails, M5 straps as the supply pins
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch $strap_pitch \
+  -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The SRAMs' M4 supply strips join the M5 straps that cross them. The strap
+# pitch leaves at least one strap of each net over the 5.5 um reuse SRAM.
+define_pdn_grid -macro -cells [list $data_sram $tag_sram $reuse_sram] \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] \
+  -voltage_domains CORE -name sram
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
