@@ -6,13 +6,13 @@ set max_routing_layer M5
 set min_clock_layer M4
 
 # Floorplan. The data SRAM (84.0 um) sets the height, so the core is 312
-# rows of 0.27 um (84.24 um). A margin of two rows on every side gives a
-# die of 85.32 um, and the 2:1 outline makes it 170.64 um wide, which is a
-# core of 169.56 um or 3140 sites of 0.054 um.
+# rows of 0.27 um (84.24 um). A margin of 0.81 um on every side holds the
+# supply ring and gives a die of 85.86 um, and the 2:1 outline makes it
+# 171.72 um wide, which is a core of 170.10 um or 3150 sites of 0.054 um.
 set site asap7sc7p5t
 set core_rows 312
-set core_sites 3140
-set core_margin 0.54
+set core_sites 3150
+set core_margin 0.81
 
 # macros, found by master
 set data_sram fakeram_256x128
@@ -52,6 +52,9 @@ set rail_width 0.018
 set strap_width 0.12
 set strap_pitch 4.32
 set strap_offset 1.08
+set ring_width 0.120
+set ring_spacing 0.120
+set ring_offset 0.216
 
 # scan
 set scan_enable scan_en

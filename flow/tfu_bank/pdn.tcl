@@ -10,10 +10,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+
+# The data SRAMs stand on the full core height, so the straps over them
+# meet no rail. A ring in the die margin, on M4 and M5, joins them to the
+# rest of the grid, because no other layer of the grid can cross the SRAMs'
+# edges.
+add_pdn_ring -grid core -layers {M4 M5} -widths [list $ring_width $ring_width] \
+  -spacings [list $ring_spacing $ring_spacing] -core_offsets [list $ring_offset $ring_offset]
 add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch $strap_pitch \
-  -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset
+  -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M4 M5}
 
 # The SRAMs' M4 supply strips join the M5 straps that cross them. The strap
 # pitch leaves at least one strap of each net over the 5.5 um reuse SRAM.

@@ -32,6 +32,16 @@ check_placement -verbose
 
 save_stage 3_place
 
+# The stage fails on an open supply, an unplaced or overlapping macro, or an unconstrained endpoint.
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+check_setup -verbose > $reports/3_place_check_setup.txt
+check_setup -unconstrained_endpoints > $reports/3_place_unconstrained.txt
+if {[file size $reports/3_place_unconstrained.txt] > 0} {
+  error "unconstrained endpoints, see $reports/3_place_unconstrained.txt"
+}
+
 # reports
 
 estimate_parasitics -placement
