@@ -98,3 +98,31 @@ $(TFU_BANK)/3_place.odb: $(TFU_BANK)/3_place.inputs
 	@$(TFU_BANK_PNR_ENV) $(call pnr_run,$(TFU_BANK_FLOW)/place.tcl,$(TFU_BANK)/logs/3_place.log) > /dev/null \
 	  || { tail -30 $(TFU_BANK)/logs/3_place.log; exit 1; }
 	@grep -E '^(scan|placement)' $(TFU_BANK)/logs/3_place.log
+
+# abstract for the top: LEF from the floorplan, timing views from the placed
+# partition, one session per corner
+
+TFU_BANK_ABSTRACT := $(TFU_BANK)/abstract
+TFU_BANK_VIEW_CORNERS := SS TT FF
+
+tfu_bank-abstract: $(TFU_BANK_ABSTRACT)/tfu_bank.lef $(foreach corner,$(TFU_BANK_VIEW_CORNERS),$(TFU_BANK_ABSTRACT)/tfu_bank_$(corner).lib)
+
+$(TFU_BANK_ABSTRACT)/tfu_bank.inputs: $(TFU_BANK)/2_floorplan.odb FORCE
+	$(call stamp_inputs,$@,$< $(TFU_BANK_FLOW)/abstract.tcl flow/common/setup.tcl,$(PNR_VERSION))
+
+$(TFU_BANK_ABSTRACT)/tfu_bank.lef: $(TFU_BANK_ABSTRACT)/tfu_bank.inputs
+	@echo "tfu_bank: abstract"
+	@$(TFU_BANK_PNR_ENV) ABSTRACT_DB=$(TFU_BANK)/2_floorplan.odb ABSTRACT_LEF=$@ \
+	  $(call pnr_run,$(TFU_BANK_FLOW)/abstract.tcl,$(TFU_BANK)/logs/abstract.log) > /dev/null \
+	  || { tail -20 $(TFU_BANK)/logs/abstract.log; exit 1; }
+
+$(TFU_BANK_ABSTRACT)/tfu_bank_%.inputs: $(TFU_BANK)/3_place.odb FORCE
+	$(call stamp_inputs,$@,$< $(TFU_BANK_SDC) $(TFU_BANK_FLOW)/timing_view.tcl flow/common/setup.tcl $(call asap7_libs,$*),$(PNR_VERSION))
+
+$(TFU_BANK_ABSTRACT)/tfu_bank_%.lib: $(TFU_BANK_ABSTRACT)/tfu_bank_%.inputs
+	@echo "tfu_bank: timing view $*"
+	@$(TFU_BANK_PNR_ENV) LIB_FILES="$(call asap7_libs,$*)" ABSTRACT_DB=$(TFU_BANK)/3_place.odb VIEW_CORNER=$* VIEW_LIB=$@ \
+	  $(call pnr_run,$(TFU_BANK_FLOW)/timing_view.tcl,$(TFU_BANK)/logs/timing_view_$*.log) > /dev/null \
+	  || { tail -20 $(TFU_BANK)/logs/timing_view_$*.log; exit 1; }
+
+.PRECIOUS: $(TFU_BANK_ABSTRACT)/tfu_bank_%.inputs
