@@ -84,6 +84,7 @@ set check_macro_orientations {
 set check_pin_edges {
   * bottom
 }
+set check_pin_layers {M3 M5}
 set check_max_routing_layer M5
 set check_scan_chains 6
 set check_scan_max_length 1500
