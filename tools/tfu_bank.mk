@@ -126,3 +126,13 @@ $(TFU_BANK_ABSTRACT)/tfu_bank_%.lib: $(TFU_BANK_ABSTRACT)/tfu_bank_%.inputs
 	  || { tail -20 $(TFU_BANK)/logs/timing_view_$*.log; exit 1; }
 
 .PRECIOUS: $(TFU_BANK_ABSTRACT)/tfu_bank_%.inputs
+
+# floorplan and scan targets of the placed bank, and sign-off's early check
+
+tfu_bank-check: $(TFU_BANK)/3_place.odb
+	@$(TFU_BANK_PNR_ENV) CHECK_DEF=$(TFU_BANK)/3_place.def CHECK_CONFIG=$(TFU_BANK_FLOW)/config.tcl \
+	  $(LAYPNR) -threads 1 -no_splash -exit -log $(TFU_BANK)/logs/check_floorplan.log scripts/check_floorplan.tcl \
+	  > /dev/null; status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(TFU_BANK)/logs/check_floorplan.log; exit $$status
+
+tfu_bank-early: $(TFU_BANK)/3_place.odb
+	$(SIGNOFF) run signoff/tfu_bank.toml --early $(TFU_BANK)/3_place.def --out $(TFU_BANK)/early
