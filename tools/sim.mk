@@ -1,0 +1,82 @@
+# Bench runs in the four-state simulator and in Verilator, and the X check
+
+include $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))/common.mk
+
+POPPY ?= poppy
+VERILATOR ?= verilator
+SIM := build/sim
+SIM_SEED ?= 1
+
+# design and bench from the design description
+design_value = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
+SIM_RTL := $(call design_value," ".join(design["files"]))
+SIM_BENCH_TOP := $(call design_value,design["bench"]["top"])
+SIM_BENCH_FILES := $(call design_value," ".join(design["bench"]["files"]))
+SIM_PERIOD_NS := $(call design_value,design["clocks"][0]["period_ns"])
+
+# The SRAMs and the clock-gate cell have no RTL, only these models.
+SIM_MODELS := $(sort $(wildcard tb/models/*.v))
+
+bench_runs = python3 $(TOOLS_DIR)/bench_runs.py
+
+.PHONY: sim sim-verilator sim-xcheck sim-xcheck-fault
+
+# four-state runs
+# Each run compiles on its own in well under a second, so runs go side by
+# side on one thread each.
+SIM_POPPY = $(POPPY) sim $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH_FILES) --top $(SIM_BENCH_TOP) \
+  --seed $(SIM_SEED) --threads 1 --build-threads 1
+
+sim:
+	@rm -rf $(SIM)/poppy
+	@$(bench_runs) --label sim --logs $(SIM)/poppy --design design.json --jobs $(THREADS) -- $(SIM_POPPY)
+
+# Verilator runs, with the sign-off bench check's options
+# The C++ is built without optimisation. The bench's main block becomes a
+# 60 MB source file, which took over 15 minutes to compile at the default
+# level and under 2 without it, while runs stay a few seconds each.
+VERILATOR_VERSION := $(shell $(VERILATOR) --version 2>/dev/null)
+SIM_VERILATOR_OPTIONS := --binary --timing -Wno-fatal --top-module $(SIM_BENCH_TOP) \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+SIM_VERILATOR_BINARY := $(SIM)/verilator/obj/$(SIM_BENCH_TOP)
+
+$(SIM)/verilator/inputs: FORCE
+	$(call stamp_inputs,$@,$(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH_FILES),$(VERILATOR_VERSION) $(SIM_VERILATOR_OPTIONS))
+
+$(SIM_VERILATOR_BINARY): $(SIM)/verilator/inputs
+	@rm -rf $(SIM)/verilator/obj
+	@echo "sim-verilator: building $(SIM_BENCH_TOP)"
+	@$(VERILATOR) $(SIM_VERILATOR_OPTIONS) -j $(THREADS) -Mdir $(SIM)/verilator/obj -o $(SIM_BENCH_TOP) \
+	  $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH_FILES) > $(SIM)/verilator/build.log 2>&1 \
+	  || { tail -20 $(SIM)/verilator/build.log; exit 1; }
+
+sim-verilator: $(SIM_VERILATOR_BINARY)
+	@rm -rf $(SIM)/verilator/runs
+	@$(bench_runs) --label sim-verilator --logs $(SIM)/verilator/runs --design design.json --jobs $(THREADS) \
+	  -- $(SIM_VERILATOR_BINARY)
+
+# X check
+# XCHECK_DUT is the design under test. A netlist takes the place of the RTL
+# with rtl/tfu_pkg.sv first, the cell models of the kit and SIM_MODELS
+# after it, and XCHECK_OPTIONS=-nospecify.
+XCHECK_TOP := tfu_xcheck_tb
+XCHECK_BENCH := tb/tfu_xcheck_tb.sv
+XCHECK_DUT ?= $(SIM_RTL) $(SIM_MODELS)
+XCHECK_OPTIONS ?=
+sim_xcheck = $(bench_runs) --label $@ --logs $(2) --run "" --period $(SIM_PERIOD_NS) \
+  -- $(POPPY) sim $(1) $(XCHECK_BENCH) --top $(XCHECK_TOP) --seed $(SIM_SEED) --threads 1 $(XCHECK_OPTIONS)
+
+sim-xcheck:
+	@rm -rf $(SIM)/xcheck
+	@$(call sim_xcheck,$(XCHECK_DUT),$(SIM)/xcheck)
+
+# The demand port's head_valid loses its reset, so demand0_ready must turn up unknown.
+XCHECK_FAULT := $(SIM)/xcheck_fault
+
+sim-xcheck-fault:
+	@rm -rf $(XCHECK_FAULT) && mkdir -p $(XCHECK_FAULT)/rtl && cp $(SIM_RTL) $(XCHECK_FAULT)/rtl/
+	@sed -i '/head_valid <= 1.b0;/d' $(XCHECK_FAULT)/rtl/tfu_demand_port.sv
+	@! cmp -s rtl/tfu_demand_port.sv $(XCHECK_FAULT)/rtl/tfu_demand_port.sv || { echo "$@: the reset line was not found"; exit 1; }
+	@status=0; $(call sim_xcheck,$(addprefix $(XCHECK_FAULT)/rtl/,$(notdir $(SIM_RTL))) $(SIM_MODELS),$(XCHECK_FAULT)) || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'is unknown' $(XCHECK_FAULT)/*.log; then echo "$@: the unknown output was found"; \
+	else echo "$@: the unknown output was not found"; exit 1; fi
