@@ -708,9 +708,9 @@ Partition
 
 The 256x128 data SRAM is 16.72 x 84.0 um and sets the partition's least
 height. With 0.27 um rows, 312 rows (84.24 um) is the least core that holds it,
-and the data SRAMs sit flush with the core's bottom and top. A margin of two
-rows (0.54 um) on every side makes the outline 85.32 um high, and the 2:1
-ratio makes it 170.64 um wide, a core of 169.56 um or 3,140 sites.
+and the data SRAMs sit flush with the core's bottom and top. A margin of
+0.81 um on every side holds a supply ring and makes the outline 85.86 um high,
+and the 2:1 ratio makes it 171.72 um wide, a core of 170.10 um or 3,150 sites.
 
 .. list-table::
    :header-rows: 1
@@ -718,14 +718,14 @@ ratio makes it 170.64 um wide, a core of 169.56 um or 3,140 sites.
 
    * - item
      - area
-   * - core, 169.56 x 84.24 um
-     - 14,284 um2
+   * - core, 170.10 x 84.24 um
+     - 14,329 um2
    * - at 54% utilization
-     - 7,713 um2
+     - 7,738 um2
    * - SRAMs, 2 x 16.72 x 84.0 + 2 x 14.63 x 6.0 + 5.51 x 11.2
      - 3,046 um2
    * - left for standard cells and taps
-     - about 4,670 um2
+     - about 4,690 um2
    * - planned at synthesis (estimate, 26,000 cells, 6,000 flops)
      - about 4,100 um2
    * - untimed synthesis of the current RTL (17,725 cells, 5,875 flops)
@@ -737,10 +737,11 @@ The planned area would have given 53% to 54%. The RTL came out at about two
 thirds of it, with the prefetch queue already at its largest accepted depth
 (24). The flops are close to the plan (5,875 against 6,000), but the logic
 between them is well under what we assumed (about 11,800 cells against
-20,000). The routed partition is therefore expected at about 42% utilization.
-Utilization is measured on the routed partition, and if it stays short of 54%
-the figure and this cause are listed as a miss. No logic is added to fill the
-outline, and the outline stays at the height that the data SRAM sets.
+20,000). The routed partition is therefore expected at about 42% utilization
+((2,970 to 3,110 + 3,046) / 14,329). Utilization is measured on the routed
+partition, and if it stays short of 54% the figure and this cause are listed
+as a miss. No logic is added to fill the outline, and the outline stays at the
+height that the data SRAM sets.
 
 The data SRAMs stand upright at the two short ends, way 0 at the west end
 mirrored (MY) and way 1 at the east end (R0). Their pins are on one vertical
@@ -771,21 +772,21 @@ the one abstract faces the spine from both sides.
    * - size
      - value
    * - partition
-     - 170.64 x 85.32 um
+     - 171.72 x 85.86 um
    * - channel, 10 um rounded up to the 0.432 um grid of sites and M3 and
        M5 tracks
-     - 10.37 um (12 at most)
+     - 10.15 um (12 at most)
    * - spine, 60 um rounded up to whole rows
      - 60.21 um
    * - margin on every side
      - 2.16 um
-   * - width, 2 x 2.16 + 4 x 170.64 + 3 x 10.37
-     - 718.0 um
-   * - height, 2 x 2.16 + 2 x 85.32 + 60.21
-     - 235.2 um
+   * - width, 2 x 2.16 + 4 x 171.72 + 3 x 10.15
+     - 721.7 um
+   * - height, 2 x 2.16 + 2 x 85.86 + 60.21
+     - 236.3 um
 
-The die is therefore about 718 x 235 um, and the figures follow the
-partition's final abstract.
+The die is therefore about 722 x 236 um, and the figures follow the
+partition's abstract.
 
 The top's own logic came out well above its estimate of about 16,000 cells. Its
 synthesis gives 29,654 cells and 12,155 flops (5,147 um2), and nearly all the
@@ -850,7 +851,7 @@ Process monitor keep-out
 
 The SoC places a ring-oscillator process monitor in a 15 x 15 um keep-out
 centred on the spine's centre line, 150 um east of the die's centre (at
-about x = 509 um, y = 118 um). Ring oscillators lock to nearby switching
+about x = 511 um, y = 118 um). Ring oscillators lock to nearby switching
 through the supply, as Bochard, Bernard, Fischer and Valtchanov show in "True-
 randomness and Pseudo-randomness in Ring Oscillator-based True Random Number
 Generators", Section VI (Mutual Dependence of Rings and its Impact on the
@@ -884,7 +885,9 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A partition routes signals on M1 to M5, and its grid is M1 and M2 rails with
-M5 straps, which are also its supply pins. The top routes signals on M1 to M7
+M5 straps, which are also its supply pins. The data SRAMs stand on the full
+core height, so the straps over them meet no rail, and a ring on M4 and M5 in
+the die margin joins them to the rest of the grid. The top routes signals on M1 to M7
 and keeps M8 and M9 for supply.
 
 .. list-table::
@@ -1039,8 +1042,12 @@ address mux, with about 70 um of wire, at roughly 20 to 30 ps a stage at SS.
 Every other path in the bank stays within about 12 to 15 cell levels.
 
 The partitions' pins are registered on both sides, with the column stop's
-registers right below the pin edge, so a partition's port budgets are loose.
-The partition's constraints derive them from that.
+registers right below the pin edge. The stop's flop, its driver and a few um
+of wire take about 110 ps on the way in, and the wire, an input buffer and the
+stop flop's setup about 70 ps on the way out. With 30 ps for a port register
+that sits away from the mean clock arrival, the partition gives every signal
+port 150 ps outside in both directions, which leaves ``937 - 28 - 150 = 759``
+ps inside.
 
 Threshold voltages
 ------------------
