@@ -1,7 +1,7 @@
 Bochnia-TFU integration notes
 =============================
 
-The TFU is delivered as one hard macro, ``tfu``, about 718 x 235 um, and the
+The TFU is delivered as one hard macro, ``tfu``, about 722 x 236 um, and the
 GPU places six of them, one beside each texture processor. Inside it eight
 copies of the bank partition sit in two rows around a horizontal spine. The
 demand and return ports are on the west edge, L2 on the east edge, and the
@@ -112,7 +112,7 @@ Process monitor keep-out
 ------------------------
 
 The SoC's ring-oscillator process monitor goes in a keep-out on the spine's
-centre line, 150 um east of the macro's centre (at about x = 509 um, y = 118
+centre line, 150 um east of the macro's centre (at about x = 511 um, y = 118
 um from its lower-left corner). The macro's LEF gives the final position.
 
 .. list-table::
