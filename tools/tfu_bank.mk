@@ -51,7 +51,7 @@ TFU_BANK_PNR_ENV = \
   LOG_DIR=$(TFU_BANK)/logs \
   NUM_CORES=$(THREADS)
 
-.PHONY: tfu_bank-synth tfu_bank-floorplan tfu_bank-place tfu_bank-abstract tfu_bank-check tfu_bank-early
+.PHONY: tfu_bank-synth tfu_bank-floorplan tfu_bank-place tfu_bank-abstract tfu_bank-check tfu_bank-early tfu_bank-images
 
 # 1 synthesis
 
@@ -136,3 +136,14 @@ tfu_bank-check: $(TFU_BANK)/3_place.odb
 
 tfu_bank-early: $(TFU_BANK)/3_place.odb
 	$(SIGNOFF) run signoff/tfu_bank.toml --early $(TFU_BANK)/3_place.def --out $(TFU_BANK)/early
+
+# Pictures of each stage, drawn by OpenROAD from the stage's DEF because the
+# layout tool draws none.
+
+tfu_bank-images: $(TFU_BANK)/3_place.odb
+	@for stage in 2_floorplan 3_place; do \
+	  $(TFU_BANK_PNR_ENV) IMAGE_DEF=$(TFU_BANK)/$$stage.def IMAGE_FILE=$(TFU_BANK)/reports/$$stage.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -threads $(THREADS) -no_splash -exit $(TFU_BANK_FLOW)/image.tcl > $(TFU_BANK)/logs/image_$$stage.log 2>&1 \
+	    || { tail -10 $(TFU_BANK)/logs/image_$$stage.log; exit 1; }; \
+	  echo "tfu_bank: $(TFU_BANK)/reports/$$stage.png"; \
+	done
