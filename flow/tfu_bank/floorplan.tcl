@@ -99,24 +99,24 @@ set middle_width [expr {$pitch * [dict get $pin_count $middle_pin_group]}]
 set west_groups [lrange [dict keys $pin_count] 0 [lsearch [dict keys $pin_count] $middle_pin_group]-1]
 set east_groups [lrange [dict keys $pin_count] [lsearch [dict keys $pin_count] $middle_pin_group]+1 end]
 
-proc share_span {groups from to} {
+proc share_span {counts groups from to} {
   set total 0
   foreach group $groups {
-    incr total [dict get $::pin_count $group]
+    incr total [dict get $counts $group]
   }
   set regions {}
   set span [expr {$to - $from}]
   foreach group $groups {
-    set width [expr {$span * [dict get $::pin_count $group] / double($total)}]
+    set width [expr {$span * [dict get $counts $group] / double($total)}]
     dict set regions $group [list $from [expr {$from + $width}]]
     set from [expr {$from + $width}]
   }
   return $regions
 }
 
-set regions [share_span $west_groups $span_left [expr {$core_middle - $middle_width / 2}]]
+set regions [share_span $pin_count $west_groups $span_left [expr {$core_middle - $middle_width / 2}]]
 dict set regions $middle_pin_group [list [expr {$core_middle - $middle_width / 2}] [expr {$core_middle + $middle_width / 2}]]
-set regions [dict merge $regions [share_span $east_groups [expr {$core_middle + $middle_width / 2}] $span_right]]
+set regions [dict merge $regions [share_span $pin_count $east_groups [expr {$core_middle + $middle_width / 2}] $span_right]]
 
 foreach {group patterns} $pin_groups {
   lassign [dict get $regions $group] from to
