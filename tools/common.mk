@@ -42,7 +42,7 @@ sram_lefs = $(foreach sram,$(1),$(KIT_LEF_DIR)/$(sram).lef)
 # Cells kept out of synthesis. DFFHQx4 and DFFLQx4 have no scan twin, the
 # scan flops come in by the layout's swap, the asynchronous flop has no scan
 # twin either, and the platform keeps the xp and x1p sizes out for
-# routability. Sequential cells stay LVT, as the plan's Vt rule asks.
+# routability. Sequential and clock-gate cells stay LVT, like the clock tree.
 SEQUENTIAL_NOT_LVT := DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL \
   DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL \
   ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
