@@ -11,6 +11,10 @@ TFU_BANK_RTL ?= rtl/tfu_pkg.sv rtl/tfu_bank.sv $(sort $(wildcard rtl/tfu_bank_*.
 TFU_BANK_SDC := constraints/tfu_bank.sdc
 TFU_BANK_SHIFT_SDC := constraints/tfu_bank.shift.sdc
 
+# kit files that every stage reads, hashed into each stamp
+TFU_BANK_KIT := $(TECH_LEF) $(SC_LEF) $(call sram_lefs,$(TFU_BANK_SRAMS)) $(call sram_libs,$(TFU_BANK_SRAMS)) \
+  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl /opt/signoff/sdc.tcl
+
 # synthesis settings
 TFU_BANK_SYNTH_EFFORT ?= high
 TFU_BANK_SYNTH_LEAK_PRICE ?= 0.04
@@ -58,7 +62,7 @@ TFU_BANK_PNR_ENV = \
 tfu_bank-synth: $(TFU_BANK)/1_synth.v
 
 $(TFU_BANK)/1_synth.inputs: FORCE
-	$(call stamp_inputs,$@,$(TFU_BANK_RTL) $(TFU_BANK_SDC) /opt/signoff/sdc.tcl $(TOOLS_DIR)/synth.tcl $(LIBS_SS) $(call sram_libs,$(TFU_BANK_SRAMS)),$(SYNTH_VERSION) $(TFU_BANK_SYNTH_ENV))
+	$(call stamp_inputs,$@,$(TFU_BANK_RTL) $(TFU_BANK_SDC) $(TOOLS_DIR)/synth.tcl $(LIBS_SS) $(TFU_BANK_KIT),$(SYNTH_VERSION) $(TFU_BANK_SYNTH_ENV))
 
 $(TFU_BANK)/1_synth.v: $(TFU_BANK)/1_synth.inputs
 	@mkdir -p $(TFU_BANK)/logs
@@ -75,7 +79,7 @@ TFU_BANK_FLOORPLAN_TCL := $(TFU_BANK_FLOW)/config.tcl $(TFU_BANK_FLOW)/floorplan
 tfu_bank-floorplan: $(TFU_BANK)/2_floorplan.odb
 
 $(TFU_BANK)/2_floorplan.inputs: $(TFU_BANK)/1_synth.v FORCE
-	$(call stamp_inputs,$@,$< $(TFU_BANK_SDC) $(TFU_BANK_COMMON_TCL) $(TFU_BANK_FLOORPLAN_TCL) $(SC_LEF) $(TECH_LEF),$(PNR_VERSION) $(TFU_BANK_PNR_ENV))
+	$(call stamp_inputs,$@,$< $(TFU_BANK_SDC) $(TFU_BANK_COMMON_TCL) $(TFU_BANK_FLOORPLAN_TCL) $(LIBS_SS) $(TFU_BANK_KIT),$(PNR_VERSION) $(TFU_BANK_PNR_ENV))
 
 $(TFU_BANK)/2_floorplan.odb: $(TFU_BANK)/2_floorplan.inputs
 	@mkdir -p $(TFU_BANK)/logs $(TFU_BANK)/reports
@@ -91,7 +95,7 @@ TFU_BANK_PLACE_TCL := $(TFU_BANK_FLOW)/config.tcl $(TFU_BANK_FLOW)/place.tcl
 tfu_bank-place: $(TFU_BANK)/3_place.odb
 
 $(TFU_BANK)/3_place.inputs: $(TFU_BANK)/2_floorplan.odb FORCE
-	$(call stamp_inputs,$@,$< $(TFU_BANK_SDC) $(TFU_BANK_COMMON_TCL) $(TFU_BANK_PLACE_TCL),$(PNR_VERSION) $(TFU_BANK_PNR_ENV))
+	$(call stamp_inputs,$@,$< $(TFU_BANK_SDC) $(TFU_BANK_COMMON_TCL) $(TFU_BANK_PLACE_TCL) $(LIBS_SS) $(TFU_BANK_KIT),$(PNR_VERSION) $(TFU_BANK_PNR_ENV))
 
 $(TFU_BANK)/3_place.odb: $(TFU_BANK)/3_place.inputs
 	@echo "tfu_bank: placement"
@@ -108,7 +112,7 @@ TFU_BANK_VIEW_CORNERS := SS TT FF
 tfu_bank-abstract: $(TFU_BANK_ABSTRACT)/tfu_bank.lef $(foreach corner,$(TFU_BANK_VIEW_CORNERS),$(TFU_BANK_ABSTRACT)/tfu_bank_$(corner).lib)
 
 $(TFU_BANK_ABSTRACT)/tfu_bank.inputs: $(TFU_BANK)/2_floorplan.odb FORCE
-	$(call stamp_inputs,$@,$< $(TFU_BANK_FLOW)/abstract.tcl flow/common/setup.tcl,$(PNR_VERSION))
+	$(call stamp_inputs,$@,$< $(TFU_BANK_FLOW)/abstract.tcl $(TFU_BANK_FLOW)/config.tcl flow/common/setup.tcl $(TFU_BANK_KIT),$(PNR_VERSION))
 
 $(TFU_BANK_ABSTRACT)/tfu_bank.lef: $(TFU_BANK_ABSTRACT)/tfu_bank.inputs
 	@echo "tfu_bank: abstract"
@@ -117,7 +121,7 @@ $(TFU_BANK_ABSTRACT)/tfu_bank.lef: $(TFU_BANK_ABSTRACT)/tfu_bank.inputs
 	  || { tail -20 $(TFU_BANK)/logs/abstract.log; exit 1; }
 
 $(TFU_BANK_ABSTRACT)/tfu_bank_%.inputs: $(TFU_BANK)/3_place.odb FORCE
-	$(call stamp_inputs,$@,$< $(TFU_BANK_SDC) $(TFU_BANK_FLOW)/timing_view.tcl flow/common/setup.tcl $(call asap7_libs,$*),$(PNR_VERSION))
+	$(call stamp_inputs,$@,$< $(TFU_BANK_SDC) $(TFU_BANK_FLOW)/timing_view.tcl $(TFU_BANK_FLOW)/config.tcl flow/common/setup.tcl $(call asap7_libs,$*) $(TFU_BANK_KIT),$(PNR_VERSION))
 
 $(TFU_BANK_ABSTRACT)/tfu_bank_%.lib: $(TFU_BANK_ABSTRACT)/tfu_bank_%.inputs
 	@echo "tfu_bank: timing view $*"
