@@ -1,4 +1,4 @@
-# Floorplan and scan targets of one placed level: CHECK_DEF is its DEF, CHECK_CONFIG its flow settings
+# Floorplan and scan target check of one placed level
 
 set failures 0
 

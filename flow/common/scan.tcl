@@ -1,4 +1,4 @@
-# Scan by odb: swap flops for scan flops after the floorplan, stitch chains by location after the first placement
+# Scan flops and chains by odb, for any level
 
 proc scan_port_net {name} {
   set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-# tfu_bank abstract for the top: the outline, pins, supply straps and blockages
+# tfu_bank abstract LEF for the top
 
 source $::env(COMMON_DIR)/setup.tcl
 source $::env(FLOW_DIR)/config.tcl

@@ -1,4 +1,4 @@
-# tfu_bank floorplan: outline, SRAMs, rows and taps, power grid, pins, scan flops
+# tfu_bank floorplan
 
 source $::env(COMMON_DIR)/setup.tcl
 source $::env(COMMON_DIR)/scan.tcl

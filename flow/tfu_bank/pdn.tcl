@@ -1,4 +1,4 @@
-# tfu_bank power grid: M1 and M2 rails, M5 straps as the supply pins
+# tfu_bank power grid
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -1,4 +1,4 @@
-# tfu_bank placement: scan stitching, timing-driven placement and repair
+# tfu_bank placement
 
 source $::env(COMMON_DIR)/setup.tcl
 source $::env(COMMON_DIR)/scan.tcl
