@@ -1,0 +1,2145 @@
+// Top-level testbench of tfu
+`timescale 1ns / 1ps
+
+module tfu_tb;
+  import tfu_ref_pkg::*;
+  import tfu_pkg::SCAN_CHAINS;
+
+  // run options
+  string test_name = "random";
+  int unsigned seed = 1;
+  real core_period_ns = 0.937;
+  longint watchdog_cycles = 60000;
+
+  // core clock, period from the command line
+  logic core_clk = 1'b0;
+
+  initial begin
+    real high_ns;
+
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.937;
+    high_ns = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(core_period_ns - high_ns) core_clk = 1'b1;
+      #(high_ns) core_clk = 1'b0;
+    end
+  end
+
+  // fabric clock, 400 MHz
+  logic fabric_clk = 1'b0;
+
+  initial begin
+    #0.31;
+    forever #1.25 fabric_clk = ~fabric_clk;
+  end
+
+  // resets and edge counts
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+  longint core_cycle = 0;
+  longint fabric_cycle = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int fabric_low_edges = 0;
+  int fabric_high_edges = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    core_low_edges <= core_rst_n ? 0 : core_low_edges + 1;
+    core_high_edges <= core_rst_n ? core_high_edges + 1 : 0;
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_cycle <= fabric_cycle + 1;
+    fabric_low_edges <= fabric_rst_n ? 0 : fabric_low_edges + 1;
+    fabric_high_edges <= fabric_rst_n ? fabric_high_edges + 1 : 0;
+  end
+
+  // design under test
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  logic demand0_valid;
+  logic demand0_ready;
+  logic [55:0] demand0_data;
+  logic demand1_valid;
+  logic demand1_ready;
+  logic [55:0] demand1_data;
+
+  logic return0_valid;
+  logic return0_ready;
+  logic [255:0] return0_data;
+  logic [7:0] return0_tag;
+  logic return1_valid;
+  logic return1_ready;
+  logic [255:0] return1_data;
+  logic [7:0] return1_tag;
+
+  logic predictor_valid = 1'b0;
+  logic predictor_ready;
+  logic [63:0] predictor_data = '0;
+
+  logic l2_request_valid;
+  logic l2_request_ready = 1'b0;
+  logic [39:0] l2_request_data;
+  logic l2_fill_valid = 1'b0;
+  logic l2_fill_ready;
+  logic [255:0] l2_fill_data = '0;
+  logic [5:0] l2_fill_id = '0;
+
+  logic ahb_hsel = 1'b0;
+  logic [7:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  tfu dut (.*);
+
+  // port arrays
+  logic [1:0] demand_valid = 2'b00;
+  logic [55:0] demand_data [2] = '{56'd0, 56'd0};
+  logic [1:0] return_ready = 2'b00;
+  wire [1:0] demand_ready = {demand1_ready, demand0_ready};
+  wire [1:0] return_valid = {return1_valid, return0_valid};
+  wire [255:0] return_data [2];
+  wire [7:0] return_tag [2];
+
+  assign demand0_valid = demand_valid[0];
+  assign demand1_valid = demand_valid[1];
+  assign demand0_data = demand_data[0];
+  assign demand1_data = demand_data[1];
+  assign return0_ready = return_ready[0];
+  assign return1_ready = return_ready[1];
+  assign return_data[0] = return0_data;
+  assign return_data[1] = return1_data;
+  assign return_tag[0] = return0_tag;
+  assign return_tag[1] = return1_tag;
+
+  // errors and the verdict
+  tfu_scoreboard scoreboard = new(1);
+  longint records_accepted = 0;
+  longint l2_requests_total = 0;
+  int error_count = 0;
+  bit reported [string];
+
+  function automatic void finish_run();
+    $display("%s: %0d errors, %0d demands returned, %0d L2 requests, %0d records, cycle %0d", test_name,
+             error_count, scoreboard.returned, l2_requests_total, records_accepted, core_cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR %s, cycle %0d (%0.3f ns): %s", test_name, core_cycle, $realtime, message);
+  endfunction
+
+  // A check that fires every cycle reports its first failure only.
+  function automatic void fail_once(string key, string message);
+    if (reported.exists(key))
+      error_count++;
+    else begin
+      reported[key] = 1'b1;
+      fail(message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %s, cycle %0d: %s", test_name, core_cycle, message);
+  endfunction
+
+  always @(posedge core_clk)
+    if (core_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: the run passed %0d core cycles", watchdog_cycles));
+      finish_run();
+    end else if (error_count >= 25) begin
+      $display("stopping after %0d errors", error_count);
+      finish_run();
+    end
+
+  // random numbers
+  longint unsigned random_state = 64'h9E3779B97F4A7C15;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % unsigned'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  // register model and what the core may have in effect
+  bit [31:0] reg_ctrl = CTRL_RESET;
+  bit [31:0] reg_hit_reuse = HIT_REUSE_RESET;
+  bit [31:0] reg_surface = SURFACE_RESET;
+  bit [3:0] hash_allowed = 4'b0001;
+  bit [15:0] base_allowed = 16'h0001;
+  bit prefetch_allowed = 1'b1;
+  bit barrier_pending = 1'b0;
+  int unsigned barrier_generation = 0;
+  bit expected_tiles [tile_t];
+
+  typedef bit [63:0] record_list_t[$];
+  record_list_t recent_records;
+
+  function automatic void expect_record(bit [63:0] record);
+    tile_list_t tiles;
+
+    for (int base = 0; base < 16; base++)
+      if (base_allowed[base]) begin
+        tiles = predicted_tiles(record, 4'(base));
+        foreach (tiles[i])
+          expected_tiles[tiles[i]] = 1'b1;
+      end
+  endfunction
+
+  // A record waiting in the predictor may be expanded after a configuration
+  // change, so the last few records are expected under the new setting too.
+  // One process does it at the next core edge, long before the change can
+  // reach the core, because inlined at every call it bloated the bench.
+  bit records_to_recheck = 1'b0;
+
+  function automatic void expect_recent_records();
+    records_to_recheck = 1'b1;
+  endfunction
+
+  always @(posedge core_clk)
+    if (records_to_recheck) begin
+      records_to_recheck = 1'b0;
+      if (prefetch_allowed)
+        foreach (recent_records[i])
+          expect_record(recent_records[i]);
+    end
+
+  function automatic void note_write(bit [7:0] address, bit [31:0] data);
+    case (address & 8'hFC)
+      REG_CTRL: begin
+        if (data[3:2] != reg_ctrl[3:2]) begin
+          barrier_pending = 1'b1;
+          barrier_generation = scoreboard.generation;
+        end
+        reg_ctrl = data & 32'hF;
+        hash_allowed[data[3:2]] = 1'b1;
+        if (data[1])
+          prefetch_allowed = 1'b1;
+        expect_recent_records();
+      end
+      REG_HIT_REUSE: reg_hit_reuse = data & 32'h3FF;
+      REG_SURFACE: begin
+        reg_surface = data & 32'hF;
+        base_allowed[data[3:0]] = 1'b1;
+        expect_recent_records();
+      end
+      REG_COMMAND:
+        if (data[0]) begin
+          barrier_pending = 1'b1;
+          barrier_generation = scoreboard.generation;
+        end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void note_fabric_reset();
+    if (reg_ctrl[3:2] != 2'd0) begin
+      barrier_pending = 1'b1;
+      barrier_generation = scoreboard.generation;
+    end
+    reg_ctrl = CTRL_RESET;
+    reg_hit_reuse = HIT_REUSE_RESET;
+    reg_surface = SURFACE_RESET;
+    hash_allowed[0] = 1'b1;
+    base_allowed[0] = 1'b1;
+    prefetch_allowed = 1'b1;
+    expect_recent_records();
+  endfunction
+
+  // STATUS.busy read 0: the register values are in effect
+  function automatic void narrow_config();
+    hash_allowed = '0;
+    hash_allowed[reg_ctrl[3:2]] = 1'b1;
+    base_allowed = '0;
+    base_allowed[reg_surface[3:0]] = 1'b1;
+    prefetch_allowed = reg_ctrl[1];
+    if (barrier_pending) begin
+      scoreboard.oldest_generation = barrier_generation;
+      barrier_pending = 1'b0;
+    end
+  endfunction
+
+  // demand masters
+  typedef struct {
+    tile_t tile;
+    bit [1:0] quad;
+    bit swap_rb;
+    bit alpha_one;
+    bit [9:0] reuse;
+    int tag;
+  } request_t;
+
+  request_t demand_queue [2][$];
+  int demand_gap_percent = 0;
+  bit [7:0] next_tag [2] = '{8'd0, 8'd0};
+  longint demands_accepted = 0;
+  longint port_accepted [2] = '{0, 0};
+
+  function automatic void push_demand(int port, tile_t tile, bit [1:0] quad, bit swap_rb = 1'b0,
+                                      bit alpha_one = 1'b0, bit [9:0] reuse = 10'd0, int tag = -1);
+    request_t request;
+
+    request.tile = tile;
+    request.quad = quad;
+    request.swap_rb = swap_rb;
+    request.alpha_one = alpha_one;
+    request.reuse = reuse;
+    request.tag = tag;
+    demand_queue[port].push_back(request);
+  endfunction
+
+  function automatic int choose_tag(int port, int wanted);
+    bit [7:0] tag;
+
+    if (wanted >= 0)
+      return scoreboard.outstanding(port, 8'(wanted)) ? -1 : wanted;
+    for (int step = 0; step < 256; step++) begin
+      tag = next_tag[port] + 8'(step);
+      if (!scoreboard.outstanding(port, tag)) begin
+        next_tag[port] = tag + 8'd1;
+        return int'(tag);
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void accept_demand(int port, bit [55:0] word);
+    string message;
+
+    message = scoreboard.accept(port, word, core_cycle);
+    if (message != "")
+      fail(message);
+    expected_tiles[word[41:8]] = 1'b1;
+    demands_accepted++;
+    port_accepted[port]++;
+  endfunction
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    request_t request;
+    bit free;
+    int tag;
+
+    if (!core_rst_n) begin
+      demand_valid <= 2'b00;
+    end else begin
+      for (int port = 0; port < 2; port++) begin
+        free = !demand_valid[port];
+        if (demand_valid[port] && demand_ready[port] === 1'b1) begin
+          accept_demand(port, demand_data[port]);
+          free = 1'b1;
+        end
+        if (free) begin
+          demand_valid[port] <= 1'b0;
+          if (demand_queue[port].size() > 0 && random_below(100) >= demand_gap_percent) begin
+            request = demand_queue[port][0];
+            tag = choose_tag(port, request.tag);
+            if (tag >= 0) begin
+              void'(demand_queue[port].pop_front());
+              demand_data[port] <= demand_word(8'(tag), request.tile, request.quad, request.swap_rb,
+                                               request.alpha_one, request.reuse);
+              demand_valid[port] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // return sinks
+  int return_ready_percent [2] = '{100, 100};
+  longint returns_since_reset = 0;
+  longint port_returned [2] = '{0, 0};
+  longint measured_latency [2] = '{0, 0};
+
+  function automatic void retire_return(int port);
+    string message;
+
+    if ($isunknown(return_tag[port])) begin
+      fail($sformatf("return%0d transferred with an unknown tag", port));
+      return;
+    end
+    message = scoreboard.retire(port, return_tag[port], return_data[port], core_cycle);
+    if (message != "")
+      fail(message);
+    measured_latency[port] = scoreboard.latency;
+    returns_since_reset++;
+    port_returned[port]++;
+  endfunction
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      return_ready <= 2'b00;
+    end else begin
+      for (int port = 0; port < 2; port++) begin
+        if (return_valid[port] === 1'b1 && return_ready[port])
+          retire_return(port);
+        return_ready[port] <= random_below(100) < return_ready_percent[port];
+      end
+    end
+  end
+
+  // predictor source
+  bit [63:0] predictor_queue [$];
+  bit predictor_saturate = 1'b0;
+  tile_t tile_pool [$];
+
+  function automatic bit [63:0] random_record();
+    tile_t tile;
+
+    if (tile_pool.size() == 0)
+      tile = texture_tile(4'd0, 6'(random_below(4)), 4'd0, 10'(random32()), 10'(random32()));
+    else
+      tile = tile_pool[random_below(tile_pool.size())];
+    return predictor_record({tile[9:0], 2'(random32())} - 12'(random_range(0, 8)),
+                            {tile[19:10], 2'(random32())} - 12'(random_range(0, 8)), 2'(random32()),
+                            2'(random32()), tile[23:20], 8'(random_range(-6, 6)), 8'(random_range(-6, 6)),
+                            10'(random32()), tile[29:24]);
+  endfunction
+
+  function automatic void accept_record(bit [63:0] record);
+    records_accepted++;
+    recent_records.push_back(record);
+    if (recent_records.size() > 4)
+      void'(recent_records.pop_front());
+    if (prefetch_allowed)
+      expect_record(record);
+  endfunction
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    bit free;
+
+    if (!core_rst_n) begin
+      predictor_valid <= 1'b0;
+    end else begin
+      free = !predictor_valid;
+      if (predictor_valid && predictor_ready === 1'b1) begin
+        accept_record(predictor_data);
+        free = 1'b1;
+      end
+      if (free) begin
+        predictor_valid <= 1'b0;
+        if (predictor_queue.size() > 0) begin
+          predictor_data <= predictor_queue.pop_front();
+          predictor_valid <= 1'b1;
+        end else if (predictor_saturate) begin
+          predictor_data <= random_record();
+          predictor_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // L2 model
+  typedef struct {
+    tile_t tile;
+    tile_data_t data;
+    longint due;
+    bit first_taken;
+    longint order;
+  } miss_t;
+
+  miss_t l2_misses [bit [5:0]];
+  bit l2_hold_tile [tile_t];
+  bit l2_hold_all = 1'b0;
+  bit l2_in_order = 1'b0;
+  int l2_latency_min = 10;
+  int l2_latency_max = 30;
+  int l2_request_ready_percent = 100;
+  int l2_fill_gap_percent = 0;
+  bit [5:0] stray_ids [$];
+  bit [5:0] freed_ids [$];
+  int l2_tile_requests [tile_t];
+  longint l2_requests_since_reset = 0;
+  longint l2_beats_taken = 0;
+  longint l2_strays_taken = 0;
+  longint l2_order = 0;
+  bit l2_fill_stray = 1'b0;
+  bit l2_fill_second = 1'b0;
+
+  function automatic void take_request(bit [39:0] word);
+    bit [5:0] id;
+    tile_t tile;
+    bit bank_ok;
+    miss_t miss;
+
+    id = word[39:34];
+    tile = word[33:0];
+    if (l2_misses.exists(id))
+      fail($sformatf("L2 request for tile %09h reuses ID %02h while the fill of tile %09h is not complete", tile, id,
+                     l2_misses[id].tile));
+    bank_ok = 1'b0;
+    for (int hash = 0; hash < 4; hash++)
+      if (hash_allowed[hash] && bank_of(tile, 2'(hash)) == id[5:3])
+        bank_ok = 1'b1;
+    if (!bank_ok)
+      fail($sformatf("L2 request for tile %09h carries bank %0d, but the hash in effect (%04b) gives bank %0d", tile,
+                     id[5:3], hash_allowed, bank_of(tile, reg_ctrl[3:2])));
+    if (!expected_tiles.exists(tile))
+      fail($sformatf("L2 request for tile %09h, which no demand or predictor record named", tile));
+    miss.tile = tile;
+    miss.data = tile_content(tile, scoreboard.seed, scoreboard.generation);
+    miss.due = core_cycle + longint'(random_range(l2_latency_min, l2_latency_max));
+    miss.first_taken = 1'b0;
+    miss.order = l2_order++;
+    l2_misses[id] = miss;
+    l2_requests_since_reset++;
+    l2_requests_total++;
+    if (l2_tile_requests.exists(tile))
+      l2_tile_requests[tile]++;
+    else
+      l2_tile_requests[tile] = 1;
+  endfunction
+
+  function automatic bit choose_beat(output bit [5:0] id, output bit second, output bit stray, output bit [255:0] data);
+    bit [5:0] candidates [$];
+    longint oldest;
+
+    id = '0;
+    second = 1'b0;
+    stray = 1'b0;
+    data = '0;
+    while (stray_ids.size() > 0 && l2_misses.exists(stray_ids[0]))
+      void'(stray_ids.pop_front());
+    if (stray_ids.size() > 0) begin
+      id = stray_ids.pop_front();
+      stray = 1'b1;
+      for (int word = 0; word < 8; word++)
+        data[32*word +: 32] = random32();
+      return 1'b1;
+    end
+    foreach (l2_misses[key])
+      if (l2_misses[key].due <= core_cycle && !l2_hold_all && !l2_hold_tile.exists(l2_misses[key].tile))
+        candidates.push_back(key);
+    if (candidates.size() == 0)
+      return 1'b0;
+    if (l2_in_order) begin
+      id = candidates[0];
+      oldest = l2_misses[id].order;
+      foreach (candidates[i])
+        if (l2_misses[candidates[i]].order < oldest) begin
+          id = candidates[i];
+          oldest = l2_misses[id].order;
+        end
+    end else begin
+      id = candidates[random_below(candidates.size())];
+    end
+    second = l2_misses[id].first_taken;
+    data = second ? l2_misses[id].data[511:256] : l2_misses[id].data[255:0];
+    return 1'b1;
+  endfunction
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    bit free;
+    bit [5:0] id;
+    bit second;
+    bit stray;
+    bit [255:0] data;
+
+    if (!core_rst_n) begin
+      l2_request_ready <= 1'b0;
+      l2_fill_valid <= 1'b0;
+    end else begin
+      if (l2_request_valid === 1'b1 && l2_request_ready)
+        take_request(l2_request_data);
+      l2_request_ready <= random_below(100) < l2_request_ready_percent;
+
+      free = !l2_fill_valid;
+      if (l2_fill_valid && l2_fill_ready === 1'b1) begin
+        l2_beats_taken++;
+        if (l2_fill_stray)
+          l2_strays_taken++;
+        else if (l2_fill_second)
+          l2_misses.delete(l2_fill_id);
+        else if (l2_misses.exists(l2_fill_id))
+          l2_misses[l2_fill_id].first_taken = 1'b1;
+        free = 1'b1;
+      end
+      if (free) begin
+        l2_fill_valid <= 1'b0;
+        if (random_below(100) >= l2_fill_gap_percent && choose_beat(id, second, stray, data)) begin
+          l2_fill_valid <= 1'b1;
+          l2_fill_id <= id;
+          l2_fill_data <= data;
+          l2_fill_second <= second;
+          l2_fill_stray <= stray;
+        end
+      end
+    end
+  end
+
+  function automatic void l2_hold(tile_t tile);
+    l2_hold_tile[tile] = 1'b1;
+  endfunction
+
+  function automatic void l2_release(tile_t tile);
+    l2_hold_tile.delete(tile);
+  endfunction
+
+  function automatic int requests_for(tile_t tile);
+    return l2_tile_requests.exists(tile) ? l2_tile_requests[tile] : 0;
+  endfunction
+
+  // handshake rules on the outputs
+  bit [1:0] return_waiting = 2'b00;
+  bit [255:0] return_data_held [2];
+  bit [7:0] return_tag_held [2];
+  bit request_waiting = 1'b0;
+  bit [39:0] request_data_held = '0;
+  bit checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (checks_on && core_rst_n) begin
+      for (int port = 0; port < 2; port++)
+        if (return_waiting[port]) begin
+          if (return_valid[port] !== 1'b1)
+            fail($sformatf("return%0d dropped valid before its transfer (tag %02h)", port, return_tag_held[port]));
+          else if (return_data[port] !== return_data_held[port] || return_tag[port] !== return_tag_held[port])
+            fail($sformatf("return%0d changed tag or data while waiting for ready (tag %02h to %02h)", port,
+                           return_tag_held[port], return_tag[port]));
+        end
+      if (request_waiting) begin
+        if (l2_request_valid !== 1'b1)
+          fail($sformatf("l2_request dropped valid before its transfer (%010h)", request_data_held));
+        else if (l2_request_data !== request_data_held)
+          fail($sformatf("l2_request data changed from %010h to %010h while waiting", request_data_held,
+                         l2_request_data));
+      end
+    end
+    for (int port = 0; port < 2; port++) begin
+      return_waiting[port] <= core_rst_n && return_valid[port] === 1'b1 && !return_ready[port];
+      return_data_held[port] <= return_data[port];
+      return_tag_held[port] <= return_tag[port];
+    end
+    request_waiting <= core_rst_n && l2_request_valid === 1'b1 && !l2_request_ready;
+    request_data_held <= l2_request_data;
+  end
+
+  // ports in and after reset
+  bit fill_ready_seen = 1'b0;
+  bit ports_seen_open = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (checks_on && !core_rst_n && core_low_edges >= 4) begin
+      if (demand_ready !== 2'b00 || predictor_ready !== 1'b0 || l2_fill_ready !== 1'b0)
+        fail_once("ready in reset", $sformatf("ready high during the core reset (demand %b, predictor %b, fill %b)",
+                                              demand_ready, predictor_ready, l2_fill_ready));
+      if (return_valid !== 2'b00 || l2_request_valid !== 1'b0)
+        fail_once("valid in reset", $sformatf("valid high during the core reset (return %b, l2_request %b)",
+                                              return_valid, l2_request_valid));
+    end
+    if (checks_on && core_rst_n && !ports_seen_open) begin
+      if (demand_ready !== 2'b00 || predictor_ready !== 1'b0) begin
+        if (!fill_ready_seen)
+          fail_once("fill ready first", "a demand or predictor port opened after the core reset before l2_fill_ready rose");
+        ports_seen_open = 1'b1;
+      end
+      if (return_valid !== 2'b00 || l2_request_valid !== 1'b0)
+        fail_once("valid before open", "return or L2 request valid after the core reset before the ports opened");
+    end
+    if (core_rst_n && l2_fill_ready === 1'b1)
+      fill_ready_seen = 1'b1;
+    if (checks_on && core_rst_n && core_high_edges > 4 &&
+        $isunknown({demand_ready, predictor_ready, l2_fill_ready, return_valid, l2_request_valid}))
+      fail_once("unknown control", "a valid or ready output is unknown after the core reset");
+  end
+
+  // stall cycles as the STALLS counter defines them
+  longint stalls_since_reset = 0;
+  bit stalls_exact = 1'b1;
+
+  always @(posedge core_clk)
+    if (core_rst_n) begin
+      for (int port = 0; port < 2; port++)
+        if (demand_valid[port] && demand_ready[port] !== 1'b1)
+          stalls_since_reset++;
+      if (core_high_edges < 8 && demand_valid != 2'b00)
+        stalls_exact = 1'b0;
+    end
+
+  // AHB-Lite master, one slave on the bus
+  logic ahb_data_phase = 1'b0;
+  bit ahb_aborted = 1'b0;
+
+  assign ahb_hready = ahb_data_phase ? ahb_hreadyout : 1'b1;
+
+  always @(posedge fabric_clk or negedge fabric_rst_n)
+    if (!fabric_rst_n)
+      ahb_data_phase <= 1'b0;
+    else if (ahb_hready)
+      ahb_data_phase <= ahb_hsel && ahb_htrans[1];
+
+  always @(posedge fabric_clk) begin
+    if (checks_on && !fabric_rst_n && fabric_low_edges >= 2 && ahb_hreadyout !== 1'b1)
+      fail_once("hreadyout in reset", "ahb_hreadyout low during the fabric reset");
+    if (checks_on && fabric_rst_n && fabric_high_edges >= 2 && ahb_hresp !== 1'b0)
+      fail_once("hresp", "ahb_hresp is not OKAY");
+  end
+
+  // One process runs every transfer and the tasks below queue requests to
+  // it. Inlined at each call, the transfer itself made the bench too large
+  // for the compiler.
+  typedef struct {
+    bit write;
+    bit [7:0] address;
+    bit [31:0] data;
+    bit immediate;
+    bit [2:0] size;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests [$];
+  int ahb_issued = 0;
+  int ahb_completed = 0;
+  bit [31:0] ahb_read_data [int];
+  int ahb_wait_states [int];
+  bit ahb_was_aborted [int];
+  event ahb_kick;
+  event ahb_finished;
+
+  initial begin
+    ahb_request_t request;
+    bit [31:0] rdata;
+    int waits;
+    bit aborted;
+
+    forever begin
+      while (ahb_requests.size() == 0)
+        @(ahb_kick);
+      request = ahb_requests.pop_front();
+      rdata = '0;
+      waits = 0;
+      aborted = 1'b0;
+      if (!request.immediate)
+        @(posedge fabric_clk);
+      ahb_hsel <= 1'b1;
+      ahb_haddr <= request.address;
+      ahb_htrans <= 2'b10;
+      ahb_hwrite <= request.write;
+      ahb_hsize <= request.size;
+
+      // address phase
+      do begin
+        @(posedge fabric_clk);
+        if (!fabric_rst_n) begin
+          ahb_hsel <= 1'b0;
+          ahb_htrans <= 2'b00;
+          aborted = 1'b1;
+        end
+      end while (!aborted && ahb_hready !== 1'b1);
+
+      // data phase
+      if (!aborted) begin
+        if (request.write)
+          note_write(request.address, request.data);
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+        ahb_hwdata <= request.write ? request.data : 32'd0;
+        forever begin
+          @(posedge fabric_clk);
+          if (!fabric_rst_n) begin
+            aborted = 1'b1;
+            break;
+          end
+          if (ahb_hreadyout === 1'b1)
+            break;
+          waits++;
+          if (waits >= 5000) begin
+            fail($sformatf("AHB %s of %02h never completed", request.write ? "write" : "read", request.address));
+            aborted = 1'b1;
+            break;
+          end
+        end
+        rdata = ahb_hrdata;
+      end
+
+      ahb_completed++;
+      ahb_read_data[ahb_completed] = rdata;
+      ahb_wait_states[ahb_completed] = waits;
+      ahb_was_aborted[ahb_completed] = aborted;
+      ->ahb_finished;
+    end
+  end
+
+  task automatic ahb_transfer(input bit write, input bit [7:0] address, input bit [31:0] wdata,
+                              output bit [31:0] rdata, output int waits, input bit immediate = 1'b0,
+                              input bit [2:0] size = 3'd2);
+    ahb_request_t request;
+    int ticket;
+
+    request.write = write;
+    request.address = address;
+    request.data = wdata;
+    request.immediate = immediate;
+    request.size = size;
+    ahb_requests.push_back(request);
+    ahb_issued++;
+    ticket = ahb_issued;
+    ->ahb_kick;
+    while (ahb_completed < ticket)
+      @(ahb_finished);
+    rdata = ahb_read_data[ticket];
+    waits = ahb_wait_states[ticket];
+    ahb_aborted = ahb_was_aborted[ticket];
+    ahb_read_data.delete(ticket);
+    ahb_wait_states.delete(ticket);
+    ahb_was_aborted.delete(ticket);
+  endtask
+
+  task automatic ahb_write(input bit [7:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    int waits;
+
+    ahb_transfer(1'b1, address, data, unused, waits);
+  endtask
+
+  task automatic ahb_read(input bit [7:0] address, output bit [31:0] data);
+    int waits;
+
+    ahb_transfer(1'b0, address, 32'd0, data, waits);
+  endtask
+
+  // After a wrong read-back the register model follows the design, so that
+  // one lost write is reported once and not again by every later check.
+  task automatic ahb_expect(input bit [7:0] address, input bit [31:0] expected, input string when);
+    bit [31:0] value;
+
+    ahb_read(address, value);
+    if (!ahb_aborted && value !== expected) begin
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", when, address, value, expected));
+      case (address & 8'hFC)
+        REG_CTRL: begin
+          reg_ctrl = value & 32'hF;
+          hash_allowed[value[3:2]] = 1'b1;
+          prefetch_allowed |= value[1];
+        end
+        REG_HIT_REUSE: reg_hit_reuse = value & 32'h3FF;
+        REG_SURFACE: begin
+          reg_surface = value & 32'hF;
+          base_allowed[value[3:0]] = 1'b1;
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic wait_config(input string when);
+    bit [31:0] status;
+    int polls;
+
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+    end while (status[1] && polls < 1000);
+    if (status[1])
+      fail($sformatf("%s: STATUS.busy still 1 after %0d reads", when, polls));
+    else if (!status[0] && core_rst_n && fabric_rst_n)
+      narrow_config();
+  endtask
+
+  // resets
+  function automatic void core_reset_assert();
+    core_rst_n = 1'b0;
+    foreach (l2_misses[id])
+      freed_ids.push_back(id);
+    l2_misses.delete();
+    scoreboard.cancel_all();
+    scoreboard.oldest_generation = scoreboard.generation;
+    barrier_pending = 1'b0;
+    returns_since_reset = 0;
+    l2_requests_since_reset = 0;
+    stalls_since_reset = 0;
+    stalls_exact = 1'b1;
+    fill_ready_seen = 1'b0;
+    ports_seen_open = 1'b0;
+  endfunction
+
+  task automatic pulse_core_reset(input int extra_edges = 0);
+    int edges;
+    longint fabric_start;
+
+    core_reset_assert();
+    fabric_start = fabric_cycle;
+    edges = 0;
+    while (edges < 16 + extra_edges || fabric_cycle - fabric_start < 4) begin
+      @(posedge core_clk);
+      edges++;
+    end
+    core_rst_n <= 1'b1;
+  endtask
+
+  function automatic void fabric_reset_assert();
+    fabric_rst_n = 1'b0;
+    note_fabric_reset();
+  endfunction
+
+  // Holds the fabric reset for its minimum length and returns at the edge
+  // where it is released, so that a caller can start an access in that cycle.
+  task automatic pulse_fabric_reset();
+    int edges;
+    longint core_start;
+
+    fabric_reset_assert();
+    core_start = core_cycle;
+    edges = 0;
+    while (edges < 4 || core_cycle - core_start < 16) begin
+      @(posedge fabric_clk);
+      edges++;
+    end
+    fabric_rst_n <= 1'b1;
+  endtask
+
+  task automatic pulse_both_resets();
+    core_reset_assert();
+    fabric_reset_assert();
+    fork
+      begin
+        int edges;
+        longint fabric_start;
+        fabric_start = fabric_cycle;
+        edges = 0;
+        while (edges < 16 || fabric_cycle - fabric_start < 4) begin
+          @(posedge core_clk);
+          edges++;
+        end
+        core_rst_n <= 1'b1;
+      end
+      begin
+        int edges;
+        longint core_start;
+        core_start = core_cycle;
+        edges = 0;
+        while (edges < 4 || core_cycle - core_start < 16) begin
+          @(posedge fabric_clk);
+          edges++;
+        end
+        fabric_rst_n <= 1'b1;
+      end
+    join
+  endtask
+
+  // Reset is asserted asynchronously, some way into a core cycle.
+  task automatic off_edge();
+    @(posedge core_clk);
+    #(core_period_ns * real'(random_range(10, 90)) / 100.0);
+  endtask
+
+  // waiting
+  task automatic idle(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ports_open(input string when);
+    int waited;
+
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+    end while (!(core_rst_n && (demand_ready !== 2'b00 || predictor_ready === 1'b1)) && waited < 4000);
+    if (waited >= 4000)
+      fail($sformatf("%s: the demand and predictor ports did not open within 4000 cycles", when));
+  endtask
+
+  function automatic bit unit_busy();
+    return scoreboard.count() > 0 || demand_queue[0].size() > 0 || demand_queue[1].size() > 0 ||
+           demand_valid != 2'b00 || predictor_queue.size() > 0 || predictor_valid || l2_misses.num() > 0 ||
+           l2_request_valid === 1'b1 || return_valid !== 2'b00 || l2_fill_valid;
+  endfunction
+
+  task automatic drain(input string when, input int limit = 6000, input int quiet_cycles = 48);
+    int quiet;
+    int waited;
+
+    quiet = 0;
+    waited = 0;
+    while (quiet < quiet_cycles) begin
+      @(posedge core_clk);
+      waited++;
+      quiet = unit_busy() ? 0 : quiet + 1;
+      if (waited > limit) begin
+        fail($sformatf("%s: not drained after %0d cycles: %0d demands outstanding%s, %0d L2 misses open", when,
+                       limit, scoreboard.count(), scoreboard.describe_pending(), l2_misses.num()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_demands(input string when, input int limit = 3000);
+    int waited;
+
+    waited = 0;
+    while (scoreboard.count() > 0 || demand_queue[0].size() > 0 || demand_queue[1].size() > 0 ||
+           demand_valid != 2'b00) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: demands outstanding after %0d cycles:%s", when, limit, scoreboard.describe_pending()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_request(input tile_t tile, input int earlier, input string when, output bit seen);
+    int waited;
+
+    waited = 0;
+    while (requests_for(tile) <= earlier && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    seen = requests_for(tile) > earlier;
+    if (!seen)
+      fail($sformatf("%s: no L2 request for tile %09h within 1000 cycles, so the case was not exercised", when, tile));
+  endtask
+
+  // counters against what the bench saw since the core reset
+  task automatic check_counters(input string when);
+    bit [31:0] hits;
+    bit [31:0] misses;
+    bit [31:0] prefetches;
+    bit [31:0] stalls;
+    bit [31:0] parity;
+    bit [31:0] drops;
+    bit [31:0] replays;
+
+    idle(32);
+    ahb_read(REG_HITS, hits);
+    ahb_read(REG_MISSES, misses);
+    ahb_read(REG_PREFETCHES, prefetches);
+    ahb_read(REG_DROPS, drops);
+    ahb_read(REG_REPLAYS, replays);
+    ahb_read(REG_STALLS, stalls);
+    ahb_read(REG_PARITY, parity);
+    $display("counters %s: HITS %0d MISSES %0d PREFETCHES %0d DROPS %0d REPLAYS %0d STALLS %0d PARITY %0d", when, hits,
+             misses, prefetches, drops, replays, stalls, parity);
+    if (hits != 32'(returns_since_reset))
+      fail($sformatf("%s: HITS reads %0d, but %0d quads were returned", when, hits, returns_since_reset));
+    if (misses + prefetches != 32'(l2_requests_since_reset))
+      fail($sformatf("%s: MISSES + PREFETCHES reads %0d + %0d, but L2 took %0d requests", when, misses, prefetches,
+                     l2_requests_since_reset));
+    if (stalls_exact && stalls != 32'(stalls_since_reset))
+      fail($sformatf("%s: STALLS reads %0d, but demand valid was high with ready low in %0d port cycles", when,
+                     stalls, stalls_since_reset));
+    if (parity != 32'd0)
+      fail($sformatf("%s: PARITY reads %0d", when, parity));
+  endtask
+
+  // Loop counts of the tests are variables so that Verilator does not unroll
+  // the loops. It inlines every task where it is called, and the unrolled
+  // tests took far too long to compile.
+  int counter_count = 7;
+  int latency_cases = 8;
+  int dr3_rounds = 4;
+  int dr4_rounds = 2;
+  int hash_count = 4;
+  int tag_bits = 25;
+  int reset_rounds = 3;
+  int sweep_steps = 28;
+  int read_sweep_steps = 12;
+  int register_words = 64;
+  int counted_tiles = 10;
+  int random_steps = 24;
+
+  // background traffic
+  bit traffic_on = 1'b0;
+  bit traffic_flags = 1'b1;
+  int traffic_fresh_percent = 10;
+  int traffic_record_percent = 0;
+  int traffic_depth = 4;
+
+  function automatic tile_t fresh_tile();
+    return texture_tile(4'd0, 6'(random_below(8)), 4'(random_below(3)), 10'(random32()), 10'(random32()));
+  endfunction
+
+  function automatic void make_pool(int count, int columns);
+    bit [9:0] origin_x;
+    bit [9:0] origin_y;
+
+    tile_pool.delete();
+    origin_x = 10'(random32());
+    origin_y = 10'(random32());
+    for (int i = 0; i < count; i++)
+      tile_pool.push_back(texture_tile(4'd0, 6'd1, 4'd0, origin_y + 10'(i / columns), origin_x + 10'(i % columns)));
+  endfunction
+
+  function automatic void push_random_demand(int port);
+    tile_t tile;
+
+    if (tile_pool.size() == 0 || random_below(100) < traffic_fresh_percent)
+      tile = fresh_tile();
+    else
+      tile = tile_pool[random_below(tile_pool.size())];
+    if (traffic_flags)
+      push_demand(port, tile, 2'(random32()), random_below(4) == 0, random_below(4) == 0,
+                  random_below(2) == 0 ? 10'd0 : 10'(random32()));
+    else
+      push_demand(port, tile, 2'(random32()));
+  endfunction
+
+  always @(posedge core_clk)
+    if (traffic_on) begin
+      for (int port = 0; port < 2; port++)
+        while (demand_queue[port].size() < traffic_depth)
+          push_random_demand(port);
+      if (predictor_queue.size() < 2 && random_below(100) < traffic_record_percent)
+        predictor_queue.push_back(random_record());
+    end
+
+  function automatic void default_knobs();
+    return_ready_percent = '{100, 100};
+    l2_request_ready_percent = 100;
+    l2_fill_gap_percent = 0;
+    l2_latency_min = 10;
+    l2_latency_max = 30;
+    l2_in_order = 1'b0;
+    demand_gap_percent = 0;
+    traffic_fresh_percent = 10;
+    traffic_record_percent = 0;
+    traffic_flags = 1'b1;
+    traffic_depth = 4;
+    predictor_saturate = 1'b0;
+  endfunction
+
+  function automatic void random_knobs();
+    return_ready_percent[0] = random_range(30, 100);
+    return_ready_percent[1] = random_range(30, 100);
+    l2_request_ready_percent = random_range(30, 100);
+    l2_fill_gap_percent = random_range(0, 60);
+    l2_latency_min = random_range(0, 40);
+    l2_latency_max = l2_latency_min + random_range(0, 60);
+    l2_in_order = random_below(4) == 0;
+    demand_gap_percent = random_range(0, 50);
+    traffic_fresh_percent = random_range(0, 40);
+    traffic_record_percent = random_range(0, 30);
+  endfunction
+
+  function automatic tile_t other_tile(tile_t tile, bit [1:0] hash);
+    return place_tile(25'(random32()), set_of(tile), bank_of(tile, hash), hash);
+  endfunction
+
+  // uncontended hit latency
+  task automatic test_latency();
+    tile_t tile;
+    int worst;
+    int port;
+    longint requests_before;
+
+    worst = 0;
+    for (int step = 0; step < latency_cases; step++) begin
+      port = step % 2;
+      tile = place_tile(25'(random32() & 32'h1FFFF), 6'(random32()), 3'(step), 2'd0);
+      push_demand(port, tile, 2'(step));
+      wait_demands("latency priming");
+      drain("latency priming");
+
+      requests_before = l2_requests_total;
+      push_demand(port, tile, 2'(step + 1), step[0], step[1]);
+      wait_demands("latency");
+      if (l2_requests_total != requests_before)
+        fail($sformatf("latency: the demand to tile %09h made an L2 request instead of hitting", tile));
+      $display("latency: port %0d, bank %0d, %0d cycles", port, step, measured_latency[port]);
+      if (measured_latency[port] > worst)
+        worst = int'(measured_latency[port]);
+      drain("latency");
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > 11)
+      fail($sformatf("hit latency is %0d cycles, above the bound of 11", worst));
+  endtask
+
+  // panning eye-buffer workload
+  function automatic void push_row_records(int offset_x, int tile_row, int quads_wide, int motion_x, int motion_y);
+    int first_column;
+    int last_column;
+    int boxes;
+
+    first_column = offset_x >> 2;
+    last_column = (offset_x + 2 * quads_wide - 1) >> 2;
+    boxes = (last_column - first_column) / 4 + 1;
+    for (int box = 0; box < boxes; box++)
+      predictor_queue.push_back(predictor_record(12'(4 * (first_column + 4 * box) - motion_x),
+                                                 12'(4 * tile_row - motion_y), 2'd3, 2'd0, 4'd0, 8'(motion_x),
+                                                 8'(motion_y), 10'(boxes), 6'd1));
+  endfunction
+
+  task automatic test_workload();
+    int quads_wide;
+    int quads_high;
+    int frames;
+    int motion_x;
+    int motion_y;
+    int offset_x;
+    int offset_y;
+    int texel_x;
+    int texel_y;
+    int column;
+    int row;
+    int port;
+    int pushed;
+    bit generated;
+    int row_starts [$];
+    int row_offsets [$];
+    int row_numbers [$];
+    longint warm_demands;
+    longint total_demands;
+    longint window_start;
+    longint window_end;
+    longint returns_start;
+    longint returns_end;
+    real quads_per_cycle;
+
+    // Bilinear reprojection of a band 58 pixel quads wide and 12 high, panned
+    // by (3, 1) texels a frame. Each pixel quad asks for the four texel quads
+    // under its footprint. The port halves start 58 texels apart, so under
+    // hash 0 the two ports seldom meet in one bank.
+    quads_wide = 58;
+    quads_high = 12;
+    frames = 3;
+    motion_x = 3;
+    motion_y = 1;
+    l2_latency_min = 40;
+    l2_latency_max = 80;
+    generated = 1'b0;
+    warm_demands = longint'(4 * quads_wide * quads_high);
+    total_demands = warm_demands * frames;
+
+    // A set holds two tile rows of a column group, so the next row is
+    // predicted only while a pixel row covers a single tile row. The records
+    // go out when port 0 reaches that pixel row.
+    fork
+      begin
+        push_row_records(160, 96 >> 2, quads_wide + 1, motion_x, motion_y);
+        pushed = 0;
+        for (int frame = 0; frame < frames; frame++) begin
+          offset_x = 160 + frame * motion_x;
+          offset_y = 96 + frame * motion_y;
+          for (int b = 0; b < quads_high; b++) begin
+            while (demand_queue[0].size() > 4 * quads_wide || demand_queue[1].size() > 4 * quads_wide)
+              @(posedge core_clk);
+            texel_y = offset_y + 2 * b;
+            if (texel_y % 4 < 2) begin
+              row_starts.push_back(pushed);
+              if (b < quads_high - 2) begin
+                row_offsets.push_back(offset_x);
+                row_numbers.push_back((texel_y >> 2) + 1);
+              end else begin
+                row_offsets.push_back(offset_x + motion_x);
+                row_numbers.push_back((offset_y + motion_y) >> 2);
+              end
+            end
+            for (int a = 0; a < quads_wide; a++) begin
+              port = a < quads_wide / 2 ? 0 : 1;
+              texel_x = offset_x + 2 * a;
+              for (int corner = 0; corner < 4; corner++) begin
+                column = (texel_x >> 1) + corner % 2;
+                row = (texel_y >> 1) + corner / 2;
+                push_demand(port, texture_tile(4'd0, 6'd1, 4'd0, 10'(row >> 1), 10'(column >> 1)),
+                            {row[0], column[0]}, 1'b0, 1'b0,
+                            (row >> 1) >= (texel_y + 2) >> 2 ? 10'd16 : 10'd1000);
+              end
+            end
+            pushed += 2 * quads_wide;
+          end
+        end
+        generated = 1'b1;
+      end
+      begin
+        while (!generated || row_starts.size() > 0)
+          if (row_starts.size() > 0 && port_accepted[0] >= longint'(row_starts[0])) begin
+            push_row_records(row_offsets.pop_front(), row_numbers.pop_front(), quads_wide + 1, motion_x,
+                             motion_y);
+            void'(row_starts.pop_front());
+          end else begin
+            @(posedge core_clk);
+          end
+      end
+      begin
+        while (demands_accepted < warm_demands)
+          @(posedge core_clk);
+        window_start = core_cycle;
+        returns_start = scoreboard.returned;
+        while (demands_accepted < total_demands)
+          @(posedge core_clk);
+        window_end = core_cycle;
+        returns_end = scoreboard.returned;
+      end
+    join
+    wait_demands("workload", 20000);
+    quads_per_cycle = real'(returns_end - returns_start) / real'(window_end - window_start);
+    $display("workload: %0d quads returned in cycles %0d to %0d, %0d L2 requests in all", returns_end - returns_start,
+             window_start, window_end, l2_requests_total);
+    $display("FIGURE quads_per_cycle %0.3f", quads_per_cycle);
+    if (quads_per_cycle < 1.5)
+      fail($sformatf("workload sustained %0.3f quads per cycle, below 1.5", quads_per_cycle));
+    drain("workload");
+    check_counters("after the workload");
+  endtask
+
+  // design review cases
+  task automatic hazard_dr1();
+    tile_t victim;
+    tile_t prefetched;
+    tile_t missing;
+    tile_t first;
+    tile_t second;
+    tile_t third;
+    bit seen;
+    int earlier;
+
+    // a prefetch fill held back, the other way pinned by hits
+    victim = place_tile(25'h01234, 6'd12, 3'd3, 2'd0);
+    prefetched = place_tile(25'h05678, 6'd12, 3'd3, 2'd0);
+    missing = place_tile(25'h09ABC, 6'd12, 3'd3, 2'd0);
+    push_demand(0, victim, 2'd0);
+    wait_demands("DR1 priming");
+    l2_hold(prefetched);
+    earlier = requests_for(prefetched);
+    predictor_queue.push_back(tile_record(prefetched, 10'd500));
+    wait_request(prefetched, earlier, "DR1 prefetch", seen);
+    for (int i = 0; i < 24; i++)
+      push_demand(1, victim, 2'(i));
+    push_demand(0, missing, 2'd1);
+    idle(60);
+    l2_release(prefetched);
+    wait_demands("DR1");
+    for (int quad = 0; quad < 4; quad++) begin
+      push_demand(0, prefetched, 2'(quad));
+      push_demand(1, missing, 2'(quad));
+      push_demand(quad % 2, victim, 2'(quad));
+    end
+    wait_demands("DR1 check");
+
+    // two demand misses held, a third waiting for a way
+    first = place_tile(25'h11111, 6'd13, 3'd5, 2'd0);
+    second = place_tile(25'h12222, 6'd13, 3'd5, 2'd0);
+    third = place_tile(25'h13333, 6'd13, 3'd5, 2'd0);
+    l2_hold(first);
+    l2_hold(second);
+    push_demand(0, first, 2'd0);
+    wait_request(first, 0, "DR1 first miss", seen);
+    push_demand(1, second, 2'd1);
+    wait_request(second, 0, "DR1 second miss", seen);
+    push_demand(0, third, 2'd2);
+    idle(80);
+    l2_release(second);
+    idle(40);
+    l2_release(first);
+    wait_demands("DR1 held misses");
+    for (int quad = 0; quad < 4; quad++) begin
+      push_demand(quad % 2, first, 2'(quad));
+      push_demand(1 - quad % 2, second, 2'(quad));
+      push_demand(quad % 2, third, 2'(quad));
+    end
+    drain("DR1");
+  endtask
+
+  task automatic hazard_dr2();
+    tile_t tile;
+    bit seen;
+
+    tile = place_tile(25'h02468, 6'd30, 3'd5, 2'd0);
+    l2_hold(tile);
+    for (int quad = 0; quad < 4; quad++)
+      push_demand(quad % 2, tile, 2'(quad), quad == 1, quad == 2);
+    wait_request(tile, 0, "DR2", seen);
+    idle(50);
+    if (requests_for(tile) != 1)
+      fail($sformatf("DR2: %0d L2 requests for tile %09h with four demands waiting, expected 1", requests_for(tile),
+                     tile));
+    l2_release(tile);
+    wait_demands("DR2");
+    if (requests_for(tile) != 1)
+      fail($sformatf("DR2: %0d L2 requests for tile %09h in all, expected 1", requests_for(tile), tile));
+    drain("DR2");
+  endtask
+
+  task automatic hazard_dr3();
+    tile_t first;
+    tile_t second;
+    tile_t missing;
+
+    for (int round = 0; round < dr3_rounds; round++) begin
+      first = place_tile(25'(32'h20000 + round), 6'(40 + round), 3'(round), 2'd0);
+      second = place_tile(25'(32'h21000 + round), 6'(40 + round), 3'(round), 2'd0);
+      push_demand(0, first, 2'd0);
+      push_demand(1, second, 2'd0);
+      wait_demands("DR3 priming");
+      idle(10);
+      missing = place_tile(25'(32'h22000 + round), 6'(40 + round), 3'(round), 2'd0);
+      push_demand(round % 2, first, 2'd1);
+      push_demand(round % 2, missing, 2'd2);
+      push_demand(round % 2, second, 2'd3);
+      if (round >= 2) begin
+        push_demand(1 - round % 2, second, 2'd1);
+        push_demand(1 - round % 2, other_tile(first, 2'd0), 2'd2);
+        push_demand(1 - round % 2, first, 2'd3);
+      end
+      wait_demands("DR3", 2000);
+    end
+    drain("DR3");
+  endtask
+
+  task automatic hazard_dr4();
+    tile_t tiles [$];
+    int earlier;
+
+    for (int round = 0; round < dr4_rounds; round++) begin
+      tiles.delete();
+      l2_hold_all = 1'b1;
+      earlier = int'(l2_requests_total);
+      for (int i = 0; i < 8; i++) begin
+        tiles.push_back(place_tile(25'(32'h30000 + 16 * round + i), 6'(8 * round + i), 3'd6, 2'd0));
+        push_demand(i % 2, tiles[i], 2'(i));
+      end
+      for (int waited = 0; waited < 1000 && l2_requests_total < earlier + 8; waited++)
+        @(posedge core_clk);
+      if (l2_requests_total < earlier + 8)
+        fail($sformatf("DR4: only %0d of 8 misses of bank 6 reached L2", l2_requests_total - earlier));
+      l2_in_order = 1'b1;
+      l2_latency_min = 0;
+      l2_latency_max = 0;
+      l2_hold_all = 1'b0;
+      wait_demands("DR4");
+      l2_in_order = 1'b0;
+      l2_latency_min = 10;
+      l2_latency_max = 30;
+      foreach (tiles[i])
+        push_demand(1 - i % 2, tiles[i], 2'(i + 1));
+      wait_demands("DR4 hits");
+    end
+    drain("DR4");
+  endtask
+
+  task automatic hazard_dr12();
+    tile_t first;
+    tile_t second;
+    int first_before;
+    int second_before;
+
+    first = place_tile(25'h04000, 6'd40, 3'd1, 2'd0);
+    second = place_tile(25'h04100, 6'd40, 3'd1, 2'd0);
+    push_demand(0, first, 2'd0);
+    push_demand(1, second, 2'd0);
+    wait_demands("DR12 priming");
+    idle(10);
+    first_before = requests_for(first);
+    second_before = requests_for(second);
+    for (int i = 0; i < 16; i++) begin
+      push_demand(0, i % 2 == 0 ? first : second, 2'(i));
+      push_demand(1, i % 2 == 0 ? second : first, 2'(i + 1));
+    end
+    predictor_queue.push_back(tile_record(place_tile(25'h04200, 6'd40, 3'd1, 2'd0), 10'd1));
+    predictor_queue.push_back(tile_record(place_tile(25'h04300, 6'd40, 3'd1, 2'd0), 10'd1));
+    wait_demands("DR12");
+    if (requests_for(first) != first_before || requests_for(second) != second_before)
+      fail($sformatf("DR12: a tile with demands waiting was evicted and fetched again (%09h: %0d, %09h: %0d)", first,
+                     requests_for(first) - first_before, second, requests_for(second) - second_before));
+    drain("DR12");
+  endtask
+
+  task automatic hazard_full_entries();
+    tile_t prefetches [$];
+    tile_t demanded;
+    int earlier;
+    int waited;
+
+    earlier = int'(l2_requests_total);
+    for (int set = 0; set < 8; set++) begin
+      prefetches.push_back(place_tile(25'(32'h50000 + set), 6'(set), 3'd4, 2'd0));
+      l2_hold(prefetches[set]);
+      predictor_queue.push_back(tile_record(prefetches[set], 10'd900));
+    end
+    for (waited = 0; waited < 1000 && l2_requests_total < earlier + 8; waited++)
+      @(posedge core_clk);
+    if (l2_requests_total < earlier + 8)
+      fail($sformatf("eight prefetches: only %0d of them reached L2, so the case was not exercised",
+                     l2_requests_total - earlier));
+    demanded = place_tile(25'h50100, 6'd20, 3'd4, 2'd0);
+    push_demand(0, demanded, 2'd3);
+    idle(150);
+    foreach (prefetches[i])
+      l2_release(prefetches[i]);
+    wait_demands("demand miss behind eight prefetches", 1000);
+    drain("eight prefetches");
+  endtask
+
+  task automatic hazard_hits_and_miss();
+    tile_t first;
+    tile_t second;
+    tile_t missing;
+    int waited;
+    longint returned_before;
+
+    first = place_tile(25'h06000, 6'd9, 3'd2, 2'd0);
+    second = place_tile(25'h06100, 6'd9, 3'd2, 2'd0);
+    missing = place_tile(25'h06200, 6'd9, 3'd2, 2'd0);
+    push_demand(0, first, 2'd0);
+    push_demand(0, second, 2'd0);
+    wait_demands("hits and a miss, priming");
+    idle(10);
+    returned_before = port_returned[1];
+    push_demand(1, missing, 2'd1);
+    for (waited = 0; waited < 2000 && port_returned[1] == returned_before; waited++) begin
+      while (demand_queue[0].size() < 4)
+        push_demand(0, demand_queue[0].size() % 2 == 0 ? first : second, 2'(random32()));
+      @(posedge core_clk);
+    end
+    if (port_returned[1] == returned_before)
+      fail("a demand miss in a set kept busy by hits on both ways did not return within 2000 cycles");
+    else
+      $display("hits and a miss: the miss returned after %0d cycles", waited);
+    demand_queue[0].delete();
+    drain("hits and a miss");
+  endtask
+
+  task automatic test_hazards();
+    hazard_dr1();
+    hazard_dr2();
+    hazard_dr3();
+    hazard_dr4();
+    hazard_dr12();
+    hazard_full_entries();
+    hazard_hits_and_miss();
+    check_counters("after the hazard cases");
+  endtask
+
+  // aliasing, hash changes and invalidation
+  int hash_order [4] = '{2, 1, 3, 0};
+
+  task automatic test_aliasing();
+    tile_t first;
+    tile_t second;
+    tile_t pairs [$];
+    tile_t held;
+    bit seen;
+
+    for (int hash = 0; hash < hash_count; hash++) begin
+      ahb_write(REG_CTRL, 32'h3 | (hash << 2));
+      wait_config($sformatf("hash %0d", hash));
+      pairs.delete();
+      for (int position = 9; position < 9 + tag_bits; position++) begin
+        first = place_tile(25'(random32()), 6'(position - 9 + 32 * (hash % 2)), 3'(random32()), 2'(hash));
+        second = first ^ (34'd1 << position);
+        second[2:0] = second[2:0] ^ hash_fold(first, 2'(hash)) ^ hash_fold(second, 2'(hash));
+        if (bank_of(first, 2'(hash)) != bank_of(second, 2'(hash)) || set_of(first) != set_of(second))
+          fail("aliasing: the bench built a pair that does not share bank and set");
+        pairs.push_back(first);
+        pairs.push_back(second);
+      end
+      pairs.push_back(34'h000000000);
+      pairs.push_back(34'h000000040);
+      pairs.push_back(34'h000000800);
+      pairs.push_back(34'h000000801);
+      foreach (pairs[i])
+        push_demand(i % 2, pairs[i], 2'(i / 2));
+      wait_demands($sformatf("aliasing pairs, hash %0d", hash));
+      foreach (pairs[i])
+        push_demand(1 - i % 2, pairs[i], 2'(random32()), random_below(2) == 0, random_below(2) == 0);
+      wait_demands($sformatf("aliasing pairs again, hash %0d", hash));
+      drain($sformatf("aliasing, hash %0d", hash));
+    end
+
+    // hash changes under traffic
+    make_pool(48, 8);
+    traffic_on = 1'b1;
+    foreach (hash_order[i]) begin
+      idle(300);
+      ahb_write(REG_CTRL, 32'h3 | (hash_order[i] << 2));
+      wait_config("hash change under traffic");
+    end
+    idle(200);
+    traffic_on = 1'b0;
+    drain("hash changes under traffic");
+
+    // invalidate after the buffer is rewritten
+    foreach (tile_pool[i])
+      push_demand(i % 2, tile_pool[i], 2'(i));
+    wait_demands("invalidate priming");
+    scoreboard.generation++;
+    ahb_write(REG_COMMAND, 32'h1);
+    wait_config("invalidate");
+    foreach (tile_pool[i])
+      push_demand(1 - i % 2, tile_pool[i], 2'(i + 1));
+    wait_demands("after invalidate");
+    traffic_on = 1'b1;
+    idle(200);
+    scoreboard.generation++;
+    ahb_write(REG_COMMAND, 32'h1);
+    wait_config("invalidate under traffic");
+    idle(300);
+    traffic_on = 1'b0;
+    drain("invalidate under traffic");
+
+    // fabric reset alone with a fill in flight under hash 2
+    ahb_write(REG_CTRL, 32'h3 | (2 << 2));
+    wait_config("hash 2");
+    held = fresh_tile();
+    l2_hold(held);
+    push_demand(0, held, 2'd2);
+    traffic_on = 1'b1;
+    wait_request(held, 0, "fabric reset with a fill held", seen);
+    pulse_fabric_reset();
+    idle(200);
+    l2_release(held);
+    wait_config("after the fabric reset");
+    ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after the fabric reset");
+    idle(300);
+    traffic_on = 1'b0;
+    drain("fabric reset under hash 2");
+    check_counters("after aliasing");
+  endtask
+
+  // back-pressure everywhere
+  task automatic test_backpressure();
+    tile_t tile;
+    longint returned_before;
+
+    make_pool(64, 8);
+    return_ready_percent = '{40, 75};
+    l2_request_ready_percent = 50;
+    l2_fill_gap_percent = 40;
+    l2_latency_min = 5;
+    l2_latency_max = 60;
+    demand_gap_percent = 20;
+    traffic_fresh_percent = 20;
+    traffic_record_percent = 10;
+    traffic_on = 1'b1;
+    idle(2500);
+    traffic_on = 1'b0;
+    drain("random back-pressure");
+
+    // equal tags on both ports at once
+    for (int tag = 0; tag < 32; tag++) begin
+      tile = tile_pool[random_below(tile_pool.size())];
+      push_demand(0, tile, 2'(tag), 1'b0, 1'b0, 10'd0, tag);
+      push_demand(1, other_tile(tile, 2'd0), 2'(tag + 1), 1'b1, 1'b0, 10'd0, tag);
+    end
+    wait_demands("equal tags");
+    return_ready_percent = '{100, 100};
+    for (int tag = 200; tag < 232; tag++) begin
+      tile = tile_pool[random_below(tile_pool.size())];
+      push_demand(0, tile, 2'(tag), 1'b0, 1'b1, 10'd0, tag);
+      push_demand(1, tile, 2'(tag + 2), 1'b1, 1'b0, 10'd0, tag);
+    end
+    wait_demands("equal tags, same tiles");
+    drain("equal tags");
+
+    // predictor saturated under full demand load
+    default_knobs();
+    demand_gap_percent = 0;
+    predictor_saturate = 1'b1;
+    traffic_depth = 8;
+    traffic_on = 1'b1;
+    returned_before = scoreboard.returned;
+    idle(1500);
+    traffic_on = 1'b0;
+    predictor_saturate = 1'b0;
+    $display("saturated predictor: %0d quads returned in 1500 cycles, %0d records accepted",
+             scoreboard.returned - returned_before, records_accepted);
+    drain("saturated predictor");
+    check_counters("after back-pressure");
+  endtask
+
+  // core reset alone in mid-traffic
+  task automatic test_core_reset();
+    int waited;
+
+    make_pool(32, 8);
+    l2_latency_min = 30;
+    l2_latency_max = 60;
+    traffic_fresh_percent = 50;
+    traffic_record_percent = 10;
+    for (int round = 0; round < reset_rounds; round++) begin
+      traffic_on = 1'b1;
+      idle(random_range(150, 300));
+      for (waited = 0; waited < 500 && (l2_misses.num() == 0 || scoreboard.count() == 0); waited++)
+        @(posedge core_clk);
+      if (l2_misses.num() == 0)
+        fail("core reset: no miss was outstanding when the reset was due");
+      off_edge();
+      freed_ids.delete();
+      $display("core reset %0d with %0d demands and %0d misses outstanding", round, scoreboard.count(),
+               l2_misses.num());
+      pulse_core_reset();
+
+      // stray beats for the IDs that the reset freed
+      foreach (freed_ids[i])
+        stray_ids.push_back(freed_ids[i]);
+      wait_ports_open("after the core reset");
+      if (stray_ids.size() != 0)
+        fail($sformatf("core reset: %0d stray beats were not taken before the ports opened", stray_ids.size()));
+      wait_config("after the core reset");
+      idle(200);
+    end
+    traffic_on = 1'b0;
+    drain("core reset");
+    check_counters("after core resets");
+
+    // a stray beat for a freed ID while the unit is quiet
+    stray_ids.push_back(6'(random32()));
+    stray_ids.push_back(6'(random32()));
+    idle(20);
+    traffic_on = 1'b1;
+    idle(300);
+    traffic_on = 1'b0;
+    drain("stray beats");
+    check_counters("after stray beats");
+  endtask
+
+  // fabric reset alone, and the register block while the core is in reset
+  task automatic test_fabric_reset();
+    bit [31:0] value;
+    int waits;
+
+    make_pool(32, 8);
+    traffic_record_percent = 10;
+    traffic_on = 1'b1;
+    idle(200);
+    ahb_write(REG_HIT_REUSE, 32'h3C);
+    ahb_write(REG_CTRL, 32'h3 | (1 << 2));
+    wait_config("hash 1");
+    idle(100);
+
+    for (int round = 0; round < reset_rounds; round++) begin
+      // a write presented through the reset must not be taken
+      @(posedge fabric_clk);
+      #0.4;
+      fabric_reset_assert();
+      ahb_hsel <= 1'b1;
+      ahb_haddr <= REG_HIT_REUSE;
+      ahb_htrans <= 2'b10;
+      ahb_hwrite <= 1'b1;
+      ahb_hwdata <= 32'h2AA;
+      pulse_fabric_reset();
+      case (round)
+        0: begin
+          ahb_transfer(1'b1, REG_HIT_REUSE, 32'h155, value, waits, 1'b1);
+          ahb_expect(REG_HIT_REUSE, 32'h155, "HIT_REUSE written in the first cycle after the fabric reset");
+        end
+        1: begin
+          ahb_transfer(1'b0, REG_HIT_REUSE, 32'h0, value, waits, 1'b1);
+          if (value !== HIT_REUSE_RESET)
+            fail($sformatf("HIT_REUSE read in the first cycle after the fabric reset gave %08h", value));
+        end
+        default: begin
+          ahb_transfer(1'b1, REG_CTRL, 32'h3 | (3 << 2), value, waits, 1'b1);
+          ahb_expect(REG_CTRL, 32'h3 | (3 << 2), "CTRL written in the first cycle after the fabric reset");
+        end
+      endcase
+      wait_config("after the fabric reset");
+      idle(random_range(100, 300));
+    end
+    traffic_on = 1'b0;
+    drain("fabric resets");
+    check_counters("after fabric resets");
+
+    // DR14: the register block while the core is in reset
+    off_edge();
+    fork
+      pulse_core_reset(600);
+      begin
+        repeat (8) @(posedge fabric_clk);
+        ahb_expect(REG_STATUS, 32'h1, "STATUS in the core reset");
+        for (int index = 0; index < counter_count; index++) begin
+          ahb_transfer(1'b0, 8'(REG_HITS + 4 * index), 32'd0, value, waits);
+          if (value !== 32'd0 || waits != 0)
+            fail($sformatf("counter %02h read in the core reset gave %08h after %0d wait states", REG_HITS + 4 * index,
+                           value, waits));
+        end
+        ahb_expect(REG_STATUS, 32'h5, "STATUS after a counter read in the core reset");
+        ahb_write(REG_CTRL, 32'h3 | (2 << 2));
+        ahb_write(REG_HIT_REUSE, 32'h77);
+        ahb_write(REG_SURFACE, 32'h0);
+        ahb_expect(REG_CTRL, 32'hB, "CTRL written in the core reset");
+        ahb_expect(REG_HIT_REUSE, 32'h77, "HIT_REUSE written in the core reset");
+      end
+    join
+    wait_ports_open("after the long core reset");
+    wait_config("after the long core reset");
+    ahb_read(REG_STATUS, value);
+    if (value[0])
+      fail("STATUS.core_reset still 1 after the ports opened");
+    traffic_on = 1'b1;
+    idle(300);
+    traffic_on = 1'b0;
+    drain("after the long core reset");
+    check_counters("after the long core reset");
+    ahb_read(REG_STATUS, value);
+    if (value[2])
+      fail("STATUS.zero_read still 1 after a counter read with the core running");
+  endtask
+
+  // resets together and against configuration transfers
+  task automatic probe_config(input string when);
+    tile_t tile;
+
+    for (int i = 0; i < 4; i++)
+      push_demand(i % 2, fresh_tile(), 2'(i));
+    tile = texture_tile(reg_surface[3:0], 6'(random_below(8)), 4'd0, 10'(random32()), 10'(random32()));
+    predictor_queue.push_back(tile_record(tile, 10'd3));
+    drain(when, 3000, 24);
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    int waits;
+    bit [1:0] hash;
+    bit [3:0] base;
+    longint hits_before;
+
+    make_pool(32, 8);
+    traffic_on = 1'b1;
+    idle(300);
+    off_edge();
+    pulse_both_resets();
+    wait_ports_open("after both resets");
+    wait_config("after both resets");
+    idle(200);
+    traffic_on = 1'b0;
+    drain("both resets");
+    check_counters("after both resets");
+
+    // Core reset in each cycle of a configuration transfer. A SURFACE write
+    // is a short handshake and is swept cycle by cycle. A hash change drains
+    // and sweeps the tags first, so its longer handshake is swept in steps.
+    for (int offset = 0; offset < sweep_steps; offset++) begin
+      hash = offset < 20 ? reg_ctrl[3:2] : 2'(offset + 1);
+      base = 4'(offset % 3);
+      fork
+        begin
+          if (offset >= 20)
+            ahb_write(REG_CTRL, 32'h3 | (hash << 2));
+          ahb_write(REG_SURFACE, base);
+        end
+        begin
+          @(posedge fabric_clk);
+          repeat (offset < 20 ? offset : 16 * (offset - 20)) @(posedge core_clk);
+          #(core_period_ns * 0.3);
+          pulse_core_reset();
+        end
+      join
+      wait_ports_open($sformatf("core reset at offset %0d", offset));
+      wait_config($sformatf("core reset at offset %0d", offset));
+      ahb_expect(REG_CTRL, 32'h3 | (hash << 2), "CTRL after a core reset during its transfer");
+      ahb_expect(REG_SURFACE, base, "SURFACE after a core reset during its transfer");
+      probe_config($sformatf("core reset at offset %0d", offset));
+    end
+
+    // fabric reset in each cycle of a configuration transfer
+    for (int offset = 0; offset < sweep_steps; offset++) begin
+      fork
+        if (offset < 20)
+          ahb_write(REG_SURFACE, 32'h2);
+        else
+          ahb_write(REG_CTRL, 32'h3 | ((offset % 3 + 1) << 2));
+        begin
+          @(posedge fabric_clk);
+          repeat (offset < 20 ? offset : 16 * (offset - 20)) @(posedge core_clk);
+          #(core_period_ns * 0.6);
+          pulse_fabric_reset();
+        end
+      join
+      wait_config($sformatf("fabric reset at offset %0d", offset));
+      ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after a fabric reset during its transfer");
+      ahb_expect(REG_SURFACE, SURFACE_RESET, "SURFACE after a fabric reset during its transfer");
+      probe_config($sformatf("fabric reset at offset %0d", offset));
+    end
+
+    // counter read against the core reset
+    for (int offset = 0; offset < read_sweep_steps; offset++) begin
+      hits_before = returns_since_reset;
+      fork
+        begin
+          ahb_transfer(1'b0, REG_HITS, 32'd0, value, waits);
+          if (value != 32'd0 && value != 32'(hits_before))
+            fail($sformatf("HITS read across a core reset gave %0d, expected %0d or 0", value, hits_before));
+        end
+        begin
+          repeat (offset) @(posedge core_clk);
+          #(core_period_ns * 0.5);
+          pulse_core_reset();
+        end
+      join
+      wait_ports_open("after a core reset during a counter read");
+      wait_config("after a core reset during a counter read");
+      probe_config("after a core reset during a counter read");
+    end
+    check_counters("after the reset sweeps");
+  endtask
+
+  // registers
+  task automatic test_registers();
+    bit [31:0] value;
+    int waits;
+    tile_t tile;
+    bit [7:0] address;
+    bit [63:0] record;
+    longint requests_before;
+    longint accepted_before;
+
+    // reset values
+    ahb_expect(REG_CTRL, CTRL_RESET, "CTRL reset value");
+    ahb_expect(REG_HIT_REUSE, HIT_REUSE_RESET, "HIT_REUSE reset value");
+    ahb_expect(REG_SURFACE, SURFACE_RESET, "SURFACE reset value");
+    ahb_expect(REG_COMMAND, 32'h0, "COMMAND reads");
+    ahb_expect(REG_STATUS, 32'h0, "STATUS after reset");
+    for (int index = 0; index < counter_count; index++)
+      ahb_expect(8'(REG_HITS + 4 * index), 32'h0, "counter after reset");
+
+    // read and write, reserved bits, byte offsets and sizes
+    ahb_write(REG_HIT_REUSE, 32'hFFFF_FFFF);
+    ahb_expect(REG_HIT_REUSE, 32'h3FF, "HIT_REUSE after writing all ones");
+    ahb_write(REG_SURFACE, 32'hFFFF_FFF5);
+    ahb_expect(REG_SURFACE, 32'h5, "SURFACE after writing all ones");
+    ahb_write(REG_CTRL, 32'hFFFF_FFFF);
+    ahb_expect(REG_CTRL, 32'hF, "CTRL after writing all ones");
+    wait_config("CTRL all ones");
+    ahb_transfer(1'b1, 8'h05, 32'h123, value, waits, 1'b0, 3'd0);
+    ahb_expect(REG_HIT_REUSE, 32'h123, "HIT_REUSE written as a byte at offset 1");
+    ahb_transfer(1'b0, 8'h03, 32'h0, value, waits, 1'b0, 3'd1);
+    if (value !== 32'hF)
+      fail($sformatf("CTRL read at offset 3 gave %08h", value));
+    ahb_write(REG_COMMAND, 32'h0);
+    ahb_expect(REG_COMMAND, 32'h0, "COMMAND after a write");
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_write(REG_HITS, 32'h1234_5678);
+    ahb_write(REG_STALLS, 32'h1234_5678);
+    wait_config("after writes to read-only registers");
+    ahb_expect(REG_STATUS, 32'h0, "STATUS after a write to it");
+    ahb_expect(REG_HITS, 32'h0, "HITS after a write to it");
+    ahb_expect(REG_STALLS, 32'h0, "STALLS after a write to it");
+
+    // unmapped addresses
+    for (int word = 0; word < register_words; word++) begin
+      address = 8'(4 * word);
+      if (address inside {[8'h14 : 8'h1C], [8'h3C : 8'hFC]}) begin
+        ahb_write(address, 32'hFFFF_FFFF);
+        ahb_expect(address, 32'h0, "unmapped address");
+      end
+    end
+    ahb_expect(REG_CTRL, 32'hF, "CTRL after writes to unmapped addresses");
+    ahb_expect(REG_HIT_REUSE, 32'h123, "HIT_REUSE after writes to unmapped addresses");
+    ahb_expect(REG_SURFACE, 32'h5, "SURFACE after writes to unmapped addresses");
+    ahb_write(REG_SURFACE, 32'h0);
+    ahb_write(REG_HIT_REUSE, HIT_REUSE_RESET);
+
+    // a write behind a transfer in progress waits
+    @(posedge fabric_clk);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= REG_CTRL;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b1;
+    @(posedge fabric_clk);
+    while (ahb_hready !== 1'b1)
+      @(posedge fabric_clk);
+    note_write(REG_CTRL, 32'h3 | (1 << 2));
+    ahb_hwdata <= 32'h3 | (1 << 2);
+    ahb_haddr <= REG_HIT_REUSE;
+    @(posedge fabric_clk);
+    while (ahb_hready !== 1'b1)
+      @(posedge fabric_clk);
+    note_write(REG_HIT_REUSE, 32'h21);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= 32'h21;
+    waits = 0;
+    @(posedge fabric_clk);
+    while (ahb_hreadyout !== 1'b1) begin
+      waits++;
+      @(posedge fabric_clk);
+    end
+    if (waits == 0)
+      fail("a write right behind a hash change did not wait for the transfer in progress");
+    $display("registers: the second write waited %0d fabric cycles", waits);
+    ahb_expect(REG_CTRL, 32'h7, "CTRL after back-to-back writes");
+    ahb_expect(REG_HIT_REUSE, 32'h21, "HIT_REUSE after back-to-back writes");
+    ahb_write(REG_CTRL, 32'h3);
+    ahb_read(REG_STATUS, value);
+    if (!value[1])
+      fail("STATUS.busy read 0 right after a hash change");
+    wait_config("back to hash 0");
+
+    // demand port closed
+    ahb_write(REG_CTRL, 32'h2);
+    wait_config("demand closed");
+    idle(8);
+    accepted_before = demands_accepted;
+    tile = fresh_tile();
+    push_demand(0, tile, 2'd0);
+    push_demand(1, tile, 2'd1);
+    idle(100);
+    if (demands_accepted != accepted_before || demand_valid != 2'b11 || demand_ready !== 2'b00)
+      fail("a demand port accepted a transfer with CTRL.demand clear");
+    ahb_write(REG_CTRL, 32'h3);
+    wait_config("demand open");
+    wait_demands("after reopening the demand ports");
+
+    // prefetch disabled: records are taken and make no requests
+    ahb_write(REG_CTRL, 32'h1);
+    wait_config("prefetch off");
+    requests_before = l2_requests_total;
+    for (int i = 0; i < 8; i++) begin
+      record = tile_record(fresh_tile(), 10'd5);
+      predictor_queue.push_back(record);
+    end
+    drain("records with prefetch off");
+    if (l2_requests_total != requests_before)
+      fail("records made L2 requests with CTRL.prefetch clear");
+    ahb_write(REG_CTRL, 32'h3);
+    wait_config("prefetch on");
+
+    // counters after known traffic
+    pulse_core_reset();
+    wait_ports_open("before the counted traffic");
+    ahb_write(REG_CTRL, 32'h1);
+    wait_config("counted traffic");
+    idle(20);
+    for (int i = 0; i < counted_tiles; i++) begin
+      tile = place_tile(25'(32'h7000 + i), 6'(i), 3'(i), 2'd0);
+      push_demand(i % 2, tile, 2'd0);
+      wait_demands("counted traffic, first quad");
+      for (int quad = 1; quad < 4; quad++)
+        push_demand(quad % 2, tile, 2'(quad));
+      wait_demands("counted traffic, other quads");
+    end
+    tile = place_tile(25'h7100, 6'd20, 3'd2, 2'd0);
+    for (int quad = 0; quad < 4; quad++)
+      push_demand(quad % 2, tile, 2'(quad));
+    drain("counted traffic");
+    ahb_expect(REG_HITS, 32'd44, "HITS after 44 demands");
+    ahb_expect(REG_MISSES, 32'd11, "MISSES after 11 new tiles");
+    ahb_expect(REG_PREFETCHES, 32'd0, "PREFETCHES with prefetch off");
+    ahb_read(REG_REPLAYS, value);
+    if (value < 32'd14)
+      fail($sformatf("REPLAYS reads %0d after at least 14 demands waited for a fill", value));
+    check_counters("after counted traffic");
+
+    // counters survive a fabric reset and clear with the core reset
+    pulse_fabric_reset();
+    wait_config("after a fabric reset");
+    ahb_expect(REG_HITS, 32'd44, "HITS after a fabric reset");
+    pulse_core_reset();
+    wait_ports_open("after clearing the counters");
+    for (int index = 0; index < counter_count; index++)
+      ahb_expect(8'(REG_HITS + 4 * index), 32'h0, "counter after the core reset");
+    wait_config("after clearing the counters");
+  endtask
+
+  // random mixed traffic
+  task automatic test_random();
+    bit [31:0] value;
+
+    make_pool(64, 8);
+    for (int i = 0; i < 8; i++)
+      tile_pool.push_back(other_tile(tile_pool[i], 2'd0));
+    random_knobs();
+    traffic_on = 1'b1;
+    for (int step = 0; step < random_steps; step++) begin
+      idle(random_range(80, 300));
+      case (random_below(12))
+        0: ahb_write(REG_HIT_REUSE, random32());
+        1: ahb_write(REG_SURFACE, random_below(3));
+        2: ahb_write(REG_CTRL, reg_ctrl ^ 32'h2);
+        3: begin
+          ahb_write(REG_CTRL, (reg_ctrl & 32'h3) | (random_below(4) << 2));
+          wait_config("random hash change");
+        end
+        4: begin
+          scoreboard.generation++;
+          ahb_write(REG_COMMAND, 32'h1);
+          wait_config("random invalidate");
+        end
+        5: ahb_read(8'(REG_HITS + 4 * random_below(7)), value);
+        6: random_knobs();
+        7: begin
+          off_edge();
+          pulse_core_reset();
+          wait_ports_open("random core reset");
+        end
+        8: begin
+          @(posedge fabric_clk);
+          #0.4;
+          pulse_fabric_reset();
+        end
+        9: begin
+          traffic_on = 1'b0;
+          drain("random quiet point");
+          stray_ids.push_back(6'(random32()));
+          idle(10);
+          traffic_on = 1'b1;
+        end
+        10: predictor_saturate = !predictor_saturate;
+        default: ahb_read(REG_STATUS, value);
+      endcase
+    end
+    traffic_on = 1'b0;
+    predictor_saturate = 1'b0;
+    wait_config("end of random traffic");
+    drain("random");
+    check_counters("after random traffic");
+  endtask
+
+  // run
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = mix64(64'(seed) ^ 64'h1234_5678_9ABC_DEF0);
+    scoreboard.seed = seed;
+    default_knobs();
+    if (test_name == "workload")
+      watchdog_cycles = 40000;
+    else if (test_name == "resets")
+      watchdog_cycles = 80000;
+    checks_on = 1'b1;
+
+    // Both resets are held from time 0 for exactly their minimum length,
+    // which is all the design may need from any start state.
+    pulse_both_resets();
+    wait_ports_open("after the first reset");
+    wait_config("after the first reset");
+
+    case (test_name)
+      "latency": test_latency();
+      "workload": test_workload();
+      "hazards": test_hazards();
+      "aliasing": test_aliasing();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "resets": test_resets();
+      "registers": test_registers();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (scoreboard.count() != 0)
+      fail($sformatf("demands never returned:%s", scoreboard.describe_pending()));
+    finish_run();
+  end
+
+endmodule
