@@ -555,6 +555,14 @@ with every return port ready. It is not part of the testbench.
 The same run saw ``return_valid`` sampled high at edge 9 after an
 uncontended hit, and the demand ports open 88 cycles after the reset ended.
 
+Misses are what the loops above leave out. A demand that misses keeps its
+credit for the whole L2 latency, so a few demand misses in one bank use up
+its eight credits, and a port whose next demand goes to that bank stalls.
+The rate of the panning workload therefore rests on the prefetches reaching
+the banks ahead of the demands. In the first runs of the testbench the
+workload run gave 1.08 quads per cycle, with 255 demand misses and 6,899
+stall cycles, so the target is not met yet.
+
 Credits and buffer depths
 -------------------------
 
