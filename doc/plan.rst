@@ -668,9 +668,10 @@ What each reset does:
   Traffic keeps running. The registers return to their reset values and are
   sent to the core, which applies them as it would a write. If the hash
   changes, that includes the drain and invalidation of rule 1 above. During
-  the reset ``ahb_hreadyout`` is high and no transfer is taken. The register
-  block leaves its reset two fabric edges after the pin is released, because
-  the synchronizer releases on its clock. The testbench's fabric-reset run
+  the reset ``ahb_hreadyout`` is high and no transfer is taken. The reset
+  synchronizer releases on its clock, so the register block can take its
+  first transfer only at the third fabric edge after the pin is released.
+  The testbench's fabric-reset run
   found that an access in the first fabric cycle after the release is taken
   with ``ahb_hreadyout`` high and lost, so the block accepts a transfer while
   it is still in reset. This is open, and the fix must keep
