@@ -600,6 +600,17 @@ module tfu_tb;
     l2_hold_tile.delete(tile);
   endfunction
 
+  function automatic string describe_misses();
+    string text;
+
+    text = $sformatf(" (fill valid %b ready %b id %02h)", l2_fill_valid, l2_fill_ready, l2_fill_id);
+    foreach (l2_misses[id])
+      text = {text, $sformatf(" %02h(tile %09h, due %0d, beat 0 %s%s)", id, l2_misses[id].tile, l2_misses[id].due,
+                              l2_misses[id].first_taken ? "taken" : "not taken",
+                              l2_hold_tile.exists(l2_misses[id].tile) ? ", held" : "")};
+    return text;
+  endfunction
+
   function automatic int requests_for(tile_t tile);
     return l2_tile_requests.exists(tile) ? l2_tile_requests[tile] : 0;
   endfunction
@@ -700,15 +711,16 @@ module tfu_tb;
       fail_once("hresp", "ahb_hresp is not OKAY");
   end
 
-  // One process runs every transfer and the tasks below queue requests to
-  // it. Inlined at each call, the transfer itself made the bench too large
-  // for the compiler.
+  // The master is a clocked process that owns the bus and the release of the
+  // fabric reset, and the tasks below queue requests to it. In a task that
+  // waits on the clock itself, one simulator showed the design's outputs as
+  // they were after the edge, which shifted the handshakes by a cycle.
   typedef struct {
     bit write;
     bit [7:0] address;
     bit [31:0] data;
-    bit immediate;
     bit [2:0] size;
+    bit back_to_back;
   } ahb_request_t;
 
   ahb_request_t ahb_requests [$];
@@ -717,90 +729,111 @@ module tfu_tb;
   bit [31:0] ahb_read_data [int];
   int ahb_wait_states [int];
   bit ahb_was_aborted [int];
-  event ahb_kick;
-  event ahb_finished;
+  bit ahb_address_valid = 1'b0;
+  bit ahb_data_valid = 1'b0;
+  ahb_request_t ahb_address_request;
+  ahb_request_t ahb_data_request;
+  int ahb_data_waits = 0;
+  bit fabric_release_due = 1'b0;
+  bit fabric_junk_write = 1'b0;
+  int fabric_release_edges = 0;
+  longint fabric_release_core_start = 0;
 
-  initial begin
-    ahb_request_t request;
-    bit [31:0] rdata;
-    int waits;
-    bit aborted;
+  function automatic void ahb_complete(bit [31:0] rdata, bit aborted);
+    ahb_completed++;
+    ahb_read_data[ahb_completed] = rdata;
+    ahb_wait_states[ahb_completed] = ahb_data_waits;
+    ahb_was_aborted[ahb_completed] = aborted;
+  endfunction
 
-    forever begin
-      while (ahb_requests.size() == 0)
-        @(ahb_kick);
-      request = ahb_requests.pop_front();
-      rdata = '0;
-      waits = 0;
-      aborted = 1'b0;
-      if (!request.immediate)
-        @(posedge fabric_clk);
-      ahb_hsel <= 1'b1;
-      ahb_haddr <= request.address;
-      ahb_htrans <= 2'b10;
-      ahb_hwrite <= request.write;
-      ahb_hsize <= request.size;
+  always @(posedge fabric_clk) begin
+    bit hready_now;
+    bit releasing;
 
-      // address phase
-      do begin
-        @(posedge fabric_clk);
-        if (!fabric_rst_n) begin
-          ahb_hsel <= 1'b0;
-          ahb_htrans <= 2'b00;
-          aborted = 1'b1;
-        end
-      end while (!aborted && ahb_hready !== 1'b1);
-
+    hready_now = !ahb_data_valid || ahb_hreadyout === 1'b1;
+    releasing = 1'b0;
+    if (!fabric_rst_n) begin
+      if (ahb_data_valid) begin
+        ahb_complete('0, 1'b1);
+        ahb_data_valid = 1'b0;
+      end
+      if (ahb_address_valid) begin
+        ahb_data_waits = 0;
+        ahb_complete('0, 1'b1);
+        ahb_address_valid = 1'b0;
+      end
+      fabric_release_edges++;
+      if (fabric_release_due && fabric_release_edges >= 4 && core_cycle - fabric_release_core_start >= 16) begin
+        fabric_rst_n <= 1'b1;
+        fabric_release_due = 1'b0;
+        fabric_junk_write = 1'b0;
+        releasing = 1'b1;
+      end
+    end else begin
       // data phase
-      if (!aborted) begin
-        if (request.write)
-          note_write(request.address, request.data);
-        ahb_hsel <= 1'b0;
-        ahb_htrans <= 2'b00;
-        ahb_hwdata <= request.write ? request.data : 32'd0;
-        forever begin
-          @(posedge fabric_clk);
-          if (!fabric_rst_n) begin
-            aborted = 1'b1;
-            break;
-          end
-          if (ahb_hreadyout === 1'b1)
-            break;
-          waits++;
-          if (waits >= 5000) begin
-            fail($sformatf("AHB %s of %02h never completed", request.write ? "write" : "read", request.address));
-            aborted = 1'b1;
-            break;
-          end
+      if (ahb_data_valid) begin
+        if (hready_now) begin
+          ahb_complete(ahb_hrdata, 1'b0);
+          ahb_data_valid = 1'b0;
+        end else begin
+          ahb_data_waits++;
+          if (ahb_data_waits == 5000)
+            fail($sformatf("AHB transfer at %02h never completed", ahb_data_request.address));
         end
-        rdata = ahb_hrdata;
       end
 
-      ahb_completed++;
-      ahb_read_data[ahb_completed] = rdata;
-      ahb_wait_states[ahb_completed] = waits;
-      ahb_was_aborted[ahb_completed] = aborted;
-      ->ahb_finished;
+      // address phase
+      if (ahb_address_valid && hready_now) begin
+        if (ahb_address_request.write)
+          note_write(ahb_address_request.address, ahb_address_request.data);
+        ahb_hwdata <= ahb_address_request.write ? ahb_address_request.data : 32'd0;
+        ahb_data_request = ahb_address_request;
+        ahb_data_valid = 1'b1;
+        ahb_data_waits = 0;
+        ahb_address_valid = 1'b0;
+      end
+    end
+
+    // next request
+    if ((fabric_rst_n || releasing) && !ahb_address_valid && ahb_requests.size() > 0 &&
+        (!ahb_data_valid || ahb_requests[0].back_to_back)) begin
+      ahb_address_request = ahb_requests.pop_front();
+      ahb_address_valid = 1'b1;
+    end
+    if (ahb_address_valid) begin
+      ahb_hsel <= 1'b1;
+      ahb_haddr <= ahb_address_request.address;
+      ahb_htrans <= 2'b10;
+      ahb_hwrite <= ahb_address_request.write;
+      ahb_hsize <= ahb_address_request.size;
+    end else if (fabric_junk_write) begin
+      ahb_hsel <= 1'b1;
+      ahb_haddr <= REG_HIT_REUSE;
+      ahb_htrans <= 2'b10;
+      ahb_hwrite <= 1'b1;
+      ahb_hwdata <= 32'h2AA;
+    end else begin
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= 2'b00;
     end
   end
 
   task automatic ahb_transfer(input bit write, input bit [7:0] address, input bit [31:0] wdata,
-                              output bit [31:0] rdata, output int waits, input bit immediate = 1'b0,
-                              input bit [2:0] size = 3'd2);
+                              output bit [31:0] rdata, output int waits, input bit [2:0] size = 3'd2,
+                              input bit back_to_back = 1'b0);
     ahb_request_t request;
     int ticket;
 
     request.write = write;
     request.address = address;
     request.data = wdata;
-    request.immediate = immediate;
     request.size = size;
+    request.back_to_back = back_to_back;
     ahb_requests.push_back(request);
     ahb_issued++;
     ticket = ahb_issued;
-    ->ahb_kick;
     while (ahb_completed < ticket)
-      @(ahb_finished);
+      @(posedge fabric_clk);
     rdata = ahb_read_data[ticket];
     waits = ahb_wait_states[ticket];
     ahb_aborted = ahb_was_aborted[ticket];
@@ -897,49 +930,37 @@ module tfu_tb;
     note_fabric_reset();
   endfunction
 
-  // Holds the fabric reset for its minimum length and returns at the edge
-  // where it is released, so that a caller can start an access in that cycle.
-  task automatic pulse_fabric_reset();
-    int edges;
-    longint core_start;
-
+  // The master releases the fabric reset after its minimum length and starts
+  // a request queued meanwhile in the first cycle after it. A write may be
+  // presented throughout the reset, which must not be taken.
+  task automatic pulse_fabric_reset(input bit junk_write = 1'b0);
     fabric_reset_assert();
-    core_start = core_cycle;
-    edges = 0;
-    while (edges < 4 || core_cycle - core_start < 16) begin
+    fabric_junk_write = junk_write;
+    fabric_release_edges = 0;
+    fabric_release_core_start = core_cycle;
+    fabric_release_due = 1'b1;
+    while (fabric_rst_n !== 1'b1)
       @(posedge fabric_clk);
-      edges++;
-    end
-    fabric_rst_n <= 1'b1;
   endtask
 
   task automatic pulse_both_resets();
+    int edges;
+    longint fabric_start;
+
     core_reset_assert();
     fabric_reset_assert();
-    fork
-      begin
-        int edges;
-        longint fabric_start;
-        fabric_start = fabric_cycle;
-        edges = 0;
-        while (edges < 16 || fabric_cycle - fabric_start < 4) begin
-          @(posedge core_clk);
-          edges++;
-        end
-        core_rst_n <= 1'b1;
-      end
-      begin
-        int edges;
-        longint core_start;
-        core_start = core_cycle;
-        edges = 0;
-        while (edges < 4 || core_cycle - core_start < 16) begin
-          @(posedge fabric_clk);
-          edges++;
-        end
-        fabric_rst_n <= 1'b1;
-      end
-    join
+    fabric_release_edges = 0;
+    fabric_release_core_start = core_cycle;
+    fabric_release_due = 1'b1;
+    fabric_start = fabric_cycle;
+    edges = 0;
+    while (edges < 16 || fabric_cycle - fabric_start < 4) begin
+      @(posedge core_clk);
+      edges++;
+    end
+    core_rst_n <= 1'b1;
+    while (fabric_rst_n !== 1'b1)
+      @(posedge fabric_clk);
   endtask
 
   // Reset is asserted asynchronously, some way into a core cycle.
@@ -982,8 +1003,8 @@ module tfu_tb;
       waited++;
       quiet = unit_busy() ? 0 : quiet + 1;
       if (waited > limit) begin
-        fail($sformatf("%s: not drained after %0d cycles: %0d demands outstanding%s, %0d L2 misses open", when,
-                       limit, scoreboard.count(), scoreboard.describe_pending(), l2_misses.num()));
+        fail($sformatf("%s: not drained after %0d cycles: %0d demands outstanding%s, %0d L2 misses open%s", when,
+                       limit, scoreboard.count(), scoreboard.describe_pending(), l2_misses.num(), describe_misses()));
         return;
       end
     end
@@ -1049,9 +1070,9 @@ module tfu_tb;
       fail($sformatf("%s: PARITY reads %0d", when, parity));
   endtask
 
-  // Loop counts of the tests are variables so that Verilator does not unroll
-  // the loops. It inlines every task where it is called, and the unrolled
-  // tests took far too long to compile.
+  // Loop counts of the tests are variables so that the simulator does not
+  // unroll the loops. It inlines every task where it is called, and the
+  // unrolled tests took far too long to compile.
   int counter_count = 7;
   int latency_cases = 8;
   int dr3_rounds = 4;
@@ -1726,30 +1747,25 @@ module tfu_tb;
     idle(100);
 
     for (int round = 0; round < reset_rounds; round++) begin
-      // a write presented through the reset must not be taken
       @(posedge fabric_clk);
       #0.4;
-      fabric_reset_assert();
-      ahb_hsel <= 1'b1;
-      ahb_haddr <= REG_HIT_REUSE;
-      ahb_htrans <= 2'b10;
-      ahb_hwrite <= 1'b1;
-      ahb_hwdata <= 32'h2AA;
-      pulse_fabric_reset();
-      case (round)
-        0: begin
-          ahb_transfer(1'b1, REG_HIT_REUSE, 32'h155, value, waits, 1'b1);
-          ahb_expect(REG_HIT_REUSE, 32'h155, "HIT_REUSE written in the first cycle after the fabric reset");
+      fork
+        pulse_fabric_reset(1'b1);
+        begin
+          #0.1;
+          case (round)
+            0: ahb_transfer(1'b1, REG_HIT_REUSE, 32'h155, value, waits);
+            1: ahb_transfer(1'b0, REG_HIT_REUSE, 32'h0, value, waits);
+            default: ahb_transfer(1'b1, REG_CTRL, 32'h3 | (3 << 2), value, waits);
+          endcase
         end
-        1: begin
-          ahb_transfer(1'b0, REG_HIT_REUSE, 32'h0, value, waits, 1'b1);
+      join
+      case (round)
+        0: ahb_expect(REG_HIT_REUSE, 32'h155, "HIT_REUSE written in the first cycle after the fabric reset");
+        1:
           if (value !== HIT_REUSE_RESET)
             fail($sformatf("HIT_REUSE read in the first cycle after the fabric reset gave %08h", value));
-        end
-        default: begin
-          ahb_transfer(1'b1, REG_CTRL, 32'h3 | (3 << 2), value, waits, 1'b1);
-          ahb_expect(REG_CTRL, 32'h3 | (3 << 2), "CTRL written in the first cycle after the fabric reset");
-        end
+        default: ahb_expect(REG_CTRL, 32'h3 | (3 << 2), "CTRL written in the first cycle after the fabric reset");
       endcase
       wait_config("after the fabric reset");
       idle(random_range(100, 300));
@@ -1919,9 +1935,9 @@ module tfu_tb;
     ahb_write(REG_CTRL, 32'hFFFF_FFFF);
     ahb_expect(REG_CTRL, 32'hF, "CTRL after writing all ones");
     wait_config("CTRL all ones");
-    ahb_transfer(1'b1, 8'h05, 32'h123, value, waits, 1'b0, 3'd0);
+    ahb_transfer(1'b1, 8'h05, 32'h123, value, waits, 3'd0);
     ahb_expect(REG_HIT_REUSE, 32'h123, "HIT_REUSE written as a byte at offset 1");
-    ahb_transfer(1'b0, 8'h03, 32'h0, value, waits, 1'b0, 3'd1);
+    ahb_transfer(1'b0, 8'h03, 32'h0, value, waits, 3'd1);
     if (value !== 32'hF)
       fail($sformatf("CTRL read at offset 3 gave %08h", value));
     ahb_write(REG_COMMAND, 32'h0);
@@ -1949,30 +1965,13 @@ module tfu_tb;
     ahb_write(REG_HIT_REUSE, HIT_REUSE_RESET);
 
     // a write behind a transfer in progress waits
-    @(posedge fabric_clk);
-    ahb_hsel <= 1'b1;
-    ahb_haddr <= REG_CTRL;
-    ahb_htrans <= 2'b10;
-    ahb_hwrite <= 1'b1;
-    @(posedge fabric_clk);
-    while (ahb_hready !== 1'b1)
-      @(posedge fabric_clk);
-    note_write(REG_CTRL, 32'h3 | (1 << 2));
-    ahb_hwdata <= 32'h3 | (1 << 2);
-    ahb_haddr <= REG_HIT_REUSE;
-    @(posedge fabric_clk);
-    while (ahb_hready !== 1'b1)
-      @(posedge fabric_clk);
-    note_write(REG_HIT_REUSE, 32'h21);
-    ahb_hsel <= 1'b0;
-    ahb_htrans <= 2'b00;
-    ahb_hwdata <= 32'h21;
-    waits = 0;
-    @(posedge fabric_clk);
-    while (ahb_hreadyout !== 1'b1) begin
-      waits++;
-      @(posedge fabric_clk);
-    end
+    fork
+      ahb_write(REG_CTRL, 32'h3 | (1 << 2));
+      begin
+        #0.1;
+        ahb_transfer(1'b1, REG_HIT_REUSE, 32'h21, value, waits, 3'd2, 1'b1);
+      end
+    join
     if (waits == 0)
       fail("a write right behind a hash change did not wait for the transfer in progress");
     $display("registers: the second write waited %0d fabric cycles", waits);
