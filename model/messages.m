@@ -332,8 +332,7 @@ begin
   if FAULT = 2 then
     fill_ready := count_before < SKID;
   else
-    fill_ready := skid_count < SKID - 1
-                  | (skid_count = SKID - 1 & fill_credits[skid[0].id.bank] > 0);
+    fill_ready := skid_count < SKID;
   end;
 end;
 

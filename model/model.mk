@@ -58,14 +58,15 @@ messages 1 stray beat only while its ID is free
 messages 2 fill beat lost, skid full
 messages 3 every beat in flight has a live entry
 pipeline 1 no two fills in one way
-pipeline 2 every demand completes
+pipeline 2 deadlock
 pipeline 3 every demand completes
 pipeline_prefetch 4 prefetch evicted a tile with a demand pending
-pipeline 5 every demand completes
+pipeline_prefetch 5 every demand completes
 pipeline 6 demand refused a victim without bound
 pipeline 7 hit update overwrote an allocation's distance
 pipeline 8 every demand completes
-pipeline 9 a tile is cached or filling once
+pipeline 9 no two fills in one way
+pipeline 10 every demand completes
 endef
 export MODEL_FAULTS
 

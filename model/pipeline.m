@@ -5,7 +5,7 @@ const
   ENTRIES: 2;
   TILES: 3;
   WORDS: 2;
-  REFUSALS: 3;
+  REFUSALS: 2;
   PREFETCH_THIS_SET: false;
   PREFETCH_OTHER_SET: true;
 
@@ -44,7 +44,7 @@ type
     stale: boolean;
   end;
 
-  cause_t: enum { WaitFill, WaitVictim, WaitEntry };
+  cause_t: enum { WaitFill, WaitVictim, WaitEntry, Retry };
 
   replay_t: record
     demand: demand_t;
@@ -283,7 +283,7 @@ end;
 
 -- a demand in B2
 
-procedure demand_b2(d: demand_t; var next: op_t);
+procedure demand_b2(d: demand_t; fill_way: 0..2; var next: op_t);
 var
   e: 0..ENTRIES;
   w: 0..2;
@@ -295,6 +295,11 @@ begin
   w := hit_way(d.tile);
   if e < ENTRIES then
     push_replay(fresh, WaitFill, e);
+  elsif w < 2 & w = fill_way then
+    -- the fill word has the way's port, so the read goes round again
+    fresh.refusals := d.refusals;
+    push_replay(fresh, Retry, ENTRIES);
+    replay_queue[replay_count - 1].eligible := true;
   elsif w < 2 then
     assert data[w][0] = d.tile & data[w][1] = d.tile "hit returned data of another tile";
     next.kind := Demand;
@@ -312,10 +317,10 @@ begin
       fresh.refusals := d.refusals + 1;
       push_replay(fresh, WaitVictim, ENTRIES);
 
-      -- The first refusal counted the demand queue's pins, which the retry
-      -- ignores. Those demands are now held out of B1 and never leave B3,
-      -- so waiting for a wake would deadlock: the retry is eligible at once.
-      if d.refusals = 0 & FAULT != 8 then
+      -- Queued demands to this set are now held out of B1 and never leave
+      -- B3. If only their pins stood in the way, waiting for a wake would
+      -- deadlock, so the retry, which ignores them, is eligible at once.
+      if victim(true) < 2 & FAULT != 8 & FAULT != 3 then
         replay_queue[replay_count - 1].eligible := true;
       end;
     elsif e = ENTRIES then
@@ -412,7 +417,6 @@ do
     & (deliver < ENTRIES -> !writer_busy & entries[deliver].state = Wait)
   ==>
   var
-    stall: boolean;
     fill_way: 0..2;
     next: op_t;
     e: entry_t;
@@ -426,151 +430,132 @@ do
       fill_way := entries[writer_entry].way;
     end;
 
-    -- a hit whose way takes a fill word waits, because the fill has the port
-    stall := false;
-    if b2.kind = Demand & filling_entry(b2.demand.tile) = ENTRIES then
-      if hit_way(b2.demand.tile) < 2 & hit_way(b2.demand.tile) = fill_way then
-        stall := true;
-      end;
-    end;
-
     -- B2, which still sees the pin of the demand in B3
     clear_op(next);
-    if !stall then
-      switch b2.kind
-      case Demand:
-        demand_b2(b2.demand, next);
-      case Prefetch:
-        prefetch_b2(b2.prefetch);
-      case ValidMark:
-        e := b2.entry;
-        for i: slot_t do
-          if i < replay_count then
-            if replay_queue[i].cause = WaitFill & replay_queue[i].entry = e then
-              replay_queue[i].eligible := true;
-            end;
-            if replay_queue[i].cause = WaitVictim & !entries[e].foreign then
-              replay_queue[i].eligible := true;
-            end;
+    switch b2.kind
+    case Demand:
+      demand_b2(b2.demand, fill_way, next);
+    case Prefetch:
+      prefetch_b2(b2.prefetch);
+    case ValidMark:
+      e := b2.entry;
+      for i: slot_t do
+        if i < replay_count then
+          if replay_queue[i].cause = WaitFill & replay_queue[i].entry = e then
+            replay_queue[i].eligible := true;
+          end;
+          if replay_queue[i].cause = WaitVictim & !entries[e].foreign & FAULT != 3 then
+            replay_queue[i].eligible := true;
           end;
         end;
-        entries[e].state := Free;
-        undefine entries[e].foreign;
-        undefine entries[e].tile;
-        undefine entries[e].way;
-        undefine entries[e].distance;
-        if FAULT = 5 then
-          for i: slot_t do
-            if i < replay_count & replay_queue[i].cause = WaitEntry then
-              replay_queue[i].eligible := true;
-            end;
-          end;
-        end;
-      else
       end;
+      entries[e].state := Free;
+      undefine entries[e].foreign;
+      undefine entries[e].tile;
+      undefine entries[e].way;
+      undefine entries[e].distance;
+    else
     end;
 
     -- B3, the quad leaves for the return buffer. Its wake also reaches a
     -- replay entry written by B2 in this cycle.
     if b3.kind = Demand then
-      if FAULT != 3 then
+      if FAULT != 3 & FAULT != 10 then
         wake_victim();
       end;
     end;
     b3 := next;
 
-    if !stall then
-      -- B1 writes take effect as the op leaves B1
-      switch b1.kind
-      case FillingMark:
-        e := b1.entry;
-        entries[e].state := Wait;
-        if !entries[e].foreign then
-          w := entries[e].way;
-          tags[w].state := Filling;
-          tags[w].tile := entries[e].tile;
-          undefine data[w];
-          reuse[w] := entries[e].distance;
-          if FAULT = 7 then
-            if pending.valid then pending.stale := true; end;
-          else
-            pending.valid := false;
-            undefine pending.way;
-            undefine pending.word;
-            undefine pending.stale;
-          end;
+    -- B1 writes take effect as the op leaves B1
+    switch b1.kind
+    case FillingMark:
+      e := b1.entry;
+      entries[e].state := Wait;
+      if !entries[e].foreign then
+        w := entries[e].way;
+        tags[w].state := Filling;
+        tags[w].tile := entries[e].tile;
+        undefine data[w];
+        reuse[w] := entries[e].distance;
+        if FAULT = 7 then
+          if pending.valid then pending.stale := true; end;
+        else
+          pending.valid := false;
+          undefine pending.way;
+          undefine pending.word;
+          undefine pending.stale;
         end;
-      case ValidMark:
-        e := b1.entry;
-        entries[e].state := Mark;
-        if !entries[e].foreign then
-          w := entries[e].way;
-          tags[w].state := Valid;
-        end;
-      case ReuseWrite:
-        assert !b1.stale "hit update overwrote an allocation's distance";
-        reuse := b1.word;
-      else
       end;
-      b2 := b1;
-      clear_op(b1);
+    case ValidMark:
+      e := b1.entry;
+      entries[e].state := Mark;
+      if !entries[e].foreign then
+        w := entries[e].way;
+        tags[w].state := Valid;
+      end;
+    case ReuseWrite:
+      assert !b1.stale "hit update overwrote an allocation's distance";
+      reuse := b1.word;
+    else
+    end;
+    b2 := b1;
+    clear_op(b1);
 
-      -- B1 arbiter: bookkeeping, replay, new demand, prefetch, idle-slot update
-      picked := false;
-      if FAULT != 2 then
-        pick_bookkeeping(picked);
-      end;
-      for i: slot_t do
-        if !picked & i < replay_count then
-          if replay_queue[i].eligible
-             | (replay_queue[i].cause = WaitEntry & FAULT != 5 & free_entry() < ENTRIES)
-             | (FAULT = 2 & replay_queue[i].cause = WaitFill
-                & entries[replay_queue[i].entry].state = Done) then
-            b1.kind := Demand;
-            b1.demand := replay_queue[i].demand;
-            for j: slot_t do
-              if j >= i & j + 1 < replay_count then
-                replay_queue[j] := replay_queue[j+1];
-              end;
+    -- B1 arbiter: bookkeeping, replay, new demand, prefetch, idle-slot update
+    picked := false;
+    if FAULT != 2 then
+      pick_bookkeeping(picked);
+    end;
+    for i: slot_t do
+      if !picked & i < replay_count then
+        if replay_queue[i].eligible
+           | (replay_queue[i].cause = WaitEntry & FAULT != 5 & free_entry() < ENTRIES)
+           | (FAULT = 2 & replay_queue[i].cause = WaitFill
+              & entries[replay_queue[i].entry].state = Done) then
+          b1.kind := Demand;
+          b1.demand := replay_queue[i].demand;
+          for j: slot_t do
+            if j >= i & j + 1 < replay_count then
+              replay_queue[j] := replay_queue[j+1];
             end;
-            replay_count := replay_count - 1;
-            undefine replay_queue[replay_count];
-            picked := true;
           end;
+          replay_count := replay_count - 1;
+          undefine replay_queue[replay_count];
+          picked := true;
         end;
       end;
-      if FAULT = 2 then
-        pick_bookkeeping(picked);
-      end;
-      if !picked & demand_count > 0 & !set_blocked() then
-        b1.kind := Demand;
-        b1.demand := demand_queue[0];
-        for j: slot_t do
-          if j + 1 < demand_count then
-            demand_queue[j] := demand_queue[j+1];
-          end;
+    end;
+    if FAULT = 2 then
+      pick_bookkeeping(picked);
+    end;
+    if !picked & demand_count > 0 & !set_blocked() then
+      b1.kind := Demand;
+      b1.demand := demand_queue[0];
+      for j: slot_t do
+        if j + 1 < demand_count then
+          demand_queue[j] := demand_queue[j+1];
         end;
-        demand_count := demand_count - 1;
-        undefine demand_queue[demand_count];
-        picked := true;
       end;
-      if !picked & prefetch_valid then
-        b1.kind := Prefetch;
-        b1.prefetch := prefetch_slot;
-        prefetch_valid := false;
-        undefine prefetch_slot;
-        picked := true;
-      end;
-      if !picked & pending.valid then
-        b1.kind := ReuseWrite;
-        b1.way := pending.way;
-        b1.word := pending.word;
-        b1.stale := pending.stale;
-        pending.valid := false;
-        undefine pending.way;
-        undefine pending.word;
-        undefine pending.stale;
-      end;
+      demand_count := demand_count - 1;
+      undefine demand_queue[demand_count];
+      picked := true;
+    end;
+    if !picked & prefetch_valid then
+      b1.kind := Prefetch;
+      b1.prefetch := prefetch_slot;
+      prefetch_valid := false;
+      undefine prefetch_slot;
+      picked := true;
+    end;
+    if !picked & pending.valid then
+      b1.kind := ReuseWrite;
+      b1.way := pending.way;
+      b1.word := pending.word;
+      b1.stale := pending.stale;
+      pending.valid := false;
+      undefine pending.way;
+      undefine pending.word;
+      undefine pending.stale;
     end;
 
     -- fill path, the filling mark must be in the tag SRAM before the first word
