@@ -88,8 +88,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/tfu.sdc",
-      "constraints/tfu.shift.sdc"
+      "constraints/tfu.sdc"
     ]
   },
   "goal": {

@@ -76,8 +76,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/tfu_bank.sdc",
-      "constraints/tfu_bank.shift.sdc"
+      "constraints/tfu_bank.sdc"
     ]
   },
   "goal": {
