@@ -111,10 +111,15 @@ the tile that holds the shifted corner, ``tx0 = (box_x + motion_x) mod 4096 >>
 ``tx0 + a`` and ``ty0 + b`` (modulo 1024) for ``a`` up to ``width`` and ``b``
 up to ``height``. The tile address of tile ``(tx, ty)`` is::
 
-    tile[33:30] = SURFACE.base     tile[29:24] = surface
-    tile[23:20] = mip              tile[19:10] = ty      tile[9:0] = tx
+    tile[33:30] = SURFACE.base     tile[29:24] = surface    tile[23:20] = mip
+    tile[19:14] = ty[9:4]          tile[13:9]  = tx[9:5]
+    tile[8:6]   = ty[3:1]          tile[5:3]   = tx[4:2]
+    tile[2]     = ty[0]            tile[1:0]   = tx[1:0]
 
-Demands use the same layout, but the unit never decodes a demand's address
+The low bits interleave x and y so that a block of 4 x 2 neighbouring tiles
+falls into eight different banks, and a window of 32 x 16 tiles into different
+sets of each bank. A layout with x alone in the low bits would map every tile
+row of a column of tiles into one set. Demands use the same layout, but the unit never decodes a demand's address
 beyond the bank hash below. Prefetches are advisory: the unit may drop any of
 them, and a prefetch never changes returned data. With ``CTRL.prefetch``
 clear, records are accepted and dropped. Every accepted record advances the

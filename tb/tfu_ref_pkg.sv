@@ -131,7 +131,7 @@ package tfu_ref_pkg;
 
   // address layout shared by demands and prefetches
   function automatic tile_t texture_tile(bit [3:0] base, bit [5:0] surface, bit [3:0] mip, bit [9:0] ty, bit [9:0] tx);
-    return {base, surface, mip, ty, tx};
+    return {base, surface, mip, ty[9:4], tx[9:5], ty[3:1], tx[4:2], ty[0], tx[1:0]};
   endfunction
 
   function automatic bit [55:0] demand_word(bit [7:0] tag, tile_t tile, bit [1:0] quad, bit swap_rb, bit alpha_one,
