@@ -81,6 +81,12 @@ set_input_delay {*}$core -min 0 $test_in
 set_output_delay {*}$core -max 375 $test_out
 set_output_delay {*}$core -min 0 $test_out
 
+# Scan outputs carry the chain ends' functional values in this mode, and the
+# SoC samples them only in scan shift, where the shift constraints time them.
+# A chain ends wherever its last flop was placed, which may be 400 um from
+# the pins.
+set_false_path -to [get_ports {scan_out[*]}]
+
 # fabric_clk: AHB-Lite registers
 set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_out [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]

@@ -11,39 +11,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # port buffers
 buffer_ports
 
-# unit placement guides
-# The placer alone draws the west-edge return buffers and the fill
-# arbiter's miss buffers toward the middle of the spine, between the columns
-# that feed them. We hold those units' registers in inclusive regions at
-# their edges, and their logic follows. The column stops and the predictor
-# land under their partitions and at the south centre unaided. Regions must
-# not overlap, or the legalizer finds no sites for one of them.
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set reach [expr {round(140 * $dbu)}]
-
-proc guide {name patterns x_min x_max} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x_min [$core yMin] $x_max [$core yMax]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  puts "guide: $count cells of $patterns in $name"
-}
-
-guide west {u_demand_port* u_return_port*} [$core xMin] [expr {[$core xMin] + $reach}]
-guide east {u_fill_arbiter*} [expr {[$core xMax] - $reach}] [$core xMax]
+# Units are placed without region guides. Holding the return buffers and the
+# fill arbiter at their edges (140 um regions, registers only) doubled the
+# global-route wire length from 1.26 to 2.90 m, left 18% of the die over
+# capacity against 0.3% unguided, and cost 125 ps of setup slack, because the
+# four column buses meet best west of column 1, not at the edge.
 
 # first placement
 global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
@@ -71,10 +43,10 @@ lappend chains [list "scan_in\[$last\]" "scan_out\[$last\]" fabric_clk]
 scan_stitch -chains $chains -exclude {u_core_reset.* u_fabric_reset.* *_sync.meta*} -report $reports/3_place_scan.txt
 
 # repair
-# A second round follows legalization, which moves a few cells of the
-# guided units far enough to undo the first round's buffering.
+# Legalization moves a few cells by up to 35 um, enough to undo buffering on
+# the spine's long nets, so a second round of repair follows it.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin 10
 detailed_placement
 estimate_parasitics -placement
