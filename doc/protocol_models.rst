@@ -317,6 +317,9 @@ lookup in B2 in the cycle after an allocation still reads the old tag and
 picks the way that is about to be filled (the run fails "no two fills in one
 way").
 
+Every fault below was caught by its named check in the last run of ``make
+model-faults``.
+
 .. list-table:: Faults of the plan as first written (``make model-faults``)
    :header-rows: 1
 
