@@ -62,7 +62,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=latency",
       "+test=workload",
@@ -73,8 +73,10 @@
       "+test=fabric_reset",
       "+test=resets",
       "+test=registers",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/tfu_ref_pkg.sv",

@@ -50,7 +50,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=latency",
@@ -62,8 +62,10 @@
       "+test=fabric_reset",
       "+test=resets",
       "+test=registers",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/tfu_ref_pkg.sv",
