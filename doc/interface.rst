@@ -291,8 +291,10 @@ opens the demand and predictor ports. ``l2_fill_ready`` rises first.
 The demand, return and L2 partners of the unit are in the core reset domain.
 They drop whatever was outstanding when the reset was asserted: returns that
 were owed are not sent, and L2 must not deliver fill beats for requests made
-before the reset. A beat that arrives anyway for an ID with no outstanding
-miss is dropped.
+before the reset. A beat of a request made before the reset that arrives
+anyway is dropped, provided it arrives before the demand and predictor ports
+reopen (at least 64 cycles after the reset ends, while every bank sweeps its
+tags). Later, its ID may belong to a new miss whose data it would replace.
 
 A fabric reset alone leaves traffic running. The register block returns to its
 reset values and sends them to the core, which puts them into effect as for a
