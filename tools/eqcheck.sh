@@ -5,6 +5,7 @@ set -euo pipefail
 # settings from the make include
 : "${EQ_NAME:?}" "${EQ_DESIGN:?}" "${EQ_NETLIST:?}" "${EQ_KIND:?}" "${EQ_FOLDER:?}" "${EQ_STAGES:?}" "${EQ_LIBS:?}"
 EQ_BOXES=${EQ_BOXES:-}
+EQ_BOX_LIBS=${EQ_BOX_LIBS:-}
 EQ_FAULT=${EQ_FAULT:-}
 EQ_WALL_S=${EQ_WALL_S:-540}
 THREADS=${THREADS:-4}
@@ -37,10 +38,12 @@ $GATESYN ref --top "$(python3 -c 'import json, sys; print(json.load(open(sys.arg
 python3 "$tools/eqcheck_job.py" netlist "$EQ_NETLIST" "$work/in/net.v" --drop-output scan_out ${EQ_FAULT:+--fault}
 
 # synthesis stages as hints
+# Where synthesis read a box's Liberty, the stages name the box without
+# defining it, so the check takes the box's pins from the same Liberty.
 cp -r "$EQ_STAGES" "$work/in/stages"
 
 python3 "$tools/eqcheck_job.py" job "$work/in/job.yaml" --design "$EQ_DESIGN" \
-  --reference in/ref.v --netlist in/net.v --lib $EQ_LIBS --constant scan_en=0 --hints in/stages \
+  --reference in/ref.v --netlist in/net.v --lib $EQ_LIBS --box-lib $EQ_BOX_LIBS --constant scan_en=0 --hints in/stages \
   --threads "$THREADS" --wall "$EQ_WALL_S"
 
 # The wall budget ends the search. The timeout only catches a hang past it.

@@ -71,13 +71,14 @@ def job(args):
     design = json.loads(Path(args.design).read_text())
     top = design["top"]
     clocks = [clock["port"] for clock in design["clocks"]]
+    boxes = [] if args.box_lib else [args.reference + ".boxes"]
     lines = [
         "input_paths:",
-        f"  - {quoted([args.reference, args.reference + '.boxes'])}",
-        f"  - {quoted([args.netlist, args.reference + '.boxes'])}",
+        f"  - {quoted([args.reference] + boxes)}",
+        f"  - {quoted([args.netlist] + boxes)}",
         f"verilog_design1_top: '{top}'",
         f"verilog_design2_top: '{top}'",
-        f"liberty_files: {quoted(args.lib)}",
+        f"liberty_files: {quoted(str(Path(lib).resolve()) for lib in args.lib + args.box_lib)}",
         "mode: replace",
         # The reference holds x where no case item matches and where the
         # 24-entry prefetch queue is read past its end. Reset never leads
@@ -141,6 +142,8 @@ def main():
     settings.add_argument("--reference", required=True)
     settings.add_argument("--netlist", required=True)
     settings.add_argument("--lib", nargs="+", required=True)
+    settings.add_argument("--box-lib", nargs="*", default=[],
+                          help="Liberty of the boxes, in place of the reference's box file")
     settings.add_argument("--constant", action="append", default=[])
     settings.add_argument("--hints")
     settings.add_argument("--threads", type=int, default=4)
