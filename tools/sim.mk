@@ -33,8 +33,8 @@ sim:
 
 # Verilator runs, with the sign-off bench check's options
 # The C++ is built without optimisation. The bench's main block becomes a
-# 60 MB source file, which took over 15 minutes to compile at the default
-# level and under 2 without it, while runs stay a few seconds each.
+# 60 MB source file, which took 40 minutes to build at the default level and
+# 2 without it. Runs take about four times as long and give the same results.
 VERILATOR_VERSION := $(shell $(VERILATOR) --version 2>/dev/null)
 SIM_VERILATOR_OPTIONS := --binary --timing -Wno-fatal --top-module $(SIM_BENCH_TOP) \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
