@@ -19,11 +19,11 @@ TFU_RTL ?= rtl/tfu_pkg.sv rtl/tfu_bank.sv \
 TFU_SYNTH_DONT_USE := $(filter-out DFFASRHQNx1_%,$(SYNTH_DONT_USE))
 TFU_PNR_DONT_USE := $(filter-out DFFASRHQNx1_%,$(PNR_DONT_USE))
 
-# Bank views from the partition's flow. Until they exist, a scratch abstract
-# can be given on the command line (TFU_BANK_LEF=...).
+# Bank views from the partition's flow, which its make include builds. An
+# empty TFU_BANK_LIB keeps the bank a box without timing.
 TFU_BANK_ABSTRACT ?= build/tfu_bank/abstract
 TFU_BANK_LEF ?= $(TFU_BANK_ABSTRACT)/tfu_bank.lef
-TFU_BANK_LIB ?= $(wildcard $(TFU_BANK_ABSTRACT)/tfu_bank_SS.lib)
+TFU_BANK_LIB ?= $(TFU_BANK_ABSTRACT)/tfu_bank_SS.lib
 
 # synthesis settings
 TFU_SYNTH_EFFORT ?= high
@@ -77,7 +77,7 @@ TFU_PNR_INPUTS = $(TFU_FLOW)/setup.tcl $(TFU_SDC) /opt/signoff/sdc.tcl $(TFU_BAN
 
 tfu-synth: $(TFU)/1_synth.v
 
-$(TFU)/1_synth.inputs: FORCE
+$(TFU)/1_synth.inputs: FORCE | $(TFU_BANK_LEF) $(TFU_BANK_LIB)
 	$(call stamp_inputs,$@,$(TFU_RTL) $(TFU_SDC) /opt/signoff/sdc.tcl $(TOOLS_DIR)/synth.tcl $(LIBS_SS) $(TFU_BANK_LEF) $(TFU_BANK_LIB),$(SYNTH_VERSION) $(TFU_SYNTH_ENV))
 
 $(TFU)/1_synth.v: $(TFU)/1_synth.inputs
