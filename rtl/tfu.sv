@@ -75,7 +75,11 @@ module tfu
     .reset_out_n (core_reset_n)
   );
 
-  tfu_reset_sync u_fabric_reset (
+  // One stage only on the fabric side: fabric_rst_n is removed synchronously
+  // to fabric_clk, and AHB-Lite has no way to hold off a transfer that starts
+  // in the first cycle after the release, so the block must be out of reset
+  // by the end of that cycle.
+  tfu_reset_sync #(.STAGES(1)) u_fabric_reset (
     .clk         (fabric_clk),
     .reset_in_n  (fabric_rst_n),
     .test_mode   (test_mode),

@@ -100,7 +100,7 @@ module tfu_regs (
 
   // AHB phases
   assign taken = ahb_hsel & ahb_hready & ahb_htrans[1];
-  assign write_now = ready_q & phase_valid & phase_write;
+  assign write_now = fabric_rst_n & ready_q & phase_valid & phase_write;
   assign config_write = write_now & (phase_address <= COMMAND);
   assign counter_address = ahb_haddr[7:5] == 3'b001;
 
@@ -184,18 +184,11 @@ module tfu_regs (
   // data phase and wait states
   always_ff @(posedge clk) begin
     if (!fabric_rst_n) begin
-      phase_valid <= 1'b0;
-      phase_write <= 1'b0;
-      phase_address <= '0;
       ready_q <= 1'b1;
       snapshot_wait <= 1'b0;
       snapshot_request <= 1'b0;
       zero_read <= 1'b0;
-      ahb_hrdata <= '0;
     end else if (ready_q) begin
-      phase_valid <= taken;
-      phase_write <= ahb_hwrite;
-      phase_address <= ahb_haddr[7:2];
       if (taken & ahb_hwrite & (ahb_haddr[7:2] <= COMMAND) & (busy | config_write)) begin
         ready_q <= 1'b0;
       end else if (taken & ~ahb_hwrite & counter_address & ~core_in_reset) begin
@@ -203,27 +196,45 @@ module tfu_regs (
         snapshot_wait <= 1'b1;
         snapshot_index <= ahb_haddr[4:2];
       end else if (taken & ~ahb_hwrite & counter_address) begin
-        ahb_hrdata <= '0;
         zero_read <= 1'b1;
-      end else if (taken & ~ahb_hwrite) begin
-        ahb_hrdata <= read_value;
       end
     end else if (snapshot_wait & core_in_reset) begin
       snapshot_request <= 1'b0;
       snapshot_wait <= 1'b0;
-      ahb_hrdata <= '0;
       zero_read <= 1'b1;
       ready_q <= 1'b1;
     end else if (snapshot_wait & snapshot_request & snapshot_done) begin
       snapshot_request <= 1'b0;
       snapshot_wait <= 1'b0;
-      ahb_hrdata <= snapshot_value;
       zero_read <= 1'b0;
       ready_q <= 1'b1;
     end else if (snapshot_wait & ~snapshot_request & ~snapshot_done) begin
       snapshot_request <= 1'b1;
     end else if (~snapshot_wait & ~busy) begin
       ready_q <= 1'b1;
+    end
+  end
+
+  // The address phase and register read data are taken in reset as well, so
+  // a transfer that starts in the first cycle after fabric_rst_n rises is
+  // seen. Its data phase ends once the block is out of reset.
+  always_ff @(posedge clk) begin
+    if (ready_q) begin
+      phase_valid <= taken;
+      phase_write <= ahb_hwrite;
+      phase_address <= ahb_haddr[7:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_q & taken & ~ahb_hwrite & ~(counter_address & ~core_in_reset & fabric_rst_n)) begin
+      ahb_hrdata <= read_value;
+    end else if (snapshot_wait & core_in_reset) begin
+      ahb_hrdata <= '0;
+    end else if (snapshot_wait & snapshot_request & snapshot_done) begin
+      ahb_hrdata <= snapshot_value;
+    end else if (!fabric_rst_n) begin
+      ahb_hrdata <= '0;
     end
   end
 
