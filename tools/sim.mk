@@ -56,17 +56,28 @@ sim-verilator: $(SIM_VERILATOR_BINARY)
 	  -- $(SIM_VERILATOR_BINARY)
 
 # X check
-# XCHECK_DUT is the design under test. A netlist takes the place of the RTL
-# with rtl/tfu_pkg.sv first, the cell models of the kit and SIM_MODELS
-# after it, and XCHECK_OPTIONS=-nospecify.
+# It runs on the RTL, or on the netlists given as XCHECK_NETLIST (the top's
+# and the bank's, such as "build/tfu/3_place.v build/tfu_bank/1_synth.v")
+# with the kit's cell models in place of the clock-gate model.
 XCHECK_TOP := tfu_xcheck_tb
 XCHECK_BENCH := tb/tfu_xcheck_tb.sv
-XCHECK_DUT ?= $(SIM_RTL) $(SIM_MODELS)
-XCHECK_OPTIONS ?=
+XCHECK_NETLIST ?=
+SIM_CELLS := $(SIM)/cells/asap7_cells.v
+
+ifeq ($(strip $(XCHECK_NETLIST)),)
+XCHECK_DUT = $(SIM_RTL) $(SIM_MODELS)
+XCHECK_OPTIONS =
+else
+XCHECK_DUT = rtl/tfu_pkg.sv $(XCHECK_NETLIST) $(SIM_CELLS) $(filter-out %_ASAP7_75t_L.v,$(SIM_MODELS))
+XCHECK_OPTIONS = -nospecify
+endif
+
+$(SIM_CELLS): $(TOOLS_DIR)/cell_models.py
+	python3 $(TOOLS_DIR)/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
 sim_xcheck = $(bench_runs) --label $@ --logs $(2) --run "" --period $(SIM_PERIOD_NS) \
   -- $(POPPY) sim $(1) $(XCHECK_BENCH) --top $(XCHECK_TOP) --seed $(SIM_SEED) --threads 1 $(XCHECK_OPTIONS)
 
-sim-xcheck:
+sim-xcheck: $(if $(strip $(XCHECK_NETLIST)),$(SIM_CELLS))
 	@rm -rf $(SIM)/xcheck
 	@$(call sim_xcheck,$(XCHECK_DUT),$(SIM)/xcheck)
 
