@@ -355,13 +355,15 @@ stage that enumerates the ``(width + 1) * (height + 1)`` tiles at the record's
 mip level, builds each tile address as "Bochnia-TFU interface" gives it and
 hashes it to its bank. The dispatch stage then sends the first waiting tile of
 every bank, at most one prefetch per bank per cycle. A record therefore takes
-as many cycles as the largest number of its tiles in one bank. A full 4x4 box
-takes four cycles under hash 0, where the bank comes from the tile's x alone,
-and two to four under the other hashes. Each bank has ``PREFETCH_DEPTH``
-prefetch credits, returned by its ``prefetch_credit``. ``predictor_ready`` is
-low while the next record cannot start, in reset and while the ports are
-closed. With ``CTRL.prefetch`` clear, records are accepted and dropped. Every
-accepted record sends ``record_tick`` to every bank.
+as many cycles as the largest number of its tiles in one bank. The low bits of
+the tile address interleave x and y, so under hash 0 the bank is ``{ty[0],
+tx[1:0]}`` and a full 4x4 box takes two cycles. The other hashes fold in
+higher address bits, and a box that crosses a boundary of those bits takes up
+to four cycles under hash 1 and up to six under hashes 2 and 3. Each bank has
+``PREFETCH_DEPTH`` prefetch credits, returned by its ``prefetch_credit``.
+``predictor_ready`` is low while the next record cannot start, in reset and
+while the ports are closed. With ``CTRL.prefetch`` clear, records are accepted
+and dropped. Every accepted record sends ``record_tick`` to every bank.
 
 Return stops and west-edge buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,10 +528,11 @@ Port
 
 For 1.5 quads per cycle we therefore need at least two banks and at least
 three column-to-port streams busy at a time. A panning workload gives that.
-Under hash 0 the four quads of a tile go to one bank, neighbouring tiles in x
-go to neighbouring banks, and those banks sit in different columns. Two ports
-working on different tiles keep four to eight banks busy, which could carry
-3.2 to 6.4 quads per cycle. Misses need L2 bandwidth. Even if every tile were
+The four quads of a tile go to one bank, but under hash 0 any 4 x 2 block of
+neighbouring tiles covers all eight banks, with neighbouring tiles in x in
+different columns and neighbouring tile rows in different rows of banks. Two
+ports working on different tiles keep four to eight banks busy, which could
+carry 3.2 to 6.4 quads per cycle. Misses need L2 bandwidth. Even if every tile were
 new, 1.5 quads per cycle is 0.375 tiles or 0.75 beats per cycle, within the
 fill port's one beat per cycle. The testbench's workload run measures the
 rate and prints ``FIGURE quads_per_cycle X``, which must be 1.5 or more.
@@ -673,8 +676,10 @@ What each reset does:
   first transfer only at the third fabric edge after the pin is released.
   The testbench's fabric-reset run
   found that an access in the first fabric cycle after the release is taken
-  with ``ahb_hreadyout`` high and lost, so the block accepts a transfer while
-  it is still in reset. This is open, and the fix must keep
+  with ``ahb_hreadyout`` high and lost, and a short scratch simulation showed
+  the same (a HIT_REUSE write whose address phase falls on the first edge is
+  lost, one on the third edge is kept). The block thus accepts a transfer
+  while it is still in reset. This is open, and the fix must keep
   ``ahb_hreadyout`` high during the reset itself.
 both together
   The core behaves as after its own reset, and the configuration it asks for
@@ -826,11 +831,12 @@ returns in one cycle.
      - about 760
 
 That is within the top's cell limit of 32,000, with little to spare, and it
-sets the number of scan chains below. Left alone, the placer draws the
-west-edge return buffers and the fill arbiter's miss buffers toward the middle
-of the spine, between the columns that feed them, so the placement holds
-those registers in regions at their edges. The column stops and the predictor
-land under their partitions and at the south centre without help. The spine has room for the cells (about
+sets the number of scan chains below. The top's units are placed without
+region guides. Holding the return buffers and the fill arbiter at their edges
+was tried, and it doubled the global-route wire length (1.26 to 2.90 m), left
+18% of the die over capacity against 0.3% unguided and cost 125 ps of setup
+slack, because the four column buses meet best west of column 1 rather than
+at the edge. The spine has room for the cells (about
 5,150 um2 in some 48,000 um2 of spine and channels).
 
 The spine's height comes from its wire count (DR9). About 1,374 wires run
