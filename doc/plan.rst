@@ -562,9 +562,14 @@ Misses are what the loops above leave out. A demand that misses keeps its
 credit for the whole L2 latency, so a few demand misses in one bank use up
 its eight credits, and a port whose next demand goes to that bank stalls.
 The rate of the panning workload therefore rests on the prefetches reaching
-the banks ahead of the demands. In the first runs of the testbench the
-workload run gave 1.08 quads per cycle, with 255 demand misses and 6,899
-stall cycles, so the target is not met yet.
+the banks ahead of the demands, and on the sets holding the tiles that the
+footprint covers. In the first runs of the testbench the workload run gave
+1.08 quads per cycle, with 255 demand misses and 6,899 stall cycles. The tile
+address then had x alone in its low bits, so every tile row of a column of
+tiles fell into one set and two ways held only two rows. The interleaved
+layout of "Bochnia-TFU interface" spreads a 32 x 16 window of tiles over the
+sets. The workload figure with it has not been measured yet, because the
+predictor's RTL still builds the old layout.
 
 Credits and buffer depths
 -------------------------
