@@ -235,7 +235,8 @@ why it waits, and it becomes eligible for B1 again on the event that matches.
 
 Waking on the last data word would let a replay read "filling" again before
 the valid mark is written, and with a few waiters B1 would never be free for
-the valid mark (DR2 in "Bochnia-TFU design review").
+the valid mark (DR2 in "Bochnia-TFU design review"). Of the eligible entries
+the queue issues the one in its lowest slot, which is not always the oldest.
 
 Pins and victims
 ~~~~~~~~~~~~~~~~
