@@ -145,10 +145,8 @@ place_pin -pin_name core_clk -layer M7 -location [list $centre 0] -force_to_die_
 place_pins -hor_layers {M4 M6} -ver_layers M7
 
 # scan flops
-# The reset synchronizers' flops have an asynchronous clear and no scan
-# twin, and the first stage of every synchronizer stays off the chains.
 source $::env(COMMON_DIR)/scan.tcl
-scan_swap -enable scan_en -exclude {u_core_reset.* u_fabric_reset.* *_sync.meta*}
+scan_swap -enable scan_en -exclude $scan_excluded
 
 write_db $::env(RESULTS_DIR)/2_1_floorplan.odb
 write_def $::env(RESULTS_DIR)/2_1_floorplan.def

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # port buffers
 buffer_ports
@@ -40,7 +40,7 @@ for {set chain $bank_chains} {$chain < $last} {incr chain} {
   lappend chains [list "scan_in\[$chain\]" "scan_out\[$chain\]" core_clk]
 }
 lappend chains [list "scan_in\[$last\]" "scan_out\[$last\]" fabric_clk]
-scan_stitch -chains $chains -exclude {u_core_reset.* u_fabric_reset.* *_sync.meta*} -report $reports/3_place_scan.txt
+scan_stitch -chains $chains -exclude $scan_excluded -report $reports/3_place_scan.txt
 
 # repair
 # Legalization moves a few cells by up to 35 um, enough to undo buffering on

@@ -1,5 +1,7 @@
 # Libraries, design and constraints of tfu for every stage
 
+source [file dirname [info script]]/config.tcl
+
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }

@@ -1,0 +1,119 @@
+# tfu layout settings and floorplan targets
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Synchronizer first stages and the reset synchronizers stay off the chains.
+set scan_excluded {u_core_reset.* u_fabric_reset.* *_sync.meta*}
+
+# floorplan targets held by scripts/check_floorplan.tcl
+# The top has no utilization target of its own, since the partitions fill
+# most of its core, so only an overfull core fails. The outline follows from
+# the partitions, channels and spine, about 3.05:1.
+set check_utilization_max 1.0
+set check_outline_ratio {3.05 0.1}
+set check_macro_orientations {
+  tfu_bank {R0 MX}
+}
+set check_pin_edges {
+  demand* left
+  return* left
+  l2_* right
+  * bottom
+}
+set check_pin_layers {M4 M6 M7}
+set check_max_routing_layer M7
+set check_scan_chains 59
+set check_scan_max_length 1500
+
+set check_channel_max 12.0
+set check_monitor_offset 150.0
+set check_monitor_size 15.0
+set check_monitor_clearance 5.0
+
+# channels, partition rows and the monitor keep-out
+proc level_checks {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tfu_bank"} {
+      regexp {(\d+)$} [$inst getName] -> index
+      lappend banks [list $index $inst]
+    }
+  }
+
+  # Bank b sits in column b % 4, the north row R0 and the south row MX.
+  set wrong {}
+  foreach entry $banks {
+    lassign $entry index inst
+    set wanted [expr {$index < 4 ? "R0" : "MX"}]
+    if {[$inst getOrient] ne $wanted} {
+      lappend wrong "[$inst getName] [$inst getOrient], wanted $wanted"
+    }
+  }
+  check partition_rows [expr {[llength $banks] == 8 && [llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? [join $wrong "; "] : "[llength $banks] partitions, north R0, south MX"}]
+
+  set widths {}
+  foreach entry $banks {
+    lassign $entry index inst
+    if {$index % 4 == 3} continue
+    foreach other $banks {
+      if {[lindex $other 0] != $index + 1} continue
+      lappend widths [microns [expr {[[[lindex $other 1] getBBox] xMin] - [[$inst getBBox] xMax]}]]
+    }
+  }
+  set widest [tcl::mathfunc::max {*}$widths]
+  set narrowest [tcl::mathfunc::min {*}$widths]
+  check channels [expr {[llength $widths] == 6 && $widest <= $::check_channel_max && $narrowest > 0}] \
+    [format "%d channels of %.3f to %.3f um, at most %.1f um" [llength $widths] $narrowest $widest $::check_channel_max]
+
+  # The monitor site is centred on the spine's centre line, a fixed offset
+  # east of the die's centre, with no cell within the clearance and no
+  # routing below M5 over the site.
+  set south_top 0
+  set north_bottom [$die yMax]
+  foreach entry $banks {
+    set box [[lindex $entry 1] getBBox]
+    if {[lindex $entry 0] < 4} {
+      set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    } else {
+      set south_top [expr {max($south_top, [$box yMax])}]
+    }
+  }
+  set x [expr {[microns [expr {[$die xMin] + [$die xMax]}]] / 2 + $::check_monitor_offset}]
+  set y [expr {[microns [expr {$south_top + $north_bottom}]] / 2}]
+  set half [expr {$::check_monitor_size / 2}]
+  set reach [expr {$half + $::check_monitor_clearance}]
+  set near {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[microns [$box xMax]] > $x - $reach && [microns [$box xMin]] < $x + $reach &&
+        [microns [$box yMax]] > $y - $reach && [microns [$box yMin]] < $y + $reach} {
+      lappend near [$inst getName]
+    }
+  }
+  check monitor_clearance [expr {[llength $near] == 0}] \
+    [expr {[llength $near] ? "[llength $near] cells within [format %.1f $::check_monitor_clearance] um, such as [join [lrange $near 0 2] {, }]" \
+      : [format "no cell within %.1f um of the site at (%.3f, %.3f)" $::check_monitor_clearance $x $y]}]
+
+  set covered {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[microns [$box xMin]] <= $x - $half + 0.001 && [microns [$box xMax]] >= $x + $half - 0.001 &&
+        [microns [$box yMin]] <= $y - $half + 0.001 && [microns [$box yMax]] >= $y + $half - 0.001} {
+      lappend covered [[$box getTechLayer] getName]
+    }
+  }
+  set missing {}
+  foreach layer {M1 M2 M3 M4} {
+    if {$layer ni $covered} {
+      lappend missing $layer
+    }
+  }
+  check monitor_routing [expr {[llength $missing] == 0}] \
+    [expr {[llength $missing] ? "no routing blockage over the site on [join $missing {, }]" : "routing blocked on M1 to M4 over the site"}]
+}
