@@ -68,10 +68,10 @@ TFU_PNR_ENV = \
   REPORTS_DIR=$(TFU)/reports \
   NUM_CORES=$(THREADS)
 
-TFU_PNR_INPUTS = $(TFU_FLOW)/setup.tcl $(TFU_SDC) /opt/signoff/sdc.tcl $(TFU_BANK_LEF) $(TFU_BANK_LIB) \
+TFU_PNR_INPUTS = $(TFU_FLOW)/setup.tcl $(TFU_FLOW)/config.tcl $(TFU_SDC) /opt/signoff/sdc.tcl $(TFU_BANK_LEF) $(TFU_BANK_LIB) \
   $(wildcard flow/common/*.tcl)
 
-.PHONY: tfu-synth tfu-floorplan tfu-grid tfu-place tfu-images tfu-power-sources tfu-early
+.PHONY: tfu-synth tfu-floorplan tfu-grid tfu-place tfu-check tfu-images tfu-power-sources tfu-early
 
 # 1 synthesis
 
@@ -114,6 +114,12 @@ $(TFU)/3_place.inputs: FORCE | $(TFU)/2_2_grid.odb
 $(TFU)/3_place.odb: $(TFU)/3_place.inputs
 	$(TFU_PNR_ENV) INPUT_DB=$(TFU)/2_2_grid.odb $(call pnr_run,$(TFU_FLOW)/place.tcl,$(TFU)/logs/3_place.log)
 	@grep '^place:' $(TFU)/logs/3_place.log
+
+# floorplan and scan targets of the placed top
+tfu-check: $(TFU)/3_place.odb
+	@$(TFU_PNR_ENV) CHECK_DEF=$(TFU)/3_place.def CHECK_CONFIG=$(TFU_FLOW)/config.tcl \
+	  $(LAYPNR) -threads 1 -no_splash -exit -log $(TFU)/logs/check_floorplan.log scripts/check_floorplan.tcl \
+	  > /dev/null; status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(TFU)/logs/check_floorplan.log; exit $$status
 
 # Pictures from the DEF of each stage. The layout tool draws none, so the
 # open one does, without its GUI, which fails to write images here.
