@@ -20,6 +20,9 @@ rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log" "$work/run.log" "$work
 mkdir -p "$work/in"
 
 # reference
+# The RTL ties scan_out low and the netlist drives it from the chains, so
+# the port comes off both sides. Chain wiring, the banks' included, is left
+# to the scan report.
 lib_options=()
 for lib in $EQ_LIBS; do
   lib_options+=(--lib "$lib")
@@ -34,7 +37,7 @@ $GATESYN ref --top "$(python3 -c 'import json, sys; print(json.load(open(sys.arg
   $(python3 "$tools/eqcheck_job.py" files "$EQ_DESIGN") > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; exit 4; }
 
-# netlist copy without the scan outputs
+# netlist copy
 python3 "$tools/eqcheck_job.py" netlist "$EQ_NETLIST" "$work/in/net.v" --drop-output scan_out ${EQ_FAULT:+--fault}
 
 # synthesis stages as hints

@@ -32,7 +32,7 @@ def drop_output(text, port):
     return text
 
 
-# An AND2 becomes an OR2 of the same drive and flavour, which has the same pins.
+# The first gate found of these kinds takes its twin's master, with the same pins.
 FAULTS = [("AND2x2", "OR2x2"), ("AND2x4", "OR2x4"), ("NAND2xp33", "NOR2xp33"), ("NAND2x1", "NOR2x1")]
 
 
@@ -119,6 +119,8 @@ def verdict(args):
     if differences:
         first = differences[0]
         line += f", first difference at {first.get('golden')} after {first.get('frames')} frames"
+    elif report.get("why"):
+        line += f", {report['why'][:200]}"
     print(line)
     Path(args.output).write_text(line + "\n")
 
