@@ -31,7 +31,7 @@ module tfu_counters
     reset_n <= core_rst_n;
   end
 
-  // Crossing from fabric_clk: the request level. The index it qualifies is
+  // Crossing from fabric_clk, the request level. The index it qualifies is
   // held by the register block until the acknowledge returns.
   tfu_sync #(.WIDTH(1)) u_request_sync (
     .clk (clk),

@@ -1,10 +1,10 @@
 // AHB-Lite register block on fabric_clk.
-// The configuration registers live here and are sent to the core as a whole
-// by a request and acknowledge handshake, after every write to them and after
-// a fabric reset. Counter reads fetch a snapshot from the core by a second
-// handshake, with wait states. While the core is in reset the core side is
-// left alone: counter reads return 0 at once and writes only update the
-// registers, and the core asks for a full transfer when it comes out.
+// The configuration registers live here and go to the core as a whole by a
+// request and acknowledge handshake, after every write to them and after a
+// fabric reset. Counter reads fetch a snapshot from the core by a second
+// handshake, with wait states. While the core is in reset, counter reads
+// return 0 at once, writes only update the registers, and the core asks for a
+// full transfer when it comes out.
 module tfu_regs (
   input  logic        clk,
   input  logic        fabric_rst_n,
@@ -70,7 +70,7 @@ module tfu_regs (
   logic        snapshot_wait;
   logic [31:0] read_value;
 
-  // Crossings from core_clk: three levels and the core's reset. The snapshot
+  // Crossings from core_clk, three levels and the core's reset. The snapshot
   // value is held by the core while its acknowledge is high.
   tfu_sync #(.WIDTH(1)) u_reset_sync (
     .clk (clk),
