@@ -63,18 +63,20 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 check_setup -verbose
 
 # spine paths of the design review's DR10
-# Credits from the west-edge return buffers run to column 3's stop, and the
-# fill arbiter's beats run west to bank 0 through column 0's stop. Both
-# cross the spine in one cycle.
+# Credits from the west-edge return buffers run to column 3's stop and its
+# column bus runs back, and the fill arbiter's beats run west to bank 0
+# through column 0's stop, whose miss requests run east. Each crosses the
+# spine in one cycle.
 set dr10 $reports/3_place_dr10.txt
 set west [get_cells {u_return_port*}]
 set column0 [get_cells {g_column\[0\].u_request_stop.*}]
 set column3 [get_cells {g_column\[3\].u_return_stop.*}]
 set arbiter [get_cells {u_fill_arbiter.*}]
 report_checks -from $west -to $column3 -path_delay max -digits 1 > $dr10
+report_checks -from $column3 -to $west -path_delay max -digits 1 >> $dr10
 report_checks -from $arbiter -to $column0 -path_delay max -digits 1 >> $dr10
 report_checks -from $column0 -to [get_pins u_bank0/*] -path_delay max -digits 1 >> $dr10
-report_checks -from [get_pins u_bank0/*] -to $arbiter -path_delay max -digits 1 >> $dr10
+report_checks -from $column0 -to $arbiter -path_delay max -digits 1 >> $dr10
 
 # figures
 # Taps and partitions are left out of the cell count. SLVT (the _SL cells)
