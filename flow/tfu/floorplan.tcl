@@ -18,12 +18,14 @@ if {[llength $banks] != 8} {
 set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
 
-# Die size, for a partition of about 170 x 85 um:
-#   width  = 2 x 2.16 margin + 4 x 170 partition + 3 x 10 channel = 714 um
-#   height = 2 x 2.16 margin + 2 x 85 partition + 60 spine        = 234 um
-# Columns start on the 0.432 um grid that sites and the M3 and M5 tracks
-# share, so the channel is rounded up from 10 um. The spine is rounded up
-# to whole rows so that the north row sits on the row grid.
+# Die size, for the partition's abstract of 171.72 x 85.86 um:
+#   width  = 2 x 2.16 margin + 4 x 171.72 partition + 3 x 10.15 channel = 721.66 um
+#   height = 2 x 2.16 margin + 2 x 85.86 partition + 60.21 spine        = 236.25 um
+# The 2.16 um margin (eight rows) keeps the partitions' edges and the top's
+# pins apart at the die boundary. Columns start on the 0.432 um grid that
+# sites and the M3 and M5 tracks share, so the channel is rounded up from
+# 10 um. The spine is rounded up to whole rows so that the north row sits
+# on the row grid.
 set margin 2.16
 set column_grid 0.432
 set row_height 0.27
@@ -85,7 +87,7 @@ create_blockage -soft -region [list $margin [expr {$monitor_y - $trunk_half}] \
   [expr {$die_width - $margin}] [expr {$monitor_y + $trunk_half}]]
 
 # taps and endcaps
-# Rows are cut 1.08 um clear of the partitions at their sides and one row
+# Rows are cut 1.08 um clear of the partitions at their sides and two rows
 # clear at their pin edges.
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x 1.08 -halo_width_y 0.54

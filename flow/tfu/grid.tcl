@@ -37,15 +37,16 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # centred in a channel, so that each column sees the same straps and every
 # channel gets both supplies for its rails. The channel pairs are the wide
 # ones, because the data SRAMs of two partitions face each other there and
-# draw about twice the average current.
+# draw about twice the average current. An offset places a strap's centre
+# line.
 set quarter [expr {$column_pitch / 4}]
 set first_channel [lindex $channels 0]
 add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing 1.2 -pitch $column_pitch \
-  -offset [expr {fmod($first_channel - 4.6 - $core_x, $column_pitch)}]
+  -offset [expr {fmod($first_channel - 2.6 - $core_x, $column_pitch)}]
 foreach step {1 2 3} {
   set centre [expr {$first_channel + $step * $quarter}]
   add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$quarter / 2 - 1.6}] -pitch $column_pitch \
-    -offset [expr {fmod($centre - $quarter / 4 - 0.8 - $core_x, $column_pitch)}]
+    -offset [expr {fmod($centre - $quarter / 4 - $core_x, $column_pitch)}]
 }
 
 # The vias above M6 need wider cut pitches than the generator picks, or
