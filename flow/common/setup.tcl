@@ -12,16 +12,36 @@ proc read_kit {} {
   foreach lef [concat [env_list SC_LEF] [env_list ADDITIONAL_LEFS]] {
     read_lef $lef
   }
-  foreach lib [concat [env_list LIB_FILES] [env_list ADDITIONAL_LIBS]] {
-    read_liberty $lib
+  set corners [env_list CORNERS]
+  if {[llength $corners] < 2} {
+    foreach lib [concat [env_list LIB_FILES] [env_list ADDITIONAL_LIBS]] {
+      read_liberty $lib
+    }
+    return
+  }
+
+  # The macros have a typical view only, so it serves every corner.
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [env_list ${corner}_LIB_FILES] [env_list ADDITIONAL_LIBS]] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
-# Constraints are read before the clock tree, so port budgets count from the clock port.
-proc read_constraints {} {
-  set ::clock_tree_built 0
-  read_sdc $::env(SDC_FILE)
+# Before the tree, port budgets count from the clock port. Once it is
+# built, they count from the registers' mean clock arrival, which the SDC
+# finds from the wire estimates made here.
+proc read_constraints {{tree_built 0}} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
+  set ::clock_tree_built $tree_built
+  if {$tree_built} {
+    estimate_parasitics -placement
+  }
+  read_sdc $::env(SDC_FILE)
   set_dont_use [env_list DONT_USE_CELLS]
 }
 
@@ -30,10 +50,10 @@ proc set_layers {} {
     -clock $::min_clock_layer-$::max_routing_layer
 }
 
-proc load_stage {database} {
+proc load_stage {database {tree_built 0}} {
   read_kit
   read_db $database
-  read_constraints
+  read_constraints $tree_built
   set_layers
 }
 

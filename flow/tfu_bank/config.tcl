@@ -88,3 +88,21 @@ set check_pin_layers {M3 M5}
 set check_max_routing_layer M5
 set check_scan_chains 6
 set check_scan_max_length 1500
+
+# clock tree, on LVT buffers. Clock wires are estimated as M5, where the
+# tree is routed, because the platform's default is the M2 figure (51 ohm/um
+# against 19).
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_sink_slew 45
+
+# Repair after the tree, at SS and FF (ps). The hold margin covers the 4 to
+# 6 ps by which flat timing at the top reads hold inside a block worse.
+set setup_margin 10
+set hold_margin 5
+
+# routing and fill
+set global_route_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

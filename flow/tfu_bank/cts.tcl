@@ -1,0 +1,120 @@
+# tfu_bank clock tree and timing repair at SS and FF
+
+source $::env(COMMON_DIR)/setup.tcl
+source $::env(COMMON_DIR)/scan.tcl
+source $::env(FLOW_DIR)/config.tcl
+source $::env(FLOW_DIR)/figures.tcl
+set_thread_count $::env(NUM_CORES)
+set reports $::env(REPORTS_DIR)
+
+load_stage $::env(RESULTS_DIR)/3_place.odb
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree
+#
+# The tree builder would put the SRAMs on a macro tree of their own and
+# clock them well before the registers, which costs hold buffers on every
+# SRAM input. They are taken off core_clk here and joined to the register
+# tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clock_pins $pin
+    $pin disconnect
+  }
+}
+
+# tree
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+report_cts -out_file $reports/4_cts_tree.txt
+
+# SRAM clock buffers
+#
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# net that feeds the nearest leaf buffer of the ungated tree, so that it
+# sits at the depth of a leaf buffer. Hung straight on a leaf net, the data
+# SRAMs' pins (at their top corners, up to 80 um from a register) came
+# 120 ps after the registers at SS. Tree nets are found from the clock port
+# through buffers only, so that no SRAM lands behind a clock gate.
+set leaf_buffers {}
+set pending [list [[$block findBTerm $clock_port] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || ![regexp {^BUFx} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set reaches_register 0
+    foreach sink [[$output getNet] getITerms] {
+      if {[[[$sink getInst] getMaster] isSequential] && [[$sink getMTerm] getName] eq "CLK"} {
+        set reaches_register 1
+      }
+    }
+    if {$reaches_register} {
+      lappend leaf_buffers $inst
+    } else {
+      lappend pending [$output getNet]
+    }
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach pin $sram_clock_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 1e30
+  foreach leaf $leaf_buffers {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no leaf buffer of the ungated tree found"
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/clk on its own buffer, fed %.1f um from leaf buffer %s" \
+    [[$pin getInst] getName] [expr {$best / double($dbu)}] [$nearest getName]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# Constraints again, so the port budgets follow the tree's mean arrival.
+read_constraints 1
+estimate_parasitics -placement
+write_figures 4_cts_tree [report_corner_timing 4_cts_tree]
+
+# repair at both corners
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+save_stage 4_cts
+
+# reports
+
+estimate_parasitics -placement
+lassign [scan_enable_tree $scan_enable] enable_buffers enable_fanout
+write_figures 4_cts [concat [report_cell_figures] [report_corner_timing 4_cts] \
+  scan_enable_buffers $enable_buffers scan_enable_max_fanout $enable_fanout]
