@@ -55,7 +55,14 @@ TFU_BANK_PNR_ENV = \
   LOG_DIR=$(TFU_BANK)/logs \
   NUM_CORES=$(THREADS)
 
-.PHONY: tfu_bank-synth tfu_bank-floorplan tfu_bank-place tfu_bank-abstract tfu_bank-check tfu_bank-early tfu_bank-images
+# From the clock tree on, every stage repairs and reports at SS and FF.
+TFU_BANK_CORNER_ENV = \
+  CORNERS="SS FF" \
+  SS_LIB_FILES="$(LIBS_SS)" \
+  FF_LIB_FILES="$(LIBS_FF)"
+
+.PHONY: tfu_bank-synth tfu_bank-floorplan tfu_bank-place tfu_bank-cts tfu_bank-route tfu_bank-final tfu_bank-views \
+  tfu_bank-abstract tfu_bank-check tfu_bank-early tfu_bank-images
 
 # 1 synthesis
 
@@ -102,6 +109,21 @@ $(TFU_BANK)/3_place.odb: $(TFU_BANK)/3_place.inputs
 	@$(TFU_BANK_PNR_ENV) $(call pnr_run,$(TFU_BANK_FLOW)/place.tcl,$(TFU_BANK)/logs/3_place.log) > /dev/null \
 	  || { tail -30 $(TFU_BANK)/logs/3_place.log; exit 1; }
 	@grep -E '^(scan|placement)' $(TFU_BANK)/logs/3_place.log
+
+# 4 clock tree, timing repair at SS and FF
+
+TFU_BANK_STAGE_TCL := $(TFU_BANK_FLOW)/config.tcl $(TFU_BANK_FLOW)/figures.tcl
+
+tfu_bank-cts: $(TFU_BANK)/4_cts.odb
+
+$(TFU_BANK)/4_cts.inputs: $(TFU_BANK)/3_place.odb FORCE
+	$(call stamp_inputs,$@,$< $(TFU_BANK_SDC) $(TFU_BANK_COMMON_TCL) $(TFU_BANK_STAGE_TCL) $(TFU_BANK_FLOW)/cts.tcl $(LIBS_SS) $(LIBS_FF) $(TFU_BANK_KIT),$(PNR_VERSION) $(TFU_BANK_PNR_ENV) $(TFU_BANK_CORNER_ENV))
+
+$(TFU_BANK)/4_cts.odb: $(TFU_BANK)/4_cts.inputs
+	@echo "tfu_bank: clock tree"
+	@$(TFU_BANK_PNR_ENV) $(TFU_BANK_CORNER_ENV) $(call pnr_run,$(TFU_BANK_FLOW)/cts.tcl,$(TFU_BANK)/logs/4_cts.log) > /dev/null \
+	  || { tail -30 $(TFU_BANK)/logs/4_cts.log; exit 1; }
+	@grep -E '^(cts|4_cts)' $(TFU_BANK)/logs/4_cts.log
 
 # abstract for the top: LEF from the floorplan, timing views from the placed
 # partition, one session per corner
