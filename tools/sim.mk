@@ -32,12 +32,8 @@ sim:
 	@$(bench_runs) --label sim --logs $(SIM)/poppy --design design.json --jobs $(THREADS) -- $(SIM_POPPY)
 
 # Verilator runs, with the sign-off bench check's options
-# The C++ is built without optimisation. The bench's main block becomes a
-# 60 MB source file, which took 40 minutes to build at the default level and
-# 2 without it. Runs take about four times as long and give the same results.
 VERILATOR_VERSION := $(shell $(VERILATOR) --version 2>/dev/null)
-SIM_VERILATOR_OPTIONS := --binary --timing -Wno-fatal --top-module $(SIM_BENCH_TOP) \
-  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+SIM_VERILATOR_OPTIONS := --binary --timing -Wno-fatal --top-module $(SIM_BENCH_TOP)
 SIM_VERILATOR_BINARY := $(SIM)/verilator/obj/$(SIM_BENCH_TOP)
 
 $(SIM)/verilator/inputs: FORCE
