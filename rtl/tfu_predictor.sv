@@ -25,7 +25,7 @@ module tfu_predictor
   // prefetch credits from the stops
   input  logic [BANKS-1:0]       prefetch_credit,
 
-  // to the stops: {ty, tx} per bank and {reuse, base, surface, mip}
+  // to the stops: tile[19:0] per bank and {reuse, base, surface, mip}
   output logic [BANKS-1:0]       prefetch_valid,
   output logic [BANKS-1:0][19:0] prefetch_position,
   output logic [23:0]            prefetch_common,
@@ -189,19 +189,19 @@ module tfu_predictor
     end
     for (int a = 0; a < 4; a++) begin
       column_x[a] = shift_tx + 10'(a);
-      column_fold[a] = column_x[a][2:0];
+      column_fold[a] = {1'b0, column_x[a][1:0]};
       if (fold_mask[0]) begin
-        column_fold[a] = column_fold[a] ^ {2'b00, column_x[a][9]};
+        column_fold[a] = column_fold[a] ^ column_x[a][7:5];
+      end
+      if (fold_mask[1]) begin
+        column_fold[a] = column_fold[a] ^ {1'b0, column_x[a][9:8]};
       end
     end
     for (int b = 0; b < 4; b++) begin
       row_y[b] = shift_ty + 10'(b);
-      row_fold[b] = 3'b000;
-      if (fold_mask[0]) begin
-        row_fold[b] = row_fold[b] ^ {row_y[b][1:0], 1'b0};
-      end
+      row_fold[b] = {row_y[b][0], 2'b00};
       if (fold_mask[1]) begin
-        row_fold[b] = row_fold[b] ^ row_y[b][4:2];
+        row_fold[b] = row_fold[b] ^ {row_y[b][4], 2'b00};
       end
       if (fold_mask[2]) begin
         row_fold[b] = row_fold[b] ^ row_y[b][7:5];
@@ -230,6 +230,8 @@ module tfu_predictor
   logic [BANKS-1:0]      send;
   logic [15:0]           sent;
   logic [BANKS-1:0][19:0] position;
+  logic [9:0]            tile_x;
+  logic [9:0]            tile_y;
   logic [BANKS-1:0]      found;
   logic [3:0]            first_tile [BANKS];
   logic [BANKS-1:0]      credit_ok;
@@ -253,7 +255,9 @@ module tfu_predictor
         end
       end
       send[k] = found[k] & credit_ok[k];
-      position[k] = {dispatch_y[first_tile[k][3:2]], dispatch_x[first_tile[k][1:0]]};
+      tile_x = dispatch_x[first_tile[k][1:0]];
+      tile_y = dispatch_y[first_tile[k][3:2]];
+      position[k] = {tile_y[9:4], tile_x[9:5], tile_y[3:1], tile_x[4:2], tile_y[0], tile_x[1:0]};
       if (send[k]) begin
         sent[first_tile[k]] = 1'b1;
       end
