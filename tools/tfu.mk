@@ -14,7 +14,7 @@ TFU_RTL ?= rtl/tfu_pkg.sv rtl/tfu_bank.sv \
   $(filter-out $(TFU_NOT_OWN),$(sort $(wildcard rtl/tfu_*.sv))) rtl/tfu.sv
 
 # The reset synchronizers need the kit's flop with an asynchronous clear,
-# which the shared list keeps out because it has no scan twin. Those flops
+# which the common list keeps out because it has no scan twin. Those flops
 # stay off the chains.
 TFU_SYNTH_DONT_USE := $(filter-out DFFASRHQNx1_%,$(SYNTH_DONT_USE))
 TFU_PNR_DONT_USE := $(filter-out DFFASRHQNx1_%,$(PNR_DONT_USE))
