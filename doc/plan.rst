@@ -396,12 +396,12 @@ Fill arbiter
 The fill arbiter sits at the east edge. Each bank has a two-entry miss buffer
 there, written by its ``miss_valid`` and returning ``miss_credit`` when an
 entry leaves. The arbiter takes the buffers round-robin onto
-``l2_request_data`` with the ID ``{bank, entry}``. Fill beats enter a two-
-entry skid buffer, which gives a registered ``l2_fill_ready``. The head beat
-leaves only with a fill credit of its bank (``FILL_CREDITS``, 4 per bank), and
-ready falls once both skid entries are full, which happens while the head has
-no credit. Beats run west on the fill bus, registered at each column stop, to
-the bank named by the ID with ``fill_entry = ID[2:0]``.
+``l2_request_data`` with the ID ``{bank, entry}``. Fill beats enter a
+two-entry skid buffer, which gives a registered ``l2_fill_ready``. The head
+beat leaves only with a fill credit of its bank (``FILL_CREDITS``, 4 per
+bank), and ready falls once both skid entries are full, which happens while
+the head has no credit. Beats run west on the fill bus, registered at each
+column stop, to the bank named by the ID with ``fill_entry = ID[2:0]``.
 
 Register block and handshakes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -877,17 +877,17 @@ Process monitor keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SoC places a ring-oscillator process monitor in a 15 x 15 um keep-out
-centred on the spine's centre line, 150 um east of the die's centre (at
-about x = 511 um, y = 118 um). Ring oscillators lock to nearby switching
-through the supply, as Bochard, Bernard, Fischer and Valtchanov show in "True-
-randomness and Pseudo-randomness in Ring Oscillator-based True Random Number
-Generators", Section VI (Mutual Dependence of Rings and its Impact on the
-Quality of the Raw Bit-stream). We therefore put a 25 x 25 um hard placement
-blockage around it, so no cell lies within 5 um (taps, fill and clock buffers
-included), and a routing blockage on M1 to M4 over the 15 x 15 um, so no
-signal routes below M5 there. Supply rails and straps pass through it so that
-the monitor can tap them. The spine's full height, not a single bus, decides
-whether the wires fit beside and over it, which the table above covers.
+centred on the spine's centre line, 150 um east of the die's centre (at about
+x = 511 um, y = 118 um). Ring oscillators lock to nearby switching through the
+supply, as Bochard, Bernard, Fischer and Valtchanov show in "True-randomness
+and Pseudo-randomness in Ring Oscillator-based True Random Number Generators",
+Section VI (Mutual Dependence of Rings and its Impact on the Quality of the
+Raw Bit-stream). We therefore put a 25 x 25 um hard placement blockage around
+it, so no cell lies within 5 um (taps, fill and clock buffers included), and a
+routing blockage on M1 to M4 over the 15 x 15 um, so no signal routes below M5
+there. Supply rails and straps pass through it so that the monitor can tap
+them. The spine's full height, not a single bus, decides whether the wires fit
+beside and over it, which the table above covers.
 
 Pins
 ~~~~
