@@ -147,8 +147,12 @@ package tfu_ref_pkg;
 
   // record of a single tile, as a directed case needs it
   function automatic bit [63:0] tile_record(tile_t tile, bit [9:0] reuse);
-    return predictor_record({tile[9:0], 2'b01}, {tile[19:10], 2'b10}, 2'd0, 2'd0, tile[23:20], 8'd0, 8'd0, reuse,
-                            tile[29:24]);
+    bit [9:0] tx;
+    bit [9:0] ty;
+
+    tx = {tile[13:9], tile[5:3], tile[1:0]};
+    ty = {tile[19:14], tile[8:6], tile[2]};
+    return predictor_record({tx, 2'b01}, {ty, 2'b10}, 2'd0, 2'd0, tile[23:20], 8'd0, 8'd0, reuse, tile[29:24]);
   endfunction
 
   function automatic tile_list_t predicted_tiles(bit [63:0] record, bit [3:0] base);

@@ -415,8 +415,8 @@ module tfu_tb;
       tile = texture_tile(4'd0, 6'(random_below(4)), 4'd0, 10'(random32()), 10'(random32()));
     else
       tile = tile_pool[random_below(tile_pool.size())];
-    return predictor_record({tile[9:0], 2'(random32())} - 12'(random_range(0, 8)),
-                            {tile[19:10], 2'(random32())} - 12'(random_range(0, 8)), 2'(random32()),
+    return predictor_record({tile[13:9], tile[5:3], tile[1:0], 2'(random32())} - 12'(random_range(0, 8)),
+                            {tile[19:14], tile[8:6], tile[2], 2'(random32())} - 12'(random_range(0, 8)), 2'(random32()),
                             2'(random32()), tile[23:20], 8'(random_range(-6, 6)), 8'(random_range(-6, 6)),
                             10'(random32()), tile[29:24]);
   endfunction
