@@ -59,3 +59,14 @@ proc write_figures {stage figures} {
   close $file
   puts "$stage: $figures"
 }
+
+# total of the layers in a report_wire_length -summary file
+proc routed_wire_length {report} {
+  set file [open $report]
+  set total 0
+  foreach {match length} [regexp -all -inline -line {^M[0-9]+\s+([0-9.]+)um} [read $file]] {
+    set total [expr {$total + $length}]
+  }
+  close $file
+  format %.0f $total
+}
