@@ -125,29 +125,78 @@ $(TFU_BANK)/4_cts.odb: $(TFU_BANK)/4_cts.inputs
 	  || { tail -30 $(TFU_BANK)/logs/4_cts.log; exit 1; }
 	@grep -E '^(cts|4_cts)' $(TFU_BANK)/logs/4_cts.log
 
-# abstract for the top: LEF from the floorplan, timing views from the placed
-# partition, one session per corner
+# 5 routing and fill
+
+tfu_bank-route: $(TFU_BANK)/5_route.odb
+
+$(TFU_BANK)/5_route.inputs: $(TFU_BANK)/4_cts.odb FORCE
+	$(call stamp_inputs,$@,$< $(TFU_BANK_SDC) $(TFU_BANK_COMMON_TCL) $(TFU_BANK_STAGE_TCL) $(TFU_BANK_FLOW)/route.tcl $(LIBS_SS) $(LIBS_FF) $(TFU_BANK_KIT),$(PNR_VERSION) $(TFU_BANK_PNR_ENV) $(TFU_BANK_CORNER_ENV))
+
+$(TFU_BANK)/5_route.odb: $(TFU_BANK)/5_route.inputs
+	@echo "tfu_bank: routing"
+	@$(TFU_BANK_PNR_ENV) $(TFU_BANK_CORNER_ENV) $(call pnr_run,$(TFU_BANK_FLOW)/route.tcl,$(TFU_BANK)/logs/5_route.log) > /dev/null \
+	  || { tail -30 $(TFU_BANK)/logs/5_route.log; exit 1; }
+	@grep -E '^5_' $(TFU_BANK)/logs/5_route.log
+
+# 6 final database, DEF, netlist, parasitics and GDS. The GDS is streamed
+# by KLayout with the kit's cell layouts. The SRAMs have no GDS in the kit,
+# so they get their LEF pins and stay black boxes.
+
+TFU_BANK_GDS_LIBS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON ?= python3
+
+tfu_bank-final: $(TFU_BANK)/6_final.gds
+
+$(TFU_BANK)/6_final.inputs: $(TFU_BANK)/5_route.odb FORCE
+	$(call stamp_inputs,$@,$< $(TFU_BANK_SDC) $(TFU_BANK_COMMON_TCL) $(TFU_BANK_STAGE_TCL) $(TFU_BANK_FLOW)/final.tcl $(LIBS_SS) $(LIBS_FF) $(TFU_BANK_KIT),$(PNR_VERSION) $(TFU_BANK_PNR_ENV) $(TFU_BANK_CORNER_ENV))
+
+$(TFU_BANK)/6_final.odb: $(TFU_BANK)/6_final.inputs
+	@echo "tfu_bank: final"
+	@$(TFU_BANK_PNR_ENV) $(TFU_BANK_CORNER_ENV) $(call pnr_run,$(TFU_BANK_FLOW)/final.tcl,$(TFU_BANK)/logs/6_final.log) > /dev/null \
+	  || { tail -30 $(TFU_BANK)/logs/6_final.log; exit 1; }
+	@grep -E '^6_' $(TFU_BANK)/logs/6_final.log
+
+$(TFU_BANK)/6_final.gds: $(TFU_BANK)/6_final.odb flow/common/gds_merge.py $(TFU_BANK_GDS_LIBS) $(KLAYOUT_TECH)
+	@echo "tfu_bank: GDS"
+	@$(PYTHON) flow/common/gds_merge.py --def $(TFU_BANK)/6_final.def --lyt $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(call sram_lefs,$(TFU_BANK_SRAMS)) --gds $(TFU_BANK_GDS_LIBS) \
+	  --macro-lef $(call sram_lefs,$(TFU_BANK_SRAMS)) --allow-empty 'fakeram.*' --out $(TFU_BANK)/6_final.tmp.gds \
+	  > $(TFU_BANK)/logs/6_gds.log 2>&1 || { tail -20 $(TFU_BANK)/logs/6_gds.log; exit 1; }
+	@mv $(TFU_BANK)/6_final.tmp.gds $@
+	@tail -1 $(TFU_BANK)/logs/6_gds.log
+
+# Views for the top: the routed block's abstract LEF, and a Liberty view a
+# corner, each written in a session with only that corner's cells loaded,
+# from the constraints less their set_driving_cell lines.
 
 TFU_BANK_ABSTRACT := $(TFU_BANK)/abstract
 TFU_BANK_VIEW_CORNERS := SS TT FF
+TFU_BANK_VIEW_SDC := $(TFU_BANK_ABSTRACT)/tfu_bank_views.sdc
 
-tfu_bank-abstract: $(TFU_BANK_ABSTRACT)/tfu_bank.lef $(foreach corner,$(TFU_BANK_VIEW_CORNERS),$(TFU_BANK_ABSTRACT)/tfu_bank_$(corner).lib)
+tfu_bank-views: $(TFU_BANK_ABSTRACT)/tfu_bank.lef $(foreach corner,$(TFU_BANK_VIEW_CORNERS),$(TFU_BANK_ABSTRACT)/tfu_bank_$(corner).lib)
+tfu_bank-abstract: tfu_bank-views
 
-$(TFU_BANK_ABSTRACT)/tfu_bank.inputs: $(TFU_BANK)/2_floorplan.odb FORCE
+$(TFU_BANK_ABSTRACT)/tfu_bank.inputs: $(TFU_BANK)/6_final.odb FORCE
 	$(call stamp_inputs,$@,$< $(TFU_BANK_FLOW)/abstract.tcl $(TFU_BANK_FLOW)/config.tcl flow/common/setup.tcl $(TFU_BANK_KIT),$(PNR_VERSION))
 
 $(TFU_BANK_ABSTRACT)/tfu_bank.lef: $(TFU_BANK_ABSTRACT)/tfu_bank.inputs
 	@echo "tfu_bank: abstract"
-	@$(TFU_BANK_PNR_ENV) ABSTRACT_DB=$(TFU_BANK)/2_floorplan.odb ABSTRACT_LEF=$@ \
+	@$(TFU_BANK_PNR_ENV) ABSTRACT_DB=$(TFU_BANK)/6_final.odb ABSTRACT_LEF=$@ \
 	  $(call pnr_run,$(TFU_BANK_FLOW)/abstract.tcl,$(TFU_BANK)/logs/abstract.log) > /dev/null \
 	  || { tail -20 $(TFU_BANK)/logs/abstract.log; exit 1; }
 
-$(TFU_BANK_ABSTRACT)/tfu_bank_%.inputs: $(TFU_BANK)/3_place.odb FORCE
-	$(call stamp_inputs,$@,$< $(TFU_BANK_SDC) $(TFU_BANK_FLOW)/timing_view.tcl $(TFU_BANK_FLOW)/config.tcl flow/common/setup.tcl $(call asap7_libs,$*) $(TFU_BANK_KIT),$(PNR_VERSION))
+$(TFU_BANK_VIEW_SDC): $(TFU_BANK_SDC)
+	@mkdir -p $(dir $@)
+	@grep -v '^ *set_driving_cell' $< > $@
+
+$(TFU_BANK_ABSTRACT)/tfu_bank_%.inputs: $(TFU_BANK)/6_final.odb $(TFU_BANK_VIEW_SDC) FORCE
+	$(call stamp_inputs,$@,$< $(TFU_BANK)/6_final.spef $(TFU_BANK_VIEW_SDC) $(TFU_BANK_FLOW)/timing_view.tcl $(TFU_BANK_FLOW)/config.tcl flow/common/setup.tcl $(call asap7_libs,$*) $(TFU_BANK_KIT),$(PNR_VERSION))
 
 $(TFU_BANK_ABSTRACT)/tfu_bank_%.lib: $(TFU_BANK_ABSTRACT)/tfu_bank_%.inputs
 	@echo "tfu_bank: timing view $*"
-	@$(TFU_BANK_PNR_ENV) LIB_FILES="$(call asap7_libs,$*)" ABSTRACT_DB=$(TFU_BANK)/3_place.odb VIEW_CORNER=$* VIEW_LIB=$@ \
+	@$(TFU_BANK_PNR_ENV) LIB_FILES="$(call asap7_libs,$*)" SDC_FILE=$(TFU_BANK_VIEW_SDC) ABSTRACT_DB=$(TFU_BANK)/6_final.odb \
+	  VIEW_SPEF=$(TFU_BANK)/6_final.spef VIEW_CORNER=$* VIEW_LIB=$@ \
 	  $(call pnr_run,$(TFU_BANK_FLOW)/timing_view.tcl,$(TFU_BANK)/logs/timing_view_$*.log) > /dev/null \
 	  || { tail -20 $(TFU_BANK)/logs/timing_view_$*.log; exit 1; }
 
@@ -166,8 +215,8 @@ tfu_bank-early: $(TFU_BANK)/3_place.odb
 # Pictures of each stage, drawn by OpenROAD from the stage's DEF because the
 # layout tool draws none.
 
-tfu_bank-images: $(TFU_BANK)/3_place.odb
-	@for stage in 2_floorplan 3_place; do \
+tfu_bank-images: $(TFU_BANK)/6_final.odb
+	@for stage in 2_floorplan 3_place 6_final; do \
 	  $(TFU_BANK_PNR_ENV) IMAGE_DEF=$(TFU_BANK)/$$stage.def IMAGE_FILE=$(TFU_BANK)/reports/$$stage.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -threads $(THREADS) -no_splash -exit $(TFU_BANK_FLOW)/image.tcl > $(TFU_BANK)/logs/image_$$stage.log 2>&1 \
 	    || { tail -10 $(TFU_BANK)/logs/image_$$stage.log; exit 1; }; \
