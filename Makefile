@@ -18,13 +18,19 @@ lint:
 
 # sign-off function checks of both levels, as CI runs them
 ci-function:
-	$(SIGNOFF) run signoff/tfu_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci.tfu_bank.function
+	$(SIGNOFF) run signoff/tfu_bank.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci.tfu_bank.function
 	$(SIGNOFF) run signoff/tfu.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci.tfu.function
 
 # the bank through global placement, its floorplan and scan targets, and its equivalence
 ci-flow: tfu_bank-place tfu_bank-check tfu_bank-eqcheck
 
-# constraints and taps of every level
-ci-early: tfu_bank-early tfu-early
+# constraints and taps of every level, the top's floorplan and its equivalence
+ci-early: tfu_bank-early tfu-early tfu-check tfu-eqcheck
 
-ci: ci-function ci-flow ci-early
+# CI's steps, in order
+CI_STEPS := ci-function sim-xcheck ci-flow ci-early
+
+ci: $(CI_STEPS)
+
+print-ci-steps:
+	@echo $(CI_STEPS)
