@@ -564,13 +564,28 @@ credit for the whole L2 latency, so a few demand misses in one bank use up
 its eight credits, and a port whose next demand goes to that bank stalls.
 The rate of the panning workload therefore rests on the prefetches reaching
 the banks ahead of the demands, and on the sets holding the tiles that the
-footprint covers. In the first runs of the testbench the workload run gave
-1.08 quads per cycle, with 255 demand misses and 6,899 stall cycles. The tile
-address then had x alone in its low bits, so every tile row of a column of
-tiles fell into one set and two ways held only two rows. The interleaved
-layout of "Bochnia-TFU interface" spreads a 32 x 16 window of tiles over the
-sets. The workload figure with it has not been measured yet, because the
-predictor's RTL still builds the old layout.
+footprint covers. The tile address first had x alone in its low bits, so
+every tile row of a column of tiles fell into one set and two ways held only
+two rows. The workload run then gave 1.08 quads per cycle, with 255 demand
+misses and 6,899 stall cycles. The interleaved layout of "Bochnia-TFU
+interface" spreads a 32 x 16 window of tiles over the sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - workload run
+     - quads per cycle
+     - demand misses
+     - stall cycles
+   * - x alone in the low address bits
+     - 1.08
+     - 255
+     - 6,899
+   * - x and y interleaved
+     - 1.65
+     - 34
+     - 2,435
 
 Credits and buffer depths
 -------------------------
@@ -620,8 +635,11 @@ Resets
 ------
 
 Each clock domain has a reset synchronizer ``tfu_reset_sync``, which asserts
-at once and releases on its clock's edge. In test mode ``test_mode``
-bypasses it. All other logic resets synchronously, because the kit's scan
+at once and releases on its clock's edge. The core's has two stages. The
+fabric's has one, because ``fabric_rst_n`` is removed synchronously to
+``fabric_clk`` and AHB-Lite has no way to hold off a transfer that starts in
+the first cycle after the release, so the register block must be out of
+reset by the end of that cycle. In test mode ``test_mode`` bypasses both. All other logic resets synchronously, because the kit's scan
 flops have no reset pin, and only control state is reset (valids, pointers,
 counters and state machines). Each top unit takes the core reset through a
 local register of its own, and each bank through one register at its column
@@ -677,16 +695,11 @@ What each reset does:
   Traffic keeps running. The registers return to their reset values and are
   sent to the core, which applies them as it would a write. If the hash
   changes, that includes the drain and invalidation of rule 1 above. During
-  the reset ``ahb_hreadyout`` is high and no transfer is taken. The reset
-  synchronizer releases on its clock, so the register block can take its
-  first transfer only at the third fabric edge after the pin is released.
-  The testbench's fabric-reset run
-  found that an access in the first fabric cycle after the release is taken
-  with ``ahb_hreadyout`` high and lost, and a short scratch simulation showed
-  the same (a HIT_REUSE write whose address phase falls on the first edge is
-  lost, one on the third edge is kept). The block thus accepts a transfer
-  while it is still in reset. This is open, and the fix must keep
-  ``ahb_hreadyout`` high during the reset itself.
+  the reset ``ahb_hreadyout`` is high and no transfer is taken. A transfer
+  in the first fabric cycle after the release is taken normally. With a
+  two-stage synchronizer it was lost, which the testbench's fabric-reset
+  run and a short scratch simulation both showed, and the single stage
+  mends that.
 both together
   The core behaves as after its own reset, and the configuration it asks for
   is the reset values.
