@@ -39,9 +39,12 @@ registers, which the SoC must balance against its own side of each port.
 Resets
 ------
 
-Each reset may be asserted at any time and is released by the macro on its
-own clock, so the SoC can drive both from its reset controller without
-synchronizing them first. Both clocks must run for the whole of either reset.
+Each reset may be asserted at any time, asynchronously, but the SoC must
+remove it synchronously to its own clock. Inside, the core reset passes a
+two-stage synchronizer. The fabric reset passes a single stage, so that an
+AHB-Lite transfer in the first fabric cycle after the release is taken, and
+a release that is not synchronous to ``fabric_clk`` would risk a metastable
+register block. Both clocks must run for the whole of either reset.
 
 .. list-table::
    :header-rows: 1
