@@ -51,7 +51,7 @@ that joins them.
        10 ns in ``shift``
    * - resets
      - ``core_rst_n`` and ``fabric_rst_n``, active low, asserted
-       asynchronously
+       asynchronously and removed synchronously to their own clocks
    * - sizing parameter
      - ``tfu_pkg::PREFETCH_DEPTH``, entries of each bank's prefetch queue,
        8 to 24 accepted and set to 24
