@@ -4,8 +4,8 @@ design = "designs/tfu_bank.json"
 
 [files]
 synth = "build/tfu_bank/1_synth.v"
-def = "build/tfu_bank/3_place.def"
-gds = "build/tfu_bank/final/tfu_bank.gds"
+def = "build/tfu_bank/6_final.def"
+gds = "build/tfu_bank/6_final.gds"
 
 [[mode]]
 name = "func"
