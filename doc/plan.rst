@@ -722,7 +722,7 @@ the RTL. Each chain holds flops of one clock only, and none holds more than
      - length (estimate)
    * - 0 to 47
      - bank ``b`` on chains ``6b`` to ``6b+5``, on its own pins
-     - about 980 (5,875 flops a bank)
+     - about 980 (5,877 flops a bank)
    * - 48 to 57
      - the top's ``core_clk`` flops
      - about 1,206 (12,054 flops)
@@ -767,20 +767,20 @@ and the 2:1 ratio makes it 171.72 um wide, a core of 170.10 um or 3,150 sites.
      - about 4,690 um2
    * - planned at synthesis (estimate, 26,000 cells, 6,000 flops)
      - about 4,100 um2
-   * - untimed synthesis of the current RTL (17,725 cells, 5,875 flops)
-     - 2,703 um2
+   * - the flow's synthesis of the current RTL (16,846 cells, 5,877 flops)
+     - 2,954 um2
    * - after the clock tree and repair (plus 10 to 15%)
-     - 2,970 to 3,110 um2
+     - 3,250 to 3,400 um2
 
-The planned area would have given 53% to 54%. The RTL came out at about two
-thirds of it, with the prefetch queue already at its largest accepted depth
-(24). The flops are close to the plan (5,875 against 6,000), but the logic
-between them is well under what we assumed (about 11,800 cells against
-20,000). The routed partition is therefore expected at about 42% utilization
-((2,970 to 3,110 + 3,046) / 14,329). Utilization is measured on the routed
-partition, and if it stays short of 54% the figure and this cause are listed
-as a miss. No logic is added to fill the outline, and the outline stays at the
-height that the data SRAM sets.
+The planned area would have given 53% to 54%. The RTL came out at about 72% of
+it, with the prefetch queue already at its largest accepted depth (24). The
+flops are close to the plan (5,877 against 6,000), but the logic between them
+is well under what we assumed (about 10,900 cells against 20,000). The routed
+partition is therefore expected at about 44% utilization ((3,250 to 3,400 +
+3,046) / 14,329). Utilization is measured on the routed partition, and if it
+stays short of 54% the figure and this cause are listed as a miss. No logic is
+added to fill the outline, and the outline stays at the height that the data
+SRAM sets.
 
 The data SRAMs stand upright at the two short ends, way 0 at the west end
 mirrored (MY) and way 1 at the east end (R0). Their pins are on one vertical
@@ -828,7 +828,7 @@ The die is therefore about 722 x 236 um, and the figures follow the
 partition's abstract.
 
 The top's own logic came out well above its estimate of about 16,000 cells. Its
-synthesis gives 29,654 cells and 12,155 flops (5,147 um2), and nearly all the
+synthesis gives 29,698 cells and 12,154 flops (5,157 um2), and nearly all the
 flops are the registers that the spine needs so that no wire crosses it and
 returns in one cycle.
 
