@@ -25,7 +25,7 @@ ci-function:
 ci-flow: tfu_bank-place tfu_bank-check tfu_bank-eqcheck
 
 # constraints and taps of every level, the top's floorplan and its equivalence
-ci-early: tfu_bank-early tfu-early tfu-check tfu-eqcheck
+ci-early: tfu_bank-early tfu_bank-views tfu-early tfu-check tfu-eqcheck
 
 # CI's steps, in order
 CI_STEPS := ci-function sim-xcheck ci-flow ci-early
