@@ -103,9 +103,10 @@ set clock_max_sink_slew 45
 set setup_margin 10
 set hold_margin 5
 
-# routing and fill; setup may miss by this much (ps) at global route
+# routing and fill, where setup may miss by up to 30 ps at global route
 set global_route_adjustment 0.25
 set route_setup_limit 30
+
 # Each flavour has its own implant layer, so every row gap takes filler of
 # the flavour of its neighbours.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -34,32 +34,22 @@ report_cts -out_file $reports/4_cts_tree.txt
 # SRAM clock buffers
 #
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the
-# net that feeds the nearest leaf buffer of the ungated tree, so that it
-# sits at the depth of a leaf buffer. Hung straight on a leaf net, the data
-# SRAMs' pins (at their top corners, up to 80 um from a register) came
-# 120 ps after the registers at SS. Tree nets are found from the clock port
-# through buffers only, so that no SRAM lands behind a clock gate.
-set leaf_buffers {}
+# net that feeds the leaf buffer of the nearest register on the ungated
+# tree, so that it sits at the depth of a leaf buffer. Hung straight on a
+# leaf net, the data SRAMs' pins (at their top corners, up to 80 um from a
+# register) came 120 ps after the registers at SS. Tree nets are found from
+# the clock port through buffers only, so that no SRAM lands behind a clock
+# gate.
+set tree_nets {}
 set pending [list [[$block findBTerm $clock_port] getNet]]
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
+  dict set tree_nets [$net getName] 1
   foreach load [$net getITerms] {
     set inst [$load getInst]
-    if {![$load isInputSignal] || ![regexp {^BUFx} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    set reaches_register 0
-    foreach sink [[$output getNet] getITerms] {
-      if {[[[$sink getInst] getMaster] isSequential] && [[$sink getMTerm] getName] eq "CLK"} {
-        set reaches_register 1
-      }
-    }
-    if {$reaches_register} {
-      lappend leaf_buffers $inst
-    } else {
-      lappend pending [$output getNet]
+    if {[$load isInputSignal] && [regexp {^BUFx} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
     }
   }
 }
@@ -70,19 +60,34 @@ foreach pin $sram_clock_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
   set best 1e30
-  foreach leaf $leaf_buffers {
-    lassign [$leaf getLocation] x y
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || ![dict exists $tree_nets [$net getName]]} {
+      continue
+    }
+    lassign [$clock_pin getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best} {
       set best $distance
-      set nearest $leaf
+      set nearest $net
     }
   }
   if {$nearest eq ""} {
-    error "cts: no leaf buffer of the ungated tree found"
+    error "cts: no register on the ungated tree found"
   }
-  set parent [[$nearest findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
+  set leaf ""
+  foreach term [$nearest getITerms] {
+    if {[$term isOutputSignal]} {
+      set leaf [$term getInst]
+    }
+  }
+  set parent [[$leaf findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -90,8 +95,8 @@ foreach pin $sram_clock_pins {
   $pin connect $net
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/clk on its own buffer, fed %.1f um from leaf buffer %s" \
-    [[$pin getInst] getName] [expr {$best / double($dbu)}] [$nearest getName]]
+  puts [format "cts: %s/clk on its own buffer, beside leaf buffer %s, whose nearest register is %.1f um away" \
+    [[$pin getInst] getName] [$leaf getName] [expr {$best / double($dbu)}]]
   incr index
 }
 global_connect
