@@ -157,7 +157,10 @@ $(TFU_BANK)/6_final.odb: $(TFU_BANK)/6_final.inputs
 	  || { tail -30 $(TFU_BANK)/logs/6_final.log; exit 1; }
 	@grep -E '^6_' $(TFU_BANK)/logs/6_final.log
 
-$(TFU_BANK)/6_final.gds: $(TFU_BANK)/6_final.odb flow/common/gds_merge.py $(TFU_BANK_GDS_LIBS) $(KLAYOUT_TECH)
+$(TFU_BANK)/6_gds.inputs: $(TFU_BANK)/6_final.odb FORCE
+	$(call stamp_inputs,$@,$(TFU_BANK)/6_final.def flow/common/gds_merge.py $(TFU_BANK_GDS_LIBS) $(KLAYOUT_TECH) $(TFU_BANK_KIT),$(TFU_BANK_SRAMS))
+
+$(TFU_BANK)/6_final.gds: $(TFU_BANK)/6_gds.inputs
 	@echo "tfu_bank: GDS"
 	@$(PYTHON) flow/common/gds_merge.py --def $(TFU_BANK)/6_final.def --lyt $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(call sram_lefs,$(TFU_BANK_SRAMS)) --gds $(TFU_BANK_GDS_LIBS) \
