@@ -746,7 +746,8 @@ module tfu_bank
   );
 
   // B4: return buffer. Every channel lies in [0, 1], so bits 15:14 of each
-  // half are always zero and are not stored.
+  // half are always zero. They are not stored, and those return_data bits
+  // are constant outputs of the partition.
   localparam int CHANNEL_BITS = 14;
   localparam int STORED_BITS = 1 + 8 + 16 * CHANNEL_BITS;
 

@@ -1,4 +1,7 @@
-// Return buffer at the partition pins
+// Return buffer at the partition pins. The oldest quad sits in a head
+// register that drives return_valid and return_data straight from flops, and
+// the others wait in a queue behind it. A quad written while the whole buffer
+// is empty goes directly into the head, so the buffer adds no cycle.
 module tfu_bank_return
   import tfu_pkg::*;
 #(
@@ -19,48 +22,77 @@ module tfu_bank_return
   output logic                   empty
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  // The head register is one of the DEPTH places.
+  localparam int QUEUE_DEPTH = DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
   function automatic logic [POINTER_BITS-1:0] next(input logic [POINTER_BITS-1:0] pointer);
-    return (int'(pointer) == DEPTH - 1) ? '0 : pointer + 1'b1;
+    return (int'(pointer) == QUEUE_DEPTH - 1) ? '0 : pointer + 1'b1;
   endfunction
 
-  logic [WIDTH-1:0]        entries [DEPTH];
-  logic [DEPTH-1:0]        valid;
+  logic [WIDTH-1:0]        entries [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0]  valid;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic                    queue_empty;
+  logic                    head_valid;
+  logic [WIDTH-1:0]        head_data;
+  logic                    head_free;
+  logic                    head_load;
+  logic                    queue_write;
+  logic                    queue_pop;
 
-  assign return_valid = valid[read_pointer];
-  assign return_data = entries[read_pointer];
-  assign pop = return_valid & return_ready;
-  assign empty = ~|valid;
+  // head and queue moves
+  assign pop = head_valid & return_ready;
+  assign queue_empty = ~|valid;
+  assign head_free = ~head_valid | pop;
+  assign head_load = head_free & (write | ~queue_empty);
+  assign queue_pop = head_free & ~queue_empty;
+  assign queue_write = write & ~(head_free & queue_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head_valid <= 1'b0;
       valid <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (pop && int'(read_pointer) == i)
+      if (head_free)
+        head_valid <= write | ~queue_empty;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_pop && int'(read_pointer) == i)
           valid[i] <= 1'b0;
-        if (write && int'(write_pointer) == i)
+        if (queue_write && int'(write_pointer) == i)
           valid[i] <= 1'b1;
       end
-      if (write)
+      if (queue_write)
         write_pointer <= next(write_pointer);
-      if (pop)
+      if (queue_pop)
         read_pointer <= next(read_pointer);
     end
   end
 
-  // Gated entries
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  // head register
+  logic head_clk;
+
+  tfu_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk)
+    head_data <= queue_empty ? write_data : entries[read_pointer];
+
+  // gated queue entries
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     logic gated_clk;
 
     tfu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write && int'(write_pointer) == i),
+      .enable    (queue_write && int'(write_pointer) == i),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
@@ -74,7 +106,11 @@ module tfu_bank_return
     assign entries[i] = stored;
   end
 
-  // Every demand holds a credit, so a slot is always free
-  write_free: assert property (@(posedge clk) disable iff (!rst_n) write |-> !valid[write_pointer]);
+  assign return_valid = head_valid;
+  assign return_data = head_data;
+  assign empty = ~head_valid & queue_empty;
+
+  // Every demand holds a credit, so a place is always free
+  write_free: assert property (@(posedge clk) disable iff (!rst_n) queue_write |-> !valid[write_pointer]);
 
 endmodule
