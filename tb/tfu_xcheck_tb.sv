@@ -127,7 +127,9 @@ module tfu_xcheck_tb;
       if ($isunknown(predictor_ready)) unknown("predictor_ready");
       if ($isunknown(l2_request_valid)) unknown("l2_request_valid");
       if ($isunknown(l2_fill_ready)) unknown("l2_fill_ready");
-      if (fabric_rst_n && $isunknown(scan_out)) unknown("scan_out");
+      // scan_out is left out. It is a test output, and in a netlist each
+      // chain ends on a data flop with no reset, so it is unknown in
+      // functional use until something shifts.
     end
   end
 
