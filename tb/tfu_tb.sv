@@ -126,6 +126,7 @@ module tfu_tb;
   // errors and the verdict
   tfu_scoreboard scoreboard = new(1);
   longint records_accepted = 0;
+  longint records_since_reset = 0;
   longint l2_requests_total = 0;
   int error_count = 0;
   bit reported [string];
@@ -169,21 +170,36 @@ module tfu_tb;
     end
 
   // random numbers
-  longint unsigned random_state = 64'h9E3779B97F4A7C15;
+  // Every clocked process draws from a stream of its own. With one shared
+  // stream the draws depended on the order in which the simulator ran the
+  // processes at an edge, so the two simulators ran different stimulus.
+  localparam int STREAM_TEST = 0;
+  localparam int STREAM_DEMAND = 1;
+  localparam int STREAM_RETURN = 2;
+  localparam int STREAM_L2 = 3;
+  localparam int STREAM_TRAFFIC = 4;
+  localparam int STREAM_PREDICTOR = 5;
+  localparam int STREAMS = 6;
 
-  function automatic int unsigned random32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state[63:32];
+  longint unsigned random_state [STREAMS];
+
+  function automatic int unsigned random32(int stream = STREAM_TEST);
+    longint unsigned state;
+
+    state = random_state[stream];
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    random_state[stream] = state;
+    return state[63:32];
   endfunction
 
-  function automatic int random_below(int limit);
-    return int'(random32() % unsigned'(limit));
+  function automatic int random_below(int limit, int stream = STREAM_TEST);
+    return int'(random32(stream) % unsigned'(limit));
   endfunction
 
-  function automatic int random_range(int low, int high);
-    return low + random_below(high - low + 1);
+  function automatic int random_range(int low, int high, int stream = STREAM_TEST);
+    return low + random_below(high - low + 1, stream);
   endfunction
 
   // register model and what the core may have in effect
@@ -355,7 +371,7 @@ module tfu_tb;
         end
         if (free) begin
           demand_valid[port] <= 1'b0;
-          if (demand_queue[port].size() > 0 && random_below(100) >= demand_gap_percent) begin
+          if (demand_queue[port].size() > 0 && random_below(100, STREAM_DEMAND) >= demand_gap_percent) begin
             request = demand_queue[port][0];
             tag = choose_tag(port, request.tag);
             if (tag >= 0) begin
@@ -398,7 +414,7 @@ module tfu_tb;
       for (int port = 0; port < 2; port++) begin
         if (return_valid[port] === 1'b1 && return_ready[port])
           retire_return(port);
-        return_ready[port] <= random_below(100) < return_ready_percent[port];
+        return_ready[port] <= random_below(100, STREAM_RETURN) < return_ready_percent[port];
       end
     end
   end
@@ -408,21 +424,25 @@ module tfu_tb;
   bit predictor_saturate = 1'b0;
   tile_t tile_pool [$];
 
-  function automatic bit [63:0] random_record();
+  function automatic bit [63:0] random_record(int stream);
     tile_t tile;
+    bit [11:0] box_x;
+    bit [11:0] box_y;
 
     if (tile_pool.size() == 0)
-      tile = texture_tile(4'd0, 6'(random_below(4)), 4'd0, 10'(random32()), 10'(random32()));
+      tile = texture_tile(4'd0, 6'(random_below(4, stream)), 4'd0, 10'(random32(stream)), 10'(random32(stream)));
     else
-      tile = tile_pool[random_below(tile_pool.size())];
-    return predictor_record({tile[13:9], tile[5:3], tile[1:0], 2'(random32())} - 12'(random_range(0, 8)),
-                            {tile[19:14], tile[8:6], tile[2], 2'(random32())} - 12'(random_range(0, 8)), 2'(random32()),
-                            2'(random32()), tile[23:20], 8'(random_range(-6, 6)), 8'(random_range(-6, 6)),
-                            10'(random32()), tile[29:24]);
+      tile = tile_pool[random_below(tile_pool.size(), stream)];
+    box_x = {tile[13:9], tile[5:3], tile[1:0], 2'(random32(stream))} - 12'(random_range(0, 8, stream));
+    box_y = {tile[19:14], tile[8:6], tile[2], 2'(random32(stream))} - 12'(random_range(0, 8, stream));
+    return predictor_record(box_x, box_y, 2'(random32(stream)), 2'(random32(stream)), tile[23:20],
+                            8'(random_range(-6, 6, stream)), 8'(random_range(-6, 6, stream)), 10'(random32(stream)),
+                            tile[29:24]);
   endfunction
 
   function automatic void accept_record(bit [63:0] record);
     records_accepted++;
+    records_since_reset++;
     recent_records.push_back(record);
     if (recent_records.size() > 4)
       void'(recent_records.pop_front());
@@ -447,7 +467,7 @@ module tfu_tb;
           predictor_data <= predictor_queue.pop_front();
           predictor_valid <= 1'b1;
         end else if (predictor_saturate) begin
-          predictor_data <= random_record();
+          predictor_data <= random_record(STREAM_PREDICTOR);
           predictor_valid <= 1'b1;
         end
       end
@@ -480,6 +500,8 @@ module tfu_tb;
   longint l2_order = 0;
   bit l2_fill_stray = 1'b0;
   bit l2_fill_second = 1'b0;
+  tile_t l2_watch_tile = '1;
+  longint l2_watch_cycle = 0;
 
   function automatic void take_request(bit [39:0] word);
     bit [5:0] id;
@@ -503,7 +525,7 @@ module tfu_tb;
       fail($sformatf("L2 request for tile %09h, which no demand or predictor record named", tile));
     miss.tile = tile;
     miss.data = tile_content(tile, scoreboard.seed, scoreboard.generation);
-    miss.due = core_cycle + longint'(random_range(l2_latency_min, l2_latency_max));
+    miss.due = core_cycle + longint'(random_range(l2_latency_min, l2_latency_max, STREAM_L2));
     miss.first_taken = 1'b0;
     miss.order = l2_order++;
     l2_misses[id] = miss;
@@ -529,7 +551,7 @@ module tfu_tb;
       id = stray_ids.pop_front();
       stray = 1'b1;
       for (int word = 0; word < 8; word++)
-        data[32*word +: 32] = random32();
+        data[32*word +: 32] = random32(STREAM_L2);
       return 1'b1;
     end
     foreach (l2_misses[key])
@@ -546,7 +568,7 @@ module tfu_tb;
           oldest = l2_misses[id].order;
         end
     end else begin
-      id = candidates[random_below(candidates.size())];
+      id = candidates[random_below(candidates.size(), STREAM_L2)];
     end
     second = l2_misses[id].first_taken;
     data = second ? l2_misses[id].data[511:256] : l2_misses[id].data[255:0];
@@ -566,7 +588,7 @@ module tfu_tb;
     end else begin
       if (l2_request_valid === 1'b1 && l2_request_ready)
         take_request(l2_request_data);
-      l2_request_ready <= random_below(100) < l2_request_ready_percent;
+      l2_request_ready <= random_below(100, STREAM_L2) < l2_request_ready_percent;
 
       free = !l2_fill_valid;
       if (l2_fill_valid && l2_fill_ready === 1'b1) begin
@@ -581,12 +603,14 @@ module tfu_tb;
       end
       if (free) begin
         l2_fill_valid <= 1'b0;
-        if (random_below(100) >= l2_fill_gap_percent && choose_beat(id, second, stray, data)) begin
+        if (random_below(100, STREAM_L2) >= l2_fill_gap_percent && choose_beat(id, second, stray, data)) begin
           l2_fill_valid <= 1'b1;
           l2_fill_id <= id;
           l2_fill_data <= data;
           l2_fill_second <= second;
           l2_fill_stray <= stray;
+          if (second && !stray && l2_misses[id].tile == l2_watch_tile)
+            l2_watch_cycle = core_cycle;
         end
       end
     end
@@ -905,6 +929,7 @@ module tfu_tb;
     barrier_pending = 1'b0;
     returns_since_reset = 0;
     l2_requests_since_reset = 0;
+    records_since_reset = 0;
     stalls_since_reset = 0;
     stalls_exact = 1'b1;
     fill_ready_seen = 1'b0;
@@ -1093,8 +1118,8 @@ module tfu_tb;
   int traffic_record_percent = 0;
   int traffic_depth = 4;
 
-  function automatic tile_t fresh_tile();
-    return texture_tile(4'd0, 6'(random_below(8)), 4'(random_below(3)), 10'(random32()), 10'(random32()));
+  function automatic tile_t fresh_tile(int stream = STREAM_TEST);
+    return texture_tile(4'd0, 6'(random_below(8, stream)), 4'(random_below(3, stream)), 10'(random32(stream)), 10'(random32(stream)));
   endfunction
 
   function automatic void make_pool(int count, int columns);
@@ -1111,15 +1136,16 @@ module tfu_tb;
   function automatic void push_random_demand(int port);
     tile_t tile;
 
-    if (tile_pool.size() == 0 || random_below(100) < traffic_fresh_percent)
-      tile = fresh_tile();
+    if (tile_pool.size() == 0 || random_below(100, STREAM_TRAFFIC) < traffic_fresh_percent)
+      tile = fresh_tile(STREAM_TRAFFIC);
     else
-      tile = tile_pool[random_below(tile_pool.size())];
+      tile = tile_pool[random_below(tile_pool.size(), STREAM_TRAFFIC)];
     if (traffic_flags)
-      push_demand(port, tile, 2'(random32()), random_below(4) == 0, random_below(4) == 0,
-                  random_below(2) == 0 ? 10'd0 : 10'(random32()));
+      push_demand(port, tile, 2'(random32(STREAM_TRAFFIC)), random_below(4, STREAM_TRAFFIC) == 0,
+                  random_below(4, STREAM_TRAFFIC) == 0,
+                  random_below(2, STREAM_TRAFFIC) == 0 ? 10'd0 : 10'(random32(STREAM_TRAFFIC)));
     else
-      push_demand(port, tile, 2'(random32()));
+      push_demand(port, tile, 2'(random32(STREAM_TRAFFIC)));
   endfunction
 
   always @(posedge core_clk)
@@ -1127,8 +1153,8 @@ module tfu_tb;
       for (int port = 0; port < 2; port++)
         while (demand_queue[port].size() < traffic_depth)
           push_random_demand(port);
-      if (predictor_queue.size() < 2 && random_below(100) < traffic_record_percent)
-        predictor_queue.push_back(random_record());
+      if (predictor_queue.size() < 2 && random_below(100, STREAM_TRAFFIC) < traffic_record_percent)
+        predictor_queue.push_back(random_record(STREAM_TRAFFIC));
     end
 
   function automatic void default_knobs();
@@ -1538,6 +1564,386 @@ module tfu_tb;
     drain("hits and a miss");
   endtask
 
+  // P3: two ports miss on one tile in one cycle, then on the set's other tile
+  task automatic hazard_p3();
+    tile_t first;
+    tile_t second;
+    bit seen;
+
+    first = place_tile(25'h0A100, 6'd33, 3'd0, 2'd0);
+    second = place_tile(25'h0A200, 6'd33, 3'd0, 2'd0);
+    l2_hold(first);
+    push_demand(0, first, 2'd0);
+    push_demand(1, first, 2'd1);
+    push_demand(0, second, 2'd2);
+    push_demand(1, second, 2'd3);
+    wait_request(first, 0, "P3", seen);
+    idle(60);
+    l2_release(first);
+    wait_demands("P3");
+    if (requests_for(first) != 1 || requests_for(second) != 1)
+      fail($sformatf("P3: %0d and %0d L2 requests for tiles %09h and %09h, expected one each", requests_for(first),
+                     requests_for(second), first, second));
+    drain("P3");
+  endtask
+
+  // P1: a miss refused only by the demand queue's pins, with the queue full
+  // of hits to the two tiles it could replace
+  int p1_offsets = 8;
+
+  task automatic hazard_p1();
+    tile_t first;
+    tile_t second;
+    tile_t missing;
+    tile_t filled;
+    bit seen;
+    int waited;
+    bit [7:0] tag;
+
+    for (int offset = 0; offset < p1_offsets; offset++) begin
+      first = place_tile(25'(32'h0B000 + offset), 6'(16 + offset), 3'd0, 2'd0);
+      second = place_tile(25'(32'h0B100 + offset), 6'(16 + offset), 3'd0, 2'd0);
+      missing = place_tile(25'(32'h0B200 + offset), 6'(16 + offset), 3'd0, 2'd0);
+      filled = place_tile(25'(32'h0B300 + offset), 6'(24 + offset), 3'd0, 2'd0);
+      push_demand(0, first, 2'd0);
+      push_demand(1, second, 2'd0);
+      wait_demands("P1 priming");
+
+      l2_hold(filled);
+      for (int quad = 0; quad < 4; quad++)
+        push_demand(quad % 2, filled, 2'(quad));
+      wait_request(filled, 0, "P1", seen);
+      idle(30);
+      l2_watch_tile = filled;
+      l2_watch_cycle = 0;
+      l2_release(filled);
+      for (waited = 0; waited < 200 && l2_watch_cycle == 0; waited++)
+        @(posedge core_clk);
+      if (l2_watch_cycle == 0)
+        fail("P1: L2 did not present the held tile's last beat, so the case was not exercised");
+      idle(offset);
+
+      tag = 8'(8'hE0 + offset);
+      push_demand(0, missing, 2'd1, 1'b0, 1'b0, 10'd0, int'(tag));
+      for (int i = 0; i < 8; i++) begin
+        push_demand(0, i % 2 == 0 ? first : second, 2'(i));
+        push_demand(1, i % 2 == 0 ? second : first, 2'(i + 1));
+      end
+      for (waited = 0; waited < 100 && !scoreboard.outstanding(0, tag); waited++)
+        @(posedge core_clk);
+      for (waited = 0; waited < 500 && scoreboard.outstanding(0, tag); waited++)
+        @(posedge core_clk);
+      if (scoreboard.outstanding(0, tag))
+        fail($sformatf("P1: the miss to tile %09h, sent %0d cycles after the last beat, did not return within 500 cycles",
+                       missing, offset));
+      wait_demands($sformatf("P1, offset %0d", offset));
+    end
+    l2_watch_tile = '1;
+    drain("P1");
+  endtask
+
+  // Misses in one bank that allocate while its miss entries free up and mark
+  // their ways, so that an allocation meets another entry's filling mark
+  int allocation_offsets = 48;
+
+  task automatic hazard_allocations();
+    tile_t held;
+    tile_t tile;
+    bit seen;
+
+    for (int offset = 0; offset < allocation_offsets; offset++) begin
+      held = place_tile(25'(32'h0C000 + offset), 6'(offset % 24), 3'd0, 2'd0);
+      l2_hold(held);
+      push_demand(0, held, 2'd0);
+      wait_request(held, requests_for(held), "allocation race", seen);
+      l2_latency_min = 0;
+      l2_latency_max = 0;
+      l2_release(held);
+      idle(offset);
+      for (int i = 0; i < 6; i++) begin
+        tile = place_tile(25'(32'h0C100 + 8 * offset + i), 6'(offset % 24 + 32 + i % 3), 3'd0, 2'd0);
+        push_demand(offset < allocation_offsets / 2 ? i % 2 : 0, tile, 2'(i));
+      end
+      wait_demands($sformatf("allocation race, offset %0d", offset));
+      l2_latency_min = 10;
+      l2_latency_max = 30;
+    end
+    drain("allocation race");
+  endtask
+
+  // replacement by reuse distance
+  task automatic invalidate_all(input string when);
+    scoreboard.generation++;
+    ahb_write(REG_COMMAND, 32'h1);
+    wait_config(when);
+  endtask
+
+  // The tile that the set's next miss evicts is fetched again when it is
+  // next asked for, and the other one hits.
+  task automatic expect_victim(input string when, input tile_t kept, input tile_t evicted);
+    int kept_before;
+    int evicted_before;
+
+    kept_before = requests_for(kept);
+    push_demand(0, kept, 2'd3);
+    wait_demands(when);
+    evicted_before = requests_for(evicted);
+    push_demand(1, evicted, 2'd3);
+    wait_demands(when);
+    if (requests_for(kept) != kept_before)
+      fail($sformatf("%s: tile %09h was evicted, but tile %09h should have been the victim", when, kept, evicted));
+    else if (requests_for(evicted) == evicted_before)
+      fail($sformatf("%s: tile %09h hit, but it should have been the victim", when, evicted));
+  endtask
+
+  // Fills both ways of a set, way 0 first, with their reuse fields
+  task automatic fill_set(input string when, input tile_t way0, input bit [9:0] reuse0, input tile_t way1,
+                          input bit [9:0] reuse1);
+    push_demand(0, way0, 2'd0, 1'b0, 1'b0, reuse0);
+    wait_demands(when);
+    push_demand(1, way1, 2'd0, 1'b0, 1'b0, reuse1);
+    wait_demands(when);
+    idle(8);
+  endtask
+
+  function automatic bit [9:0] record_count();
+    return 10'(records_since_reset);
+  endfunction
+
+  // A hit sets its way's distance to its own reuse field. For every bit of
+  // the stored time the distances are chosen so that the victim changes if
+  // that bit of the hit's update is lost or set.
+  task automatic replace_after_hit(input int index, input int position, input bit bit_set, input int hit_way);
+    tile_t tiles [3];
+    int step;
+    int hit_distance;
+    int other_distance;
+    bit [9:0] now;
+    string when;
+
+    step = 1 << position;
+    now = record_count();
+    hit_distance = 0;
+    for (int distance = bit_set ? step + 1 : 1; distance < (bit_set ? 1024 : 1024 - step); distance++)
+      if (hit_distance == 0 && ((int'(now) + distance) >> position) % 2 == int'(bit_set))
+        hit_distance = distance;
+    other_distance = bit_set ? hit_distance - (step + 1) / 2 : hit_distance + (step + 1) / 2;
+    when = $sformatf("victim after a hit, time bit %0d %0s, way %0d hit at distance %0d, other at %0d", position,
+                     bit_set ? "set" : "clear", hit_way, hit_distance, other_distance);
+
+    for (int i = 0; i < 3; i++)
+      tiles[i] = place_tile(25'(32'h0D000 + 4 * index + i), 6'(48 + index / 8), 3'(index), 2'd0);
+    if (hit_way == 0)
+      fill_set(when, tiles[0], 10'd600, tiles[1], 10'(other_distance));
+    else
+      fill_set(when, tiles[0], 10'(other_distance), tiles[1], 10'd600);
+    push_demand(0, tiles[hit_way], 2'd1, 1'b0, 1'b0, 10'(hit_distance));
+    wait_demands(when);
+    idle(8);
+    push_demand(1, tiles[2], 2'd2, 1'b0, 1'b0, 10'd1000);
+    wait_demands(when);
+    if (bit_set)
+      expect_victim(when, tiles[1 - hit_way], tiles[hit_way]);
+    else
+      expect_victim(when, tiles[hit_way], tiles[1 - hit_way]);
+  endtask
+
+  // Stored times are (count + distance) mod 1024 and compared after the
+  // count has moved on. Records advance the count with CTRL.prefetch clear.
+  task automatic advance_records(input int count);
+    for (int i = 0; i < count; i++)
+      predictor_queue.push_back(tile_record(fresh_tile(), 10'd1));
+    while (predictor_queue.size() > 0 || predictor_valid)
+      @(posedge core_clk);
+    idle(16);
+  endtask
+
+  task automatic replace_across_count(input int index, input int start, input int first_distance, input int gap,
+                                      input int second_distance);
+    tile_t tiles [3];
+    bit [9:0] now;
+    int first_left;
+    string when;
+
+    now = record_count();
+    advance_records(int'(10'(start - int'(now))));
+    first_left = first_distance - gap;
+    when = $sformatf("victim across record %0d, distances %0d and %0d", start + gap, first_left, second_distance);
+    for (int i = 0; i < 3; i++)
+      tiles[i] = place_tile(25'(32'h0E000 + 4 * index + i), 6'(56 + index), 3'd0, 2'd0);
+    push_demand(0, tiles[0], 2'd0, 1'b0, 1'b0, 10'(first_distance));
+    wait_demands(when);
+    advance_records(gap);
+    push_demand(1, tiles[1], 2'd0, 1'b0, 1'b0, 10'(second_distance));
+    wait_demands(when);
+    idle(8);
+    push_demand(0, tiles[2], 2'd2, 1'b0, 1'b0, 10'd1);
+    wait_demands(when);
+    if (first_left > second_distance)
+      expect_victim(when, tiles[1], tiles[0]);
+    else
+      expect_victim(when, tiles[0], tiles[1]);
+  endtask
+
+  // P2: a hit's update, still pending when a prefetch allocates the other
+  // way of its set, must not overwrite the allocation's distance. The hit
+  // gives its way the distance it already had, so the victim of the next miss
+  // is the same whether the update was written before the allocation or
+  // dropped, and differs only if it was written after.
+  task automatic replace_after_allocation(input int bank, input int lead);
+    tile_t near;
+    tile_t far;
+    tile_t prefetched;
+    tile_t next;
+    tile_t others [$];
+    tile_t fillers [$];
+    string when;
+
+    when = $sformatf("P2, hit update pending at a prefetch allocation in bank %0d", bank);
+    near = place_tile(25'(32'h0F000 + 16 * bank), 6'd60, 3'(bank), 2'd0);
+    far = place_tile(25'(32'h0F001 + 16 * bank), 6'd60, 3'(bank), 2'd0);
+    prefetched = place_tile(25'(32'h0F002 + 16 * bank), 6'd60, 3'(bank), 2'd0);
+    next = place_tile(25'(32'h0F003 + 16 * bank), 6'd60, 3'(bank), 2'd0);
+    for (int i = 0; i < lead; i++) begin
+      others.push_back(place_tile(25'(32'h0F100 + 16 * bank + i), 6'(32 + i), 3'(bank), 2'd0));
+      push_demand(i % 2, others[i], 2'd0);
+    end
+    fill_set(when, near, 10'd600, far, 10'd900);
+
+    // Hits in other sets lead up to the hit, and prefetch misses follow the
+    // prefetch, so that B1 has no idle slot in which the update could go.
+    foreach (others[i])
+      push_demand(0, others[i], 2'd1);
+    push_demand(0, near, 2'd1, 1'b0, 1'b0, 10'd600);
+    predictor_queue.push_back(tile_record(prefetched, 10'd20));
+    for (int i = 0; i < 4; i++) begin
+      fillers.push_back(place_tile(25'(32'h0F200 + 16 * bank + i), 6'(40 + i), 3'(bank), 2'd0));
+      predictor_queue.push_back(tile_record(fillers[i], 10'd20));
+    end
+    drain(when);
+    push_demand(1, next, 2'd2, 1'b0, 1'b0, 10'd1000);
+    wait_demands(when);
+    expect_victim(when, prefetched, near);
+  endtask
+
+  // Every bank holds 128 tiles: after filling both ways of every set, each
+  // tile hits.
+  task automatic replace_capacity();
+    tile_t tiles [$];
+    int requests_before;
+    int refetched;
+
+    for (int way = 0; way < 2; way++)
+      for (int set = 0; set < 64; set++)
+        for (int bank = 0; bank < 8; bank++) begin
+          tiles.push_back(place_tile(25'(32'h100000 + 32'(way) * 32'h8000 + 32'(set) * 8 + 32'(bank)), 6'(set),
+                                     3'(bank), 2'd0));
+          push_demand(tiles.size() % 2, tiles[tiles.size() - 1], 2'(set), 1'b0, 1'b0, 10'd500);
+        end
+    wait_demands("capacity, fill", 20000);
+    requests_before = int'(l2_requests_total);
+    foreach (tiles[i])
+      push_demand(i % 2, tiles[i], 2'(i + 1), 1'b0, 1'b0, 10'd500);
+    wait_demands("capacity, hits", 20000);
+    refetched = int'(l2_requests_total) - requests_before;
+    if (refetched != 0)
+      fail($sformatf("capacity: %0d of 1024 cached tiles were fetched again", refetched));
+    drain("capacity");
+  endtask
+
+  task automatic test_replacement();
+    tile_t tile;
+    int earlier;
+
+    ahb_write(REG_CTRL, 32'h1);
+    wait_config("prefetch off for replacement");
+
+    // an invalidate drops a cached tile
+    tile = place_tile(25'h0D900, 6'd47, 3'd0, 2'd0);
+    push_demand(0, tile, 2'd0);
+    wait_demands("before invalidate");
+    invalidate_all("invalidate before replacement");
+    earlier = requests_for(tile);
+    push_demand(1, tile, 2'd1);
+    wait_demands("after invalidate");
+    if (requests_for(tile) != earlier + 1)
+      fail($sformatf("tile %09h hit after COMMAND.invalidate", tile));
+
+    for (int position = 0; position < 10; position++)
+      for (int i = 0; i < 4; i++)
+        replace_after_hit(4 * position + i, position, i[0], i / 2);
+    ahb_write(REG_CTRL, 32'h3);
+    wait_config("prefetch on for P2");
+    for (int lead = 2; lead < 8; lead++)
+      replace_after_allocation(lead, lead);
+    ahb_write(REG_CTRL, 32'h1);
+    wait_config("prefetch off after P2");
+    replace_across_count(0, 500, 30, 20, 20);
+    replace_across_count(1, 990, 20, 10, 44);
+    drain("replacement");
+
+    invalidate_all("invalidate before capacity");
+    replace_capacity();
+    ahb_write(REG_CTRL, 32'h3);
+    wait_config("prefetch on after replacement");
+  endtask
+
+  // Misses to one bank from both ports with short fills, so that
+  // allocations, filling marks and valid marks meet in every order
+  int storm_cycles = 3000;
+
+  task automatic hazard_miss_storm();
+    l2_latency_min = 0;
+    l2_latency_max = 6;
+    for (int cycle = 0; cycle < storm_cycles; cycle++) begin
+      for (int port = 0; port < 2; port++)
+        while (demand_queue[port].size() < 4)
+          push_demand(port, place_tile(25'(random32()), 6'(random32()), 3'd0, 2'd0), 2'(random32()));
+      @(posedge core_clk);
+    end
+    wait_demands("miss storm");
+    default_knobs();
+    drain("miss storm");
+  endtask
+
+  // DR22 with the hits from both ports, so that the demand queue alone pins
+  // both ways whenever the miss comes back
+  task automatic hazard_hits_both_ports();
+    tile_t first;
+    tile_t second;
+    tile_t missing;
+    int waited;
+    bit [7:0] tag;
+
+    first = place_tile(25'h06300, 6'd10, 3'd0, 2'd0);
+    second = place_tile(25'h06400, 6'd10, 3'd0, 2'd0);
+    missing = place_tile(25'h06500, 6'd10, 3'd0, 2'd0);
+    push_demand(0, first, 2'd0);
+    push_demand(1, second, 2'd0);
+    wait_demands("hits from both ports, priming");
+    idle(10);
+    tag = 8'hD5;
+    push_demand(1, missing, 2'd1, 1'b0, 1'b0, 10'd0, int'(tag));
+    for (waited = 0; waited < 100 && !scoreboard.outstanding(1, tag); waited++) begin
+      while (demand_queue[0].size() < 4)
+        push_demand(0, demand_queue[0].size() % 2 == 0 ? first : second, 2'(random32()));
+      @(posedge core_clk);
+    end
+    for (waited = 0; waited < 2000 && scoreboard.outstanding(1, tag); waited++) begin
+      for (int port = 0; port < 2; port++)
+        while (demand_queue[port].size() < 4)
+          push_demand(port, (demand_queue[port].size() + port) % 2 == 0 ? first : second, 2'(random32()));
+      @(posedge core_clk);
+    end
+    if (scoreboard.outstanding(1, tag))
+      fail("a demand miss in a set kept busy by hits from both ports did not return within 2000 cycles");
+    else
+      $display("hits from both ports and a miss: the miss returned after %0d cycles", waited);
+    demand_queue[0].delete();
+    demand_queue[1].delete();
+    drain("hits from both ports and a miss");
+  endtask
+
   task automatic test_hazards();
     hazard_dr1();
     hazard_dr2();
@@ -1546,6 +1952,12 @@ module tfu_tb;
     hazard_dr12();
     hazard_full_entries();
     hazard_hits_and_miss();
+    hazard_p3();
+    hazard_p1();
+    hazard_allocations();
+    hazard_miss_storm();
+    hazard_hits_both_ports();
+    test_replacement();
     check_counters("after the hazard cases");
   endtask
 
@@ -2052,6 +2464,7 @@ module tfu_tb;
   // random mixed traffic
   task automatic test_random();
     bit [31:0] value;
+    bit saturated;
 
     make_pool(64, 8);
     for (int i = 0; i < 8; i++)
@@ -2086,10 +2499,15 @@ module tfu_tb;
           pulse_fabric_reset();
         end
         9: begin
+          // A saturated predictor never lets the unit go quiet, so it pauses
+          // for the drain and resumes after.
+          saturated = predictor_saturate;
           traffic_on = 1'b0;
+          predictor_saturate = 1'b0;
           drain("random quiet point");
           stray_ids.push_back(6'(random32()));
           idle(10);
+          predictor_saturate = saturated;
           traffic_on = 1'b1;
         end
         10: predictor_saturate = !predictor_saturate;
@@ -2107,7 +2525,8 @@ module tfu_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    random_state = mix64(64'(seed) ^ 64'h1234_5678_9ABC_DEF0);
+    foreach (random_state[stream])
+      random_state[stream] = mix64(64'(seed) ^ 64'h1234_5678_9ABC_DEF0 ^ (64'(stream) << 48));
     scoreboard.seed = seed;
     default_knobs();
     if (test_name == "workload")
