@@ -33,7 +33,6 @@ module tfu_return_port
   localparam int COLUMN_BITS = $clog2(COLUMNS);
 
   logic                    reset_n;
-  logic [COLUMNS-1:0]      arrived;
   logic [WIDTH-1:0]        entries [COLUMNS][ENTRIES];
   logic [POINTER_BITS-1:0] write_pointer [COLUMNS];
   logic [POINTER_BITS-1:0] read_pointer [COLUMNS];
@@ -58,20 +57,13 @@ module tfu_return_port
     reset_n <= core_rst_n;
   end
 
-  // arrivals announced by the stops a cycle ahead
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      arrived <= '0;
-    end else begin
-      arrived <= arrive;
-    end
-  end
-
-  // candidates, oldest first within a column
+  // Candidates, oldest first within a column. The arrival bits come from the
+  // stops' registers beside the bus data. Each is one wire against the bus's
+  // 264, so the selection below settles while the data is still crossing.
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
       buffered[c] = count[c] != 0;
-      available[c] = buffered[c] | arrived[c];
+      available[c] = buffered[c] | arrive[c];
     end
   end
 
@@ -107,7 +99,7 @@ module tfu_return_port
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
       pop[c] = moved & grant[c] & buffered[c];
-      push[c] = arrived[c] & ~(moved & grant[c] & ~buffered[c]);
+      push[c] = arrive[c] & ~(moved & grant[c] & ~buffered[c]);
     end
   end
 
@@ -198,7 +190,7 @@ module tfu_return_port
     if (!reset_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= ~out_valid & buffers_empty & ~|arrived;
+      idle <= ~out_valid & buffers_empty & ~|arrive;
     end
   end
 

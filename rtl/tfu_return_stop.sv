@@ -62,11 +62,6 @@ module tfu_return_stop
     wait_next = wait_valid ? (|take) : (&take);
   end
 
-  // The west edge registers this one cycle ahead of the data, so it can set
-  // up its selection before the quad crosses the spine.
-  assign arrive[0] = next_valid & ~next_port;
-  assign arrive[1] = next_valid & next_port;
-
   // credits per port, spent when a quad is taken from a bank
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -118,12 +113,16 @@ module tfu_return_stop
     end
   end
 
-  // bus and side registers
+  // Bus and side registers. The arrival bits are registered beside the bus
+  // data, so no path runs from a bank's pins across the spine in one cycle.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       wait_valid <= 1'b0;
+      arrive <= '0;
     end else begin
       wait_valid <= wait_next;
+      arrive[0] <= next_valid & ~next_port;
+      arrive[1] <= next_valid & next_port;
     end
   end
 
