@@ -210,6 +210,16 @@ package tfu_ref_pkg;
       return pending.num();
     endfunction
 
+    function longint oldest_accepted();
+      longint oldest;
+
+      oldest = 64'h7FFF_FFFF_FFFF_FFFF;
+      foreach (pending[key])
+        if (pending[key].accepted < oldest)
+          oldest = pending[key].accepted;
+      return oldest;
+    endfunction
+
     function string accept(int port, bit [55:0] word, longint cycle);
       demand_t demand;
       bit [8:0] key;

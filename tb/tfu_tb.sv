@@ -211,6 +211,7 @@ module tfu_tb;
   bit prefetch_allowed = 1'b1;
   bit barrier_pending = 1'b0;
   int unsigned barrier_generation = 0;
+  longint barrier_cycle = 0;
   bit expected_tiles [tile_t];
 
   typedef bit [63:0] record_list_t[$];
@@ -251,6 +252,7 @@ module tfu_tb;
         if (data[3:2] != reg_ctrl[3:2]) begin
           barrier_pending = 1'b1;
           barrier_generation = scoreboard.generation;
+          barrier_cycle = core_cycle;
         end
         reg_ctrl = data & 32'hF;
         hash_allowed[data[3:2]] = 1'b1;
@@ -268,6 +270,7 @@ module tfu_tb;
         if (data[0]) begin
           barrier_pending = 1'b1;
           barrier_generation = scoreboard.generation;
+          barrier_cycle = core_cycle;
         end
       default: ;
     endcase
@@ -277,6 +280,7 @@ module tfu_tb;
     if (reg_ctrl[3:2] != 2'd0) begin
       barrier_pending = 1'b1;
       barrier_generation = scoreboard.generation;
+      barrier_cycle = core_cycle;
     end
     reg_ctrl = CTRL_RESET;
     reg_hit_reuse = HIT_REUSE_RESET;
@@ -295,6 +299,9 @@ module tfu_tb;
     base_allowed[reg_surface[3:0]] = 1'b1;
     prefetch_allowed = reg_ctrl[1];
     if (barrier_pending) begin
+      if (scoreboard.oldest_accepted() < barrier_cycle)
+        fail($sformatf("STATUS.busy read 0 after a drain, but a demand accepted before the write is still out:%s",
+                       scoreboard.describe_pending()));
       scoreboard.oldest_generation = barrier_generation;
       barrier_pending = 1'b0;
     end
@@ -2019,6 +2026,24 @@ module tfu_tb;
     foreach (tile_pool[i])
       push_demand(1 - i % 2, tile_pool[i], 2'(i + 1));
     wait_demands("after invalidate");
+
+    // invalidate while return0 is stalled: busy holds until the quads are out
+    foreach (tile_pool[i])
+      push_demand(i % 2, tile_pool[i], 2'(i + 2));
+    idle(40);
+    return_ready_percent[0] = 0;
+    idle(40);
+    scoreboard.generation++;
+    fork
+      ahb_write(REG_COMMAND, 32'h1);
+      begin
+        idle(300);
+        return_ready_percent[0] = 100;
+      end
+    join
+    wait_config("invalidate with return0 stalled");
+    wait_demands("invalidate with return0 stalled");
+
     traffic_on = 1'b1;
     idle(200);
     scoreboard.generation++;
@@ -2050,6 +2075,8 @@ module tfu_tb;
   // back-pressure everywhere
   task automatic test_backpressure();
     tile_t tile;
+    tile_t first;
+    tile_t second;
     longint returned_before;
 
     make_pool(64, 8);
@@ -2081,6 +2108,40 @@ module tfu_tb;
     end
     wait_demands("equal tags, same tiles");
     drain("equal tags");
+
+    // both banks of a column hand over quads in the same cycle
+    for (int column = 0; column < 4; column++) begin
+      first = place_tile(25'(32'h0A400 + column), 6'(20 + column), 3'(column), 2'd0);
+      second = place_tile(25'(32'h0A500 + column), 6'(20 + column), 3'(column + 4), 2'd0);
+      push_demand(0, first, 2'd0);
+      push_demand(1, second, 2'd0);
+      wait_demands("column pairs, priming");
+      for (int i = 0; i < 24; i++) begin
+        push_demand(i / 12, i % 2 == 0 ? first : second, 2'(i));
+        push_demand(1 - i / 12, i % 2 == 0 ? second : first, 2'(i + 1));
+      end
+      wait_demands("column pairs");
+    end
+
+    // A bank whose column partner streams quads still gets its own out.
+    return_ready_percent = '{50, 50};
+    for (int column = 0; column < 4; column++) begin
+      first = place_tile(25'(32'h0A400 + column), 6'(20 + column), 3'(column), 2'd0);
+      second = place_tile(25'(32'h0A500 + column), 6'(20 + column), 3'(column + 4), 2'd0);
+      for (int waited = 0; waited < 600; waited++) begin
+        while (demand_queue[column % 2].size() < 4)
+          push_demand(column % 2, first, 2'(random32()));
+        if (waited == 100)
+          push_demand(1 - column % 2, second, 2'd3, 1'b0, 1'b0, 10'd0, 8'hC0 + column);
+        if (waited == 500 && scoreboard.outstanding(1 - column % 2, 8'(8'hC0 + column)))
+          fail($sformatf("a quad of bank %0d waited 400 cycles while bank %0d streamed quads", column + 4, column));
+        @(posedge core_clk);
+      end
+      demand_queue[column % 2].delete();
+      wait_demands("column partner streaming");
+    end
+    return_ready_percent = '{100, 100};
+    drain("column pairs");
 
     // predictor saturated under full demand load
     default_knobs();
