@@ -90,10 +90,28 @@ module tfu_bank_demand_queue
       entry_tile[i] = entries[i][41:8];
   end
 
+  // The checks start an edge after the reset has acted. The reset comes from
+  // a register that can power up released, and disable iff sees its value
+  // after the edge, so it can't hold them off alone. Only the checks read
+  // these flags, and synthesis drops them.
+  logic reset_applied;
+  logic reset_seen;
+
+  initial begin
+    reset_applied = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_applied <= 1'b1;
+    reset_seen <= reset_applied;
+  end
+
   // Credits keep the queue from overflowing
-  one_write_fits: assert property (@(posedge clk) disable iff (!rst_n)
+  one_write_fits: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                                    (write0 ^ write1) |-> !valid[DEPTH-1] || pop);
-  two_writes_fit: assert property (@(posedge clk) disable iff (!rst_n)
+  two_writes_fit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                                    (write0 && write1) |-> !valid[DEPTH-2] || (pop && !valid[DEPTH-1]));
 
 endmodule

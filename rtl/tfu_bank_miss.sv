@@ -205,7 +205,25 @@ module tfu_bank_miss
   assign entry_way = way;
   assign entry_beat = beat_done;
 
-  allocate_free: assert property (@(posedge clk) disable iff (!rst_n) allocate |-> free_valid);
-  credit_bound: assert property (@(posedge clk) disable iff (!rst_n) int'(credits) <= MISS_BUFFER);
+  // The checks start an edge after the reset has acted. The reset comes from
+  // a register that can power up released, and disable iff sees its value
+  // after the edge, so it can't hold them off alone. Only the checks read
+  // these flags, and synthesis drops them.
+  logic reset_applied;
+  logic reset_seen;
+
+  initial begin
+    reset_applied = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_applied <= 1'b1;
+    reset_seen <= reset_applied;
+  end
+
+  allocate_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) allocate |-> free_valid);
+  credit_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) int'(credits) <= MISS_BUFFER);
 
 endmodule

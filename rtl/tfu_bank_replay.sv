@@ -152,7 +152,25 @@ module tfu_bank_replay
   assign entry_starved = valid & starved;
   assign empty = ~|valid;
 
+  // The checks start an edge after the reset has acted. The reset comes from
+  // a register that can power up released, and disable iff sees its value
+  // after the edge, so it can't hold them off alone. Only the checks read
+  // these flags, and synthesis drops them.
+  logic reset_applied;
+  logic reset_seen;
+
+  initial begin
+    reset_applied = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_applied <= 1'b1;
+    reset_seen <= reset_applied;
+  end
+
   // Every demand holds a credit, so a slot is always free
-  enqueue_free: assert property (@(posedge clk) disable iff (!rst_n) enqueue |-> !valid[free_slot]);
+  enqueue_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) enqueue |-> !valid[free_slot]);
 
 endmodule

@@ -110,7 +110,25 @@ module tfu_bank_return
   assign return_data = head_data;
   assign empty = ~head_valid & queue_empty;
 
+  // The checks start an edge after the reset has acted. The reset comes from
+  // a register that can power up released, and disable iff sees its value
+  // after the edge, so it can't hold them off alone. Only the checks read
+  // these flags, and synthesis drops them.
+  logic reset_applied;
+  logic reset_seen;
+
+  initial begin
+    reset_applied = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_applied <= 1'b1;
+    reset_seen <= reset_applied;
+  end
+
   // Every demand holds a credit, so a place is always free
-  write_free: assert property (@(posedge clk) disable iff (!rst_n) queue_write |-> !valid[write_pointer]);
+  write_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) queue_write |-> !valid[write_pointer]);
 
 endmodule

@@ -109,8 +109,26 @@ module tfu_demand_port
   assign request_data = {PORT, head_data};
   assign idle = ~head_valid & ~skid_valid;
 
+  // The checks start an edge after the reset has acted. The reset comes from
+  // a register that can power up released, and disable iff sees its value
+  // after the edge, so it can't hold them off alone. Only the checks read
+  // these flags, and synthesis drops them.
+  logic reset_applied;
+  logic reset_seen;
+
+  initial begin
+    reset_applied = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      reset_applied <= 1'b1;
+    reset_seen <= reset_applied;
+  end
+
   // The skid is only written while empty, because ready is low whenever it is full.
-  skid_never_overwritten: assert property (@(posedge clk) disable iff ((core_rst_n !== 1'b1) || (reset_n !== 1'b1))
+  skid_never_overwritten: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     skid_valid |-> ~accept);
 
 endmodule

@@ -279,11 +279,29 @@ module tfu_fill_arbiter
     fill_data <= head_data;
   end
 
+  // The checks start an edge after the reset has acted. The reset comes from
+  // a register that can power up released, and disable iff sees its value
+  // after the edge, so it can't hold them off alone. Only the checks read
+  // these flags, and synthesis drops them.
+  logic reset_applied;
+  logic reset_seen;
+
+  initial begin
+    reset_applied = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      reset_applied <= 1'b1;
+    reset_seen <= reset_applied;
+  end
+
   // checks
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    miss_buffer_not_overrun: assert property (@(posedge clk) disable iff ((core_rst_n !== 1'b1) || (reset_n !== 1'b1))
+    miss_buffer_not_overrun: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       miss_valid[b] |-> (miss_count[b] < MISS_COUNT_BITS'(MISS_BUFFER)) | (miss_grant[b] & request_moved));
-    fill_credit_in_range: assert property (@(posedge clk) disable iff ((core_rst_n !== 1'b1) || (reset_n !== 1'b1))
+    fill_credit_in_range: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       fill_count[b] <= FILL_COUNT_BITS'(FILL_CREDITS));
   end
 

@@ -198,9 +198,27 @@ module tfu_return_port
   assign return_data = out_data[255:0];
   assign return_tag = out_data[263:256];
 
+  // The checks start an edge after the reset has acted. The reset comes from
+  // a register that can power up released, and disable iff sees its value
+  // after the edge, so it can't hold them off alone. Only the checks read
+  // these flags, and synthesis drops them.
+  logic reset_applied;
+  logic reset_seen;
+
+  initial begin
+    reset_applied = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      reset_applied <= 1'b1;
+    reset_seen <= reset_applied;
+  end
+
   // credits keep every buffer within its entries
   for (genvar c = 0; c < COLUMNS; c++) begin : g_check
-    buffer_not_overrun: assert property (@(posedge clk) disable iff ((core_rst_n !== 1'b1) || (reset_n !== 1'b1))
+    buffer_not_overrun: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       push[c] |-> (count[c] < COUNT_BITS'(ENTRIES)) | pop[c]);
   end
 
