@@ -139,8 +139,8 @@ $(TFU_BANK)/5_route.odb: $(TFU_BANK)/5_route.inputs
 	@grep -E '^5_' $(TFU_BANK)/logs/5_route.log
 
 # 6 final database, DEF, netlist, parasitics and GDS. The GDS is streamed
-# by KLayout with the kit's cell layouts. The SRAMs have no GDS in the kit,
-# so they get their LEF pins and stay black boxes.
+# by KLayout with the kit's cell layouts. The SRAMs have no GDS in the kit
+# and stay empty black boxes.
 
 TFU_BANK_GDS_LIBS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -164,7 +164,7 @@ $(TFU_BANK)/6_final.gds: $(TFU_BANK)/6_gds.inputs
 	@echo "tfu_bank: GDS"
 	@$(PYTHON) flow/common/gds_merge.py --def $(TFU_BANK)/6_final.def --lyt $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(call sram_lefs,$(TFU_BANK_SRAMS)) --gds $(TFU_BANK_GDS_LIBS) \
-	  --macro-lef $(call sram_lefs,$(TFU_BANK_SRAMS)) --allow-empty 'fakeram.*' --out $(TFU_BANK)/6_final.tmp.gds \
+	  --allow-empty 'fakeram.*' --out $(TFU_BANK)/6_final.tmp.gds \
 	  > $(TFU_BANK)/logs/6_gds.log 2>&1 || { tail -20 $(TFU_BANK)/logs/6_gds.log; exit 1; }
 	@mv $(TFU_BANK)/6_final.tmp.gds $@
 	@tail -1 $(TFU_BANK)/logs/6_gds.log
