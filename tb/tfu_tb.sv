@@ -1951,12 +1951,54 @@ module tfu_tb;
     drain("hits from both ports and a miss");
   endtask
 
+  // A second demand to a tile that is being filled makes no request, also
+  // with every other miss entry busy and one just freed
+  task automatic hazard_entry_match();
+    tile_t tiles [$];
+    tile_t freed;
+    int earlier;
+
+    earlier = int'(l2_requests_total);
+    l2_hold_all = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      tiles.push_back(place_tile(25'(32'h0A600 + i), 6'(i), 3'd3, 2'd0));
+      push_demand(i % 2, tiles[i], 2'd0);
+    end
+    for (int waited = 0; waited < 1000 && l2_requests_total < earlier + 8; waited++)
+      @(posedge core_clk);
+    if (l2_requests_total < earlier + 8)
+      fail($sformatf("entry match: only %0d of 8 misses of bank 3 reached L2, so the case was not exercised",
+                     l2_requests_total - earlier));
+    freed = tiles[0];
+    foreach (l2_misses[id])
+      if (id == 6'o30)
+        freed = l2_misses[id].tile;
+    foreach (tiles[i])
+      if (tiles[i] != freed)
+        l2_hold(tiles[i]);
+    l2_hold_all = 1'b0;
+    idle(150);
+    foreach (tiles[i])
+      if (tiles[i] != freed)
+        push_demand(i % 2, tiles[i], 2'd1);
+    idle(150);
+    foreach (tiles[i])
+      if (requests_for(tiles[i]) != 1)
+        fail($sformatf("entry match: %0d L2 requests for tile %09h while its fill was held", requests_for(tiles[i]),
+                       tiles[i]));
+    foreach (tiles[i])
+      l2_release(tiles[i]);
+    wait_demands("entry match");
+    drain("entry match");
+  endtask
+
   task automatic test_hazards();
     hazard_dr1();
     hazard_dr2();
     hazard_dr3();
     hazard_dr4();
     hazard_dr12();
+    hazard_entry_match();
     hazard_full_entries();
     hazard_hits_and_miss();
     hazard_p3();
