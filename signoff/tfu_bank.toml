@@ -52,3 +52,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first placement"
+
+# FP16 of v/255 lies in [0, 1], so bits 15:14 of every channel are always 0
+[[allow]]
+what = "constant_output"
+names = ["return_data[14]", "return_data[15]", "return_data[30]", "return_data[31]", "return_data[46]", "return_data[47]", "return_data[62]", "return_data[63]", "return_data[78]", "return_data[79]", "return_data[94]", "return_data[95]", "return_data[110]", "return_data[111]", "return_data[126]", "return_data[127]", "return_data[142]", "return_data[143]", "return_data[158]", "return_data[159]", "return_data[174]", "return_data[175]", "return_data[190]", "return_data[191]", "return_data[206]", "return_data[207]", "return_data[222]", "return_data[223]", "return_data[238]", "return_data[239]", "return_data[254]", "return_data[255]"]
+reason = "bits 15:14 of every FP16 channel: a value v/255 never reaches 2.0, so the sign and top exponent bit stay 0"
