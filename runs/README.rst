@@ -1,0 +1,86 @@
+Runs
+====
+
+Each row is one run of a level's flow or of the testbench that decided
+something. Timing is at SS with 5% derates and the specification's
+uncertainty, before extraction unless the stage says routed. Hold is the
+worst of SS and FF where both were timed. Records of the runs that changed
+the design or the flow are beside this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 12 9 8 8 10 8 11 18
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - tfu_bank
+     - placement
+     - +45.2
+     - 0
+     - +16.5
+     - none (trial)
+     - --
+     - 3,559
+     - `001-bank-first-placement.rst`
+   * - 2
+     - tfu
+     - placement, guided
+     - -94.7
+     - --
+     - --
+     - 18% of die
+     - --
+     - --
+     - `002-top-unit-guides.rst`
+   * - 3
+     - tfu
+     - placement, unguided
+     - +28.4
+     - 0
+     - --
+     - 0.3% of die
+     - --
+     - 7,796
+     - `002-top-unit-guides.rst`
+   * - 4
+     - tfu_bank
+     - routed
+     - +60.5
+     - 0
+     - +5.5
+     - none
+     - 0
+     - 3,983
+     - `004-bank-first-route.rst`
+
+Testbench workload runs, in Verilator at 0.937 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 20 30
+
+   * - run
+     - design
+     - quads per cycle
+     - record
+   * - W1
+     - tile x alone in the low address bits, first workload
+     - 0.673
+     - `003-workload-tile-layout.rst`
+   * - W2
+     - same RTL, workload with reuse hints
+     - 1.184
+     - `003-workload-tile-layout.rst`
+   * - W3
+     - x and y interleaved in the low address bits
+     - 1.651
+     - `003-workload-tile-layout.rst`
