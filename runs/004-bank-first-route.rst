@@ -10,16 +10,16 @@ hangs on a buffer of its own beside the leaf buffer of its nearest register,
 which brought the tag SRAMs from 115 ps late back to the registers'
 latency. Hold at FF is repaired in the same session as setup at SS.
 
-=========================  =========  ==========  ==============
-figure                     clock tree global route routed
-=========================  =========  ==========  ==============
-cells (no taps or fill)    22,713     22,713      23,317
-cell area (um2)            3,905      3,905       3,956
-utilization                48.8%      48.8%       49.2%
-setup WNS at SS (ps)       +32.9      +14.0       +51.2
-hold WNS at FF (ps)        +6.3       -0.3        +5.2
-router DRC markers         --         --          0
-=========================  =========  ==========  ==============
+=========================  ==========  ============  ======
+figure                     clock tree  global route  routed
+=========================  ==========  ============  ======
+cells (no taps or fill)    22,713      22,713        23,317
+cell area (um2)            3,905       3,905         3,956
+utilization                48.8%       48.8%         49.2%
+setup WNS at SS (ps)       +32.9       +14.0         +51.2
+hold WNS at FF (ps)        +6.3        -0.3          +5.2
+router DRC markers         --          --            0
+=========================  ==========  ============  ======
 
 The whole sign-off run (excerpt in ``excerpts/004-tfu_bank-signoff.txt``)
 passed 23 checks, among them slack at every corner (+70.0 ps setup at SS,
