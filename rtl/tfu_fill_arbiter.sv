@@ -57,6 +57,9 @@ module tfu_fill_arbiter
   logic [BANK_BITS-1:0]         miss_bank;
   logic                         request_load;
   logic                         request_moved;
+  logic [BANKS-1:0]             miss_pop;
+  logic [MISS_COUNT_BITS-1:0]   miss_count_kept [BANKS];
+  logic [MISS_COUNT_BITS-1:0]   miss_count_popped [BANKS];
   logic [39:0]                  request_next;
   logic                         request_clk;
 
@@ -91,6 +94,18 @@ module tfu_fill_arbiter
   assign request_load = ~l2_request_valid | l2_request_ready;
   assign request_moved = request_load & (|miss_waiting);
 
+  // A granted bank always has a miss waiting, so its pop needs the load alone.
+  assign miss_pop = miss_grant & {BANKS{request_load}};
+
+  // Both next counts are formed before l2_request_ready settles, which then
+  // only picks one.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      miss_count_kept[b] = miss_count[b] + MISS_COUNT_BITS'(miss_valid[b]);
+      miss_count_popped[b] = miss_count_kept[b] - 1'b1;
+    end
+  end
+
   // request register and buffer pointers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -109,15 +124,15 @@ module tfu_fill_arbiter
       if (request_moved) begin
         miss_first <= miss_bank + 1'b1;
       end
-      miss_credit <= miss_grant & {BANKS{request_moved}};
+      miss_credit <= miss_pop;
       for (int b = 0; b < BANKS; b++) begin
         if (miss_valid[b]) begin
           miss_write_pointer[b] <= miss_write_pointer[b] + 1'b1;
         end
-        if (miss_grant[b] & request_moved) begin
+        if (miss_pop[b]) begin
           miss_read_pointer[b] <= miss_read_pointer[b] + 1'b1;
         end
-        miss_count[b] <= miss_count[b] + MISS_COUNT_BITS'(miss_valid[b]) - MISS_COUNT_BITS'(miss_grant[b] & request_moved);
+        miss_count[b] <= miss_pop[b] ? miss_count_popped[b] : miss_count_kept[b];
       end
     end
   end
@@ -300,7 +315,7 @@ module tfu_fill_arbiter
   // checks
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     miss_buffer_not_overrun: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
-      miss_valid[b] |-> (miss_count[b] < MISS_COUNT_BITS'(MISS_BUFFER)) | (miss_grant[b] & request_moved));
+      miss_valid[b] |-> (miss_count[b] < MISS_COUNT_BITS'(MISS_BUFFER)) | miss_pop[b]);
     fill_credit_in_range: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       fill_count[b] <= FILL_COUNT_BITS'(FILL_CREDITS));
   end
