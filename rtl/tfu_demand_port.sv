@@ -47,6 +47,7 @@ module tfu_demand_port
   logic                 issue;
   logic                 head_free;
   logic                 skid_next;
+  logic                 take_incoming;
 
   // local reset register
   always_ff @(posedge clk) begin
@@ -89,14 +90,18 @@ module tfu_demand_port
     end
   end
 
-  // head and skid contents
+  // Head and skid contents. A demand from the pins passes only the head's
+  // last multiplexer after its bank decode, and the other inputs of the head
+  // come from registers.
+  assign take_incoming = head_free & ~skid_valid & accept;
+
   always_ff @(posedge clk) begin
-    if (head_free & skid_valid) begin
-      head_data <= skid_data;
-      head_bank <= skid_bank;
-    end else if (head_free & accept) begin
+    if (take_incoming) begin
       head_data <= demand_data;
       head_bank <= incoming_bank;
+    end else if (head_free & skid_valid) begin
+      head_data <= skid_data;
+      head_bank <= skid_bank;
     end
     if (~head_free & accept) begin
       skid_data <= demand_data;
