@@ -57,9 +57,9 @@ module tfu_return_port
     reset_n <= core_rst_n;
   end
 
-  // Candidates, oldest first within a column. The arrival bits come from the
-  // stops' registers beside the bus data. Each is one wire against the bus's
-  // 264, so the selection below settles while the data is still crossing.
+  // Candidates, oldest first within a column. The arrival bits cross the
+  // spine from the stops' registers in the same cycle as the bus data, so
+  // the selection below sits at the end of a spine wire.
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
       buffered[c] = count[c] != 0;
