@@ -56,6 +56,12 @@ set ring_width 0.120
 set ring_spacing 0.120
 set ring_offset 0.216
 
+# Over the tag and reuse SRAMs the straps are three times as dense, 1.44 um
+# apart on each net. A strip of those SRAMs carries 0.4 to 0.7 mA and met
+# only one to four straps of its net at 4.32 um, which dropped 5.6 mV in
+# the vias and the strip against a limit of 4.2 mV.
+set sram_strap_density 3
+
 # scan
 set scan_enable scan_en
 set scan_chains {
