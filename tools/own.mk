@@ -1,4 +1,4 @@
-# Project checks outside sign-off: scan shift, SLVT share, flat timing and hit latency
+# Checks of our own, beside sign-off
 
 include $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))/common.mk
 
@@ -46,7 +46,9 @@ scan-shift: $(SCAN_CELLS)
 	python3 scripts/scan_chains.py --netlist $(OWN_BANK)/6_final.v --module tfu_bank \
 	  --report $(OWN_BANK)/reports/scan_chains.txt --out $(SCAN)/tfu_bank/chains.txt \
 	  && { $(call scan_run,tfu_bank,-DBANK $(OWN_BANK)/6_final.v); } || failed=1; \
-	stage=$(SCAN_TOP_STAGE); echo "scan-shift: top netlist $(OWN_TOP)/$$stage.v"; \
+	stage=$(SCAN_TOP_STAGE); \
+	if [ -z "$$stage" ]; then echo "scan-shift: tfu FAIL, no netlist of the top in $(OWN_TOP)"; failed=1; \
+	else echo "scan-shift: top netlist $(OWN_TOP)/$$stage.v"; fi; \
 	[ -n "$$stage" ] && python3 scripts/scan_chains.py --netlist $(OWN_TOP)/$$stage.v --module tfu \
 	  --report $(OWN_TOP)/reports/3_place_scan.txt --bank-report $(OWN_BANK)/reports/scan_chains.txt \
 	  --out $(SCAN)/tfu/chains.txt \
@@ -97,26 +99,31 @@ FLAT_ENV = \
   FLAT_BANK_COPIES=8 \
   FLAT_REPORTS=$(FLAT)/reports
 
-# Before the top is routed it has no SPEF of its own, so its netlist and
-# estimated wires are written from its newest database. The four runs take
-# a session each, one mode and one corner, as sign-off times them.
+# Until the top's final stage has written its SPEF, its netlist and wires
+# come from its newest database, extracted once it is routed and estimated
+# before. The four runs take a session each, one mode and one corner, as
+# sign-off times them.
 flat-timing:
 	@mkdir -p $(FLAT)/reports $(FLAT)/logs
 	@stage=$(FLAT_TOP_STAGE); \
 	for file in $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF) $(OWN_TOP)/$$stage.odb; do \
 	  [ -n "$$stage" ] && [ -f $$file ] || { echo "flat-timing: FAIL, $$file is missing"; exit 1; }; done; \
 	tree=1; [ $$stage = 3_place ] && tree=0; \
+	echo "flat-timing: top $(OWN_TOP)/$$stage, $$([ $$tree = 1 ] && echo 'with' || echo 'without') a clock tree"; \
+	echo "flat-timing: bank $(FLAT_BANK_NETLIST) with $(FLAT_BANK_SPEF) in every copy"; \
 	if [ $$stage = 6_final ] && [ -f $(OWN_TOP)/6_final.spef ]; then \
-	  top_netlist=$(OWN_TOP)/6_final.v; top_spef=$(OWN_TOP)/6_final.spef; wires="extracted"; \
+	  top_netlist=$(OWN_TOP)/6_final.v; top_spef=$(OWN_TOP)/6_final.spef; \
+	  echo "flat-timing: top wires from $(OWN_TOP)/6_final.spef"; \
 	else \
-	  top_netlist=$(FLAT)/tfu_$$stage.v; top_spef=$(FLAT)/tfu_$$stage.spef; wires="estimated from placement"; \
+	  top_netlist=$(FLAT)/tfu_$$stage.v; top_spef=$(FLAT)/tfu_$$stage.spef; \
+	  routed=0; case $$stage in 5_*|6_*) routed=1;; esac; \
 	  $(FLAT_ENV) LIB_FILES="$(LIBS_SS)" ADDITIONAL_LIBS="$(OWN_BANK)/abstract/tfu_bank_SS.lib" \
 	    FLAT_TOP_DB=$(OWN_TOP)/$$stage.odb FLAT_TOP_NETLIST=$$top_netlist FLAT_TOP_SPEF=$$top_spef \
-	    FLAT_TOP_CONFIG=flow/tfu/config.tcl \
+	    FLAT_TOP_CONFIG=flow/tfu/config.tcl FLAT_TOP_ROUTED=$$routed \
 	    $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(FLAT)/logs/top_parasitics.log \
 	    scripts/flat_top_parasitics.tcl > /dev/null || { echo "flat-timing: FAIL, see $(FLAT)/logs/top_parasitics.log"; exit 1; }; \
+	  grep '^flat-timing:' $(FLAT)/logs/top_parasitics.log; \
 	fi; \
-	echo "flat-timing: top $(OWN_TOP)/$$stage ($$([ $$tree = 1 ] && echo 'clock tree built' || echo 'no clock tree'), top wires $$wires), bank $(FLAT_BANK_NETLIST) with $(FLAT_BANK_SPEF)"; \
 	failed=0; \
 	for run in func:constraints/tfu.sdc shift:constraints/tfu.shift.sdc; do \
 	  mode=$${run%%:*}; sdc=$${run#*:}; \
