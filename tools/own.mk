@@ -24,7 +24,9 @@ newest_stage = $(shell stage=; for next in $(2); do [ -f $(OWN_TOP)/$$next$(1) ]
 SCAN := $(OWN)/scan
 SCAN_CELLS := $(SCAN)/cells/asap7_cells.v
 SCAN_SRAMS := tb/models/fakeram_256x128.v tb/models/fakeram7_64x28.v tb/models/fakeram7_64x21.v
-SCAN_TOP_STAGE ?= $(call newest_stage,.v,3_place 6_final)
+# The top's newest netlist, written from its database where the stage
+# writes none
+SCAN_TOP_STAGE ?= $(call newest_stage,.odb,3_place 4_cts 5_route 6_final)
 SCAN_CUT_CHAIN ?= 3
 
 # $(call scan_run,NAME,NETLISTS AND DEFINES): one shift run, judged by its last word and exit
@@ -46,13 +48,16 @@ scan-shift: $(SCAN_CELLS)
 	python3 scripts/scan_chains.py --netlist $(OWN_BANK)/6_final.v --module tfu_bank \
 	  --report $(OWN_BANK)/reports/scan_chains.txt --out $(SCAN)/tfu_bank/chains.txt \
 	  && { $(call scan_run,tfu_bank,-DBANK $(OWN_BANK)/6_final.v); } || failed=1; \
-	stage=$(SCAN_TOP_STAGE); \
-	if [ -z "$$stage" ]; then echo "scan-shift: tfu FAIL, no netlist of the top in $(OWN_TOP)"; failed=1; \
-	else echo "scan-shift: top netlist $(OWN_TOP)/$$stage.v"; fi; \
-	[ -n "$$stage" ] && python3 scripts/scan_chains.py --netlist $(OWN_TOP)/$$stage.v --module tfu \
+	stage=$(SCAN_TOP_STAGE); netlist=$(OWN_TOP)/$$stage.v; \
+	if [ -z "$$stage" ]; then echo "scan-shift: tfu FAIL, no database of the top in $(OWN_TOP)"; failed=1; \
+	elif [ ! -f $$netlist ]; then netlist=$(SCAN)/tfu/tfu_$$stage.v; \
+	  NETLIST_DB=$(OWN_TOP)/$$stage.odb NETLIST_OUT=$$netlist $(LAYPNR) -threads $(THREADS) -no_splash -exit \
+	    -log $(SCAN)/tfu/netlist.log scripts/write_netlist.tcl > /dev/null || failed=1; fi; \
+	[ -n "$$stage" ] && echo "scan-shift: top netlist $$netlist, of $(OWN_TOP)/$$stage" && \
+	python3 scripts/scan_chains.py --netlist $$netlist --module tfu \
 	  --report $(OWN_TOP)/reports/3_place_scan.txt --bank-report $(OWN_BANK)/reports/scan_chains.txt \
 	  --out $(SCAN)/tfu/chains.txt \
-	  && { $(call scan_run,tfu,$(OWN_TOP)/$$stage.v $(OWN_BANK)/6_final.v); } || failed=1; \
+	  && { $(call scan_run,tfu,$$netlist $(OWN_BANK)/6_final.v); } || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "scan-shift: PASS"; else echo "scan-shift: FAIL"; exit 1; fi
 
 # A copy of the bank with one chain cut must fail.
