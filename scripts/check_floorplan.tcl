@@ -175,11 +175,23 @@ guarded pins {
 }
 
 # routing layers of the flow and of the supply
+# Signals keep to the level's routing limit. The supply may reach higher,
+# to check_max_supply_layer where the level sets one (M9 at the top, with
+# its M8 and M9 mesh), else to the same limit.
 
 guarded routing_layers {
   set detail "signal layers $min_routing_layer to $max_routing_layer, target up to $check_max_routing_layer"
-  set top_level [[[ord::get_db_tech] findLayer $check_max_routing_layer] getRoutingLevel]
+  check routing_layers [expr {$max_routing_layer eq $check_max_routing_layer}] $detail
+}
+
+guarded supply_layers {
+  set supply_limit $check_max_routing_layer
+  if {[info exists ::check_max_supply_layer]} {
+    set supply_limit $::check_max_supply_layer
+  }
+  set top_level [[[ord::get_db_tech] findLayer $supply_limit] getRoutingLevel]
   set above {}
+  set highest 0
   foreach net [$block getNets] {
     foreach wire [$net getSWires] {
       foreach shape [$wire getWires] {
@@ -187,22 +199,31 @@ guarded routing_layers {
           continue
         }
         set layer [$shape getTechLayer]
-        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+        if {[$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set highest [expr {max($highest, [$layer getRoutingLevel])}]
+        if {[$layer getRoutingLevel] > $top_level} {
           lappend above "[$net getName] on [$layer getName]"
         }
       }
     }
   }
   set above [lsort -unique $above]
-  check routing_layers [expr {$max_routing_layer eq $check_max_routing_layer && [llength $above] == 0}] \
-    [expr {[llength $above] ? "$detail; supply above it: [join [lrange $above 0 3] {, }]" : "$detail; supply within it"}]
+  check supply_layers [expr {$highest > 0 && [llength $above] == 0}] \
+    [expr {[llength $above] ? "supply above $supply_limit: [join [lrange $above 0 3] {, }]" \
+      : ($highest ? "supply wires up to M$highest, limit $supply_limit" : "no supply wires found")}]
 }
 
-# scan chains, traced from each scan input through buffers to the next SI pin
+# scan chains, traced from each scan input through buffers to the next SI
+# pin. A chain that enters a partition at its scan_in[k] pin goes on from
+# the partition's scan_out[k]. The partition's own flops are checked at its
+# level, so they count neither in the length nor in the clocks here.
 
 proc chain_loads {net} {
   set pins {}
   set ports {}
+  set partitions {}
   set nets [list $net]
   while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -216,21 +237,34 @@ proc chain_loads {net} {
       if {![$pin isInputSignal]} {
         continue
       }
+      set inst [$pin getInst]
+      if {[[$inst getMaster] isBlock]} {
+        if {[string match {scan_in\[*} [[$pin getMTerm] getName]]} {
+          lappend partitions $pin
+        }
+        continue
+      }
       if {[[$pin getMTerm] getName] eq "SI"} {
         lappend pins $pin
         continue
       }
-      set inst [$pin getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        foreach term [$inst getITerms] {
-          if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-            lappend nets [$term getNet]
-          }
+      # Any cell of one input and one output passes the chain on. Repair
+      # puts clock inverters (CKINVDC) on scan paths too.
+      set inputs 0
+      set outputs {}
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+          incr inputs
+        } elseif {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend outputs [$term getNet]
         }
+      }
+      if {$inputs == 1 && [llength $outputs] == 1 && ![[$inst getMaster] isSequential]} {
+        lappend nets [lindex $outputs 0]
       }
     }
   }
-  list $pins $ports
+  list $pins $ports $partitions
 }
 
 guarded scan_chains {
@@ -251,13 +285,34 @@ guarded scan_chains {
     set length 0
     set clocks {}
     set last ""
+    set through {}
     while {1} {
-      lassign [chain_loads $net] pins ports
-      if {[llength $pins] == 0 && [llength $ports] == 1} {
+      lassign [chain_loads $net] pins ports partitions
+      if {[llength $pins] == 0 && [llength $partitions] == 0 && [llength $ports] == 1} {
         break
       }
-      if {[llength $pins] != 1} {
-        lappend wrong "$port breaks after $length flops ([llength $pins] SI pins, [llength $ports] outputs)"
+      if {[llength $pins] == 0 && [llength $partitions] == 1} {
+        set entry [lindex $partitions 0]
+        set inst [$entry getInst]
+        set key "[$inst getName]/[[$entry getMTerm] getName]"
+        regsub {^scan_in} [[$entry getMTerm] getName] scan_out exit_name
+        if {[dict exists $on_chain $key]} {
+          lappend wrong "$port loops at $key"
+          break
+        }
+        dict set on_chain $key 1
+        lappend through $key
+        set exit [$inst findITerm $exit_name]
+        if {$exit eq "NULL" || [$exit getNet] eq "NULL"} {
+          lappend wrong "$port ends in [$inst getName], whose $exit_name drives nothing"
+          break
+        }
+        set last ""
+        set net [$exit getNet]
+        continue
+      }
+      if {[llength $pins] != 1 || [llength $partitions] != 0} {
+        lappend wrong "$port breaks after $length flops ([llength $pins] SI pins, [llength $partitions] partition pins, [llength $ports] outputs)"
         break
       }
       set inst [[lindex $pins 0] getInst]
@@ -276,11 +331,20 @@ guarded scan_chains {
       }
     }
     set clocks [lsort -unique $clocks]
-    lappend lengths "$port $length [join $clocks ,]"
+    set line "$port $length"
+    if {[llength $clocks]} {
+      append line " [join $clocks ,]"
+    }
+    if {[llength $through]} {
+      append line " through [join $through ,]"
+    }
+    lappend lengths $line
     if {$length > $check_scan_max_length} {
       lappend wrong "$port holds $length flops"
     }
-    if {[llength $clocks] != 1 || [lindex $clocks 0] eq ""} {
+    if {$length == 0 && [llength $through] == 0} {
+      lappend wrong "$port holds no flop and passes no partition"
+    } elseif {$length > 0 && ([llength $clocks] != 1 || [lindex $clocks 0] eq "")} {
       lappend wrong "$port mixes clocks: $clocks"
     }
     if {[scan_excluded $last $scan_excluded]} {
