@@ -1,0 +1,7 @@
+# laypnr settings of the top that OpenROAD has no command for
+
+# laypnr's repairs also buffer nets that run over or into hardened blocks
+# against crosstalk, which no sign-off limit asks for. At the global route
+# of the top that put 18,135 buffers on 17,569 nets (RSZ-9972) and raised
+# SLVT from 6% to 14% of the cells, so those cures are turned off.
+set_signoff_parts -noise_cures 0
