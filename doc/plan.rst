@@ -280,6 +280,13 @@ stored, which saves 32 flops an entry. With one entry per credit a data read
 always has a slot. Each quad that leaves raises ``demand_credit`` once, a
 cycle later.
 
+The first entry is a head register that drives the pins, and the other seven
+queue behind it. A quad that finds the buffer empty goes straight into the
+head, so the bank keeps its five cycles from pin to pin. The first layout
+read the buffer through an eight-way multiplexer onto the pins, which put
+580 ps between the clock and ``return_data`` in the bank's timing view and
+made it the top's worst placed path.
+
 Further hazard rules
 ~~~~~~~~~~~~~~~~~~~~
 
