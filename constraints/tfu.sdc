@@ -11,8 +11,9 @@ create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
 set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
-# scan_en and test_mode are left free, so that the layout repairs the shift
-# paths too. Sign-off holds both at 0 in this mode.
+# scan_en and test_mode are left free here. Sign-off and the layout hold
+# both at 0 in this mode, and the scan inputs' hold checks, which shift
+# needs, are timed all the same.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

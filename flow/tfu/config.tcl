@@ -8,6 +8,33 @@ set min_clock_layer M4
 # Synchronizer first stages and the reset synchronizers stay off the chains.
 set scan_excluded {u_core_reset.* u_fabric_reset.* *_sync.meta*}
 
+# clock tree
+# The core_clk trunk is placed by script on M6 and M7 from the south pin up
+# the central channel and east and west along the spine. It splits like an
+# H-tree, so that every column tap sees the same buffers and wire length.
+# The tool builds the leaf trees below the taps, below the clock gates and
+# for fabric_clk. Leaf wires are estimated as M5 rather than the platform's
+# M2 figure (19 against 51 ohm/um).
+set clock_wire_layer M5
+set trunk_layers M6-M7
+set trunk_root_buffer BUFx24_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_sink_slew 45
+
+# timing repair after the tree, at SS and FF (ps)
+set setup_margin 10
+set hold_margin 5
+
+# routing and fill
+# Detailed routing goes ahead only from a global route without overflow
+# whose repaired slack misses by no more than this (ps) at either corner.
+set route_slack_limit 20
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # floorplan targets held by scripts/check_floorplan.tcl
 # The top has no utilization target of its own, since the partitions fill
 # most of its core, so only an overfull core fails. The outline follows from
@@ -25,6 +52,7 @@ set check_pin_edges {
 }
 set check_pin_layers {M4 M6 M7}
 set check_max_routing_layer M7
+set check_max_supply_layer M9
 set check_scan_chains 59
 set check_scan_max_length 1500
 

@@ -56,7 +56,10 @@ add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114
 
 # partitions, with M8 joining their M5 straps to M9
 # M8 runs over the partitions only. In the spine and channels it would lie
-# parallel to the rails and cross their via stacks to M9.
+# parallel to the rails and cross their via stacks to M9. The straps over
+# the facing data SRAMs stay at 1.6 um too: doubled to 3.2 um, they broke
+# M8's 2.0 um width limit and shorted the other supply's via stacks from
+# the channel rails (1,344 router markers).
 define_pdn_grid -macro -cells tfu_bank -name partition -voltage_domains CORE
 add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.114
@@ -64,53 +67,75 @@ add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
-# M8 over the facing data SRAMs
-# The generator draws every strap of a layer at one width. Over the strips
-# where two partitions' data SRAMs face each other across a channel, we
-# double the M8 straps by adding a wider shape of the same net. A strip is
-# the channel plus the 16.72 um SRAM and the partition's edge margin on
-# each side.
-set channel [expr {[lindex $lefts 1] - [dict get $columns [lindex $lefts 0]]}]
-set strip_half [expr {$channel / 2 + 18.0}]
-set m8 [$tech findLayer M8]
-set widened 0
+# no cells under the M9 straps in the spine
+# Every M9 strap has via stacks down to each rail of its net below it. In
+# the spine those stacks stand as walls across the horizontal wires, and
+# cells beside them left pins and wires that the router could not fit
+# (35 markers at the channel west of column 1, 5 more at the quarter
+# straps). Cells are kept 0.5 um clear of each strap's edges across the
+# spine, but for the trunk's lane on its centre line and for the short rows
+# within the halo of the partitions' pin edges, whose end caps would lie
+# under a blockage.
+set die_top [[$block getDieArea] yMax]
+set south_top 0
+set north_bottom $die_top
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tfu_bank"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] > $die_top / 2} {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  } else {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  }
+}
+set halo_y [expr {round(0.54 * $dbu)}]
+set clearance [expr {round(0.5 * $dbu)}]
+set lane_half [expr {round(1.5 * $dbu)}]
+set spine_centre [expr {($south_top + $north_bottom) / 2}]
+set m9 [$tech findLayer M9]
+set straps {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
-    set spans {}
     foreach sbox [$swire getWires] {
-      if {[$sbox isVia] || [$sbox getTechLayer] ne $m8} continue
-      if {[$sbox getDY] != round(1.6 * $dbu) || [$sbox getDX] < 10 * $dbu} continue
-      set y_centre [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-      if {[dict exists $spans $y_centre]} {
-        lassign [dict get $spans $y_centre] x_min x_max
-        dict set spans $y_centre [list [expr {min($x_min, [$sbox xMin])}] [expr {max($x_max, [$sbox xMax])}]]
-      } else {
-        dict set spans $y_centre [list [$sbox xMin] [$sbox xMax]]
-      }
-    }
-    dict for {y_centre span} $spans {
-      foreach channel_centre $channels {
-        set x_min [expr {max([lindex $span 0], round(($channel_centre - $strip_half) * $dbu))}]
-        set x_max [expr {min([lindex $span 1], round(($channel_centre + $strip_half) * $dbu))}]
-        if {$x_min >= $x_max} continue
-        odb::dbSBox_create $swire $m8 $x_min [expr {$y_centre - round(1.6 * $dbu)}] \
-          $x_max [expr {$y_centre + round(1.6 * $dbu)}] STRIPE
-        incr widened
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $m9} continue
+      if {[$sbox yMin] <= $south_top && [$sbox yMax] >= $north_bottom} {
+        lappend straps [list [expr {[$sbox xMin] - $clearance}] [expr {[$sbox xMax] + $clearance}]]
       }
     }
   }
 }
-puts "grid: $widened M8 strap pieces widened to 3.2 um"
+set blocked {}
+foreach strap [lsort -unique $straps] {
+  lassign $strap left right
+  lappend blocked [list $left [expr {$south_top + $halo_y}] $right [expr {$spine_centre - $lane_half}]]
+  lappend blocked [list $left [expr {$spine_centre + $lane_half}] $right [expr {$north_bottom - $halo_y}]]
+}
+foreach region $blocked {
+  create_blockage -region [lmap value $region {microns $value}]
+}
+
+# The taps under them go, as in the keep-out. Taps stand 25 um apart, so the
+# rows' cells stay within reach of the next ones.
+set taps_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} continue
+  set box [$inst getBBox]
+  foreach region $blocked {
+    lassign $region x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr taps_removed
+      break
+    }
+  }
+}
+puts "grid: [llength $blocked] blockages under [llength [lsort -unique $straps]] M9 straps in the spine, $taps_removed taps taken out"
 
 # monitor site
 # Signals may not run below M5 over the 15 x 15 um site, which sits in the
 # middle of the keep-out's placement blockage. The blockage is drawn after
 # the grid, because the grid generator cuts rails at it and they must pass.
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set keepout [$blockage getBBox]
-  }
-}
+set keepout [monitor_keepout]
 set x_centre [expr {([$keepout xMin] + [$keepout xMax]) / 2}]
 set y_centre [expr {([$keepout yMin] + [$keepout yMax]) / 2}]
 set half [expr {round(7.5 * $dbu)}]

@@ -5,8 +5,24 @@ source [file dirname [info script]]/config.tcl
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $lib
+
+# From the clock tree on, each corner reads its own cells and the bank's
+# timing view of that corner, which the corner's list names.
+set corners {}
+if {[info exists ::env(CORNERS)]} {
+  set corners [string trim $::env(CORNERS)]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(${corner}_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 if {[info exists ::env(INPUT_DB)]} {
@@ -16,12 +32,41 @@ if {[info exists ::env(INPUT_DB)]} {
   link_design tfu
 }
 
-read_sdc $::env(SDC_FILE)
+# Settings of the layout tool that have no OpenROAD command come from a
+# hook of the make include.
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+  source $::env(LAYOUT_HOOK)
+}
 
-# The functional stages hold the test pins at 0, as sign-off does in this
-# mode. Left free, scan_en would be timed against the bank's own 470 ps
-# scan enable setup within one core period. Shift paths get their own hold
-# pass after the clock tree.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
+# The monitor keep-out is the one square hard placement blockage.
+proc monitor_keepout {} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box dx] == [$box dy]} {
+      return $box
+    }
+  }
+  error "no monitor keep-out found"
+}
+
+# The constraints count port budgets from the clock port until the tree is
+# built, and from the registers' mean clock arrival after it, which the SDC
+# finds from the wire estimates made here.
+proc load_constraints {{tree_built 0}} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {$tree_built} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+    estimate_parasitics -placement
+  }
+  set ::clock_tree_built $tree_built
+  read_sdc $::env(SDC_FILE)
+
+  # The functional stages hold the test pins at 0, as sign-off does in this
+  # mode. Left free, scan_en would be timed against the bank's own 470 ps
+  # scan enable setup within one core period. Shift paths get their own
+  # hold pass after the clock tree.
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+load_constraints [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
