@@ -11,9 +11,13 @@ create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
 set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
-# scan_en and test_mode are left free here. Sign-off and the layout hold
-# both at 0 in this mode, and the scan inputs' hold checks, which shift
-# needs, are timed all the same.
+# test pins
+# The functional mode holds the scan enable and the test mode low, as the
+# SoC does outside test. Left free, scan_en was timed against the bank's
+# own 470 ps scan enable setup within one core period (-1.2 ns at SS).
+# Shift is timed in its own mode, and the scan inputs' hold checks, which
+# shift needs, stay timed here too.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -9,7 +9,12 @@ file mkdir $reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # port buffers
+# buffer_ports leaves out inputs under case analysis, so the test pins get
+# theirs by hand. Without one, sign-off's port check failed on test_mode.
 buffer_ports
+foreach port {scan_en test_mode} {
+  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_input -net_name ${port}_buffered
+}
 
 # Units are placed without region guides. Holding the return buffers and the
 # fill arbiter at their edges (140 um regions, registers only) doubled the

@@ -60,12 +60,6 @@ proc load_constraints {{tree_built 0}} {
   }
   set ::clock_tree_built $tree_built
   read_sdc $::env(SDC_FILE)
-
-  # The functional stages hold the test pins at 0, as sign-off does in this
-  # mode. Left free, scan_en would be timed against the bank's own 470 ps
-  # scan enable setup within one core period. Shift paths get their own
-  # hold pass after the clock tree.
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
