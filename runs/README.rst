@@ -61,6 +61,26 @@ the design or the flow are beside this file.
      - 0
      - 3,983
      - `004-bank-first-route.rst`
+   * - 5
+     - tfu_bank
+     - routed, whole sign-off
+     - +50.8
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 3,902
+     - `005-bank-ir-drop.rst`
+   * - 6
+     - tfu_bank
+     - SIGNOFF PASS
+     - +50.8
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 3,902
+     - `006-bank-signoff-pass.rst`
 
 Testbench workload runs, in Verilator at 0.937 ns:
 
