@@ -28,10 +28,6 @@ set clock_max_sink_slew 45
 set setup_margin 10
 set hold_margin 5
 
-# Slew margin (%) of the design repairs. Sign-off read the scan enable tree
-# at SS up to 8% slower than the routed layout did (0.346 ns against the
-# 0.32 ns limit on 38 pins), so slews are kept 15% inside their limits.
-set slew_margin 15
 
 # routing and fill
 # Detailed routing goes ahead only from a global route without overflow

@@ -157,11 +157,8 @@ load_constraints 1
 write_figures 4_cts_tree [concat [clock_figures 4_cts_tree] [corner_timing 4_cts_tree]]
 
 # repair at both corners
-# The scan enable and test mode are held by the constraints, so their trees
-# are repaired as ports under case analysis. Sign-off holds their slew to
-# the limit all the same.
 
-repair_design -case_ports -slew_margin $slew_margin
+repair_design_freed
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -87,7 +87,7 @@ write_figures 5_global_route [concat [corner_timing 5_global_route] overflow 0 \
 # repair on the global routes
 
 global_route -start_incremental
-repair_design -case_ports -slew_margin $slew_margin
+repair_design_freed
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -108,7 +108,7 @@ foreach corner $::env(CORNERS) {
 # detailed route
 
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_routing_layer
-repair_routed_timing -setup_margin 0 -hold_margin 0 -design_args [list -case_ports -slew_margin $slew_margin]
+repair_routed_timing -setup_margin 0 -hold_margin 0
 
 # fill
 # Fillers go into every row gap but the monitor keep-out, where no cell of

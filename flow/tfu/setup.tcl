@@ -63,4 +63,14 @@ proc load_constraints {{tree_built 0}} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Design repair with the test pins freed, because sign-off judges the slew
+# of held nets too (45 scan enable pins at up to 0.46 ns against 0.32 ns)
+# and the timer gives a held net no slew.
+proc repair_design_freed {} {
+  set held [get_ports {scan_en test_mode}]
+  unset_case_analysis $held
+  repair_design
+  set_case_analysis 0 $held
+}
+
 load_constraints [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
