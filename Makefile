@@ -10,7 +10,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci ci-function ci-flow ci-early signoff lint
 
-all: tfu_bank-place tfu-place
+all: tfu_bank-views tfu-final
 
 # lint of the whole RTL
 lint:
