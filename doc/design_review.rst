@@ -115,7 +115,8 @@ testbench runs are named by their ``+test=`` argument.
        against a 2% share.
      - serious
      - The split is 0.6% partition and 2.4% top, bumps are modelled by their
-       pad footprint, and the M8 and M9 straps are widened over those strips.
+       pad footprint, and M9 carries a wide pair in each channel (M8 could not be
+       widened past its 2.0 um limit).
        The figure rests on scaling one case.
      - sign-off's ir at both levels
    * - DR12

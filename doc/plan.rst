@@ -988,9 +988,13 @@ top's own logic and buses, the unit draws roughly 270 mW, about 0.4 A at
 top with pad-sized feed points at 1.6 W/mm2 and a block's own drop of about
 0.2%. Where two partitions' data SRAMs face each other across a channel
 (2 x 6 mW over about 44 x 84 um) the density reaches about 3.1 W/mm2, which
-scales to about 2.5% at the top. The M8 and M9 straps are therefore widened
-over those strips. This rests on scaling one case, and sign-off's IR check on
-both levels gives the real figure.
+scales to about 2.5% at the top. The plan was to widen the M8 straps over
+those strips, but M8 straps of 3.2 um broke the layer's 2.0 um width limit
+and shorted the via stacks down to the channel rails, so the layout keeps
+them at 1.6 um, and M9 carries a wide pair in each channel instead. This rests
+on scaling one case. The bank's drop is measured (0.35% on VDD, 0.38% on VSS
+after its straps were tripled over the tag and reuse SRAMs), and the top's
+is not yet.
 
 Clocking
 --------
