@@ -81,6 +81,16 @@ the design or the flow are beside this file.
      - 0
      - 3,902
      - `006-bank-signoff-pass.rst`
+   * - 7
+     - tfu
+     - routed, layout sign-off checks
+     - +54.4
+     - 0
+     - +1.1
+     - none
+     - 0
+     - 7,926
+     - `007-top-first-route.rst`
 
 Testbench workload runs, in Verilator at 0.937 ns:
 
