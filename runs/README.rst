@@ -91,6 +91,16 @@ the design or the flow are beside this file.
      - 0
      - 7,926
      - `007-top-first-route.rst`
+   * - 8
+     - tfu
+     - whole sign-off, FAIL (20 passed)
+     - +54.4
+     - 0
+     - +1.1
+     - none
+     - see record
+     - 7,926
+     - `008-top-first-signoff.rst`
 
 Testbench workload runs, in Verilator at 0.937 ns:
 
