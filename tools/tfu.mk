@@ -187,7 +187,7 @@ $(TFU)/6_final.gds: $(TFU)/6_final_gds.inputs
 	@{ $(PYTHON) flow/common/gds_merge.py --def $(TFU)/6_final.def --lyt $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) $(SC_LEF) $(TFU_BANK_LEF) --gds $(TFU_CELL_GDS) --allow-empty tfu_bank \
 	    --out $(TFU)/6_final.cells.gds \
-	  && $(PYTHON) $(TFU_FLOW)/gds_partitions.py --gds $(TFU)/6_final.cells.gds \
+	  && $(PYTHON) $(TFU_FLOW)/gds_partitions.py --gds $(TFU)/6_final.cells.gds --def $(TFU)/6_final.def \
 	    --partition tfu_bank=$(TFU_BANK_GDS) --out $(TFU)/6_final.tmp.gds; } \
 	  > $(TFU)/logs/6_gds.log 2>&1 || { tail -20 $(TFU)/logs/6_gds.log; exit 1; }
 	@rm -f $(TFU)/6_final.cells.gds
