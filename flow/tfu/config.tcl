@@ -27,6 +27,7 @@ set clock_max_sink_slew 45
 # timing repair after the tree, at SS and FF (ps)
 set setup_margin 10
 set hold_margin 5
+set port_hold_margin 15
 
 
 # routing and fill

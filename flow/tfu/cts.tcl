@@ -55,7 +55,7 @@ set trunk_cells {}
 set trunk_nets {}
 proc trunk_buffer {name master input x y} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_trunk_$name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_trunk_${name}_buf]
   set net [odb::dbNet_create $block clock_trunk_$name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
@@ -160,7 +160,9 @@ write_figures 4_cts_tree [concat [clock_figures 4_cts_tree] [corner_timing 4_cts
 
 repair_design_freed
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+tighten_port_hold
 repair_timing -hold -hold_margin $hold_margin
+load_constraints 1
 detailed_placement
 check_placement -verbose
 

@@ -89,7 +89,9 @@ write_figures 5_global_route [concat [corner_timing 5_global_route] overflow 0 \
 global_route -start_incremental
 repair_design_freed
 repair_timing -setup -setup_margin $setup_margin
+tighten_port_hold
 repair_timing -hold -hold_margin $hold_margin
+load_constraints 1
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -108,7 +110,9 @@ foreach corner $::env(CORNERS) {
 # detailed route
 
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_routing_layer
+tighten_port_hold
 repair_routed_timing -setup_margin 0 -hold_margin 0
+load_constraints 1
 
 # fill
 # Fillers go into every row gap but the monitor keep-out, where no cell of

@@ -63,6 +63,24 @@ proc load_constraints {{tree_built 0}} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Hold repair at the core inputs counts from a launch port_hold_margin
+# earlier than the SDC's -min of 0, and the constraints are read again after
+# it. Flat timing of the whole hierarchy measures port budgets from the mean
+# arrival over every register, the banks' own too. On the routed top of
+# run 8 that left the demand and predictor inputs up to 6.6 ps short of hold
+# at FF, where sign-off, with the banks' timing views, passed them. The last
+# scan chain is the fabric clock's and keeps its budget.
+proc tighten_port_hold {} {
+  set names {demand* return* predictor* l2_*}
+  set chains [llength [get_ports {scan_in[*]}]]
+  for {set chain 0} {$chain < $chains - 1} {incr chain} {
+    lappend names "scan_in\[$chain\]"
+  }
+  set ports [get_ports -filter "direction == input" $names]
+  set_input_delay -min [expr {-$::port_hold_margin}] {*}[at_mean_arrival core_clk] $ports
+  puts "setup: hold at [llength $ports] core inputs repaired against a launch $::port_hold_margin ps early"
+}
+
 # Design repair with the test pins freed, because sign-off judges the slew
 # of held nets too (45 scan enable pins at up to 0.46 ns against 0.32 ns)
 # and the timer gives a held net no slew.
