@@ -78,7 +78,7 @@ TFU_PNR_ENV = \
 TFU_PNR_INPUTS = $(TOOLS_DIR)/tfu_layout_hook.tcl $(TFU_FLOW)/setup.tcl $(TFU_FLOW)/config.tcl $(TFU_SDC) /opt/signoff/sdc.tcl $(TFU_BANK_LEF) $(TFU_BANK_LIB) \
   $(wildcard flow/common/*.tcl)
 
-.PHONY: tfu-synth tfu-floorplan tfu-grid tfu-place tfu-cts tfu-route tfu-final tfu-check tfu-images tfu-power-sources \
+.PHONY: tfu-synth tfu-floorplan tfu-grid tfu-place tfu-cts tfu-route tfu-final tfu-views tfu-check tfu-images tfu-power-sources \
   tfu-early
 
 # 1 synthesis
@@ -193,6 +193,41 @@ $(TFU)/6_final.gds: $(TFU)/6_final_gds.inputs
 	@rm -f $(TFU)/6_final.cells.gds
 	@mv $(TFU)/6_final.tmp.gds $@
 	@grep '^gds:' $(TFU)/logs/6_gds.log
+
+# Views for the SoC: the routed top's abstract LEF, and a Liberty view a
+# corner with the banks' views of that corner, each in a session of its own
+# and from the constraints less their set_driving_cell lines.
+TFU_ABSTRACT := $(TFU)/abstract
+TFU_VIEW_CORNERS := SS TT FF
+TFU_VIEW_SDC := $(TFU_ABSTRACT)/tfu_views.sdc
+
+tfu-views: $(TFU_ABSTRACT)/tfu.lef $(foreach corner,$(TFU_VIEW_CORNERS),$(TFU_ABSTRACT)/tfu_$(corner).lib)
+
+$(TFU_ABSTRACT)/tfu.inputs: FORCE | $(TFU)/6_final.odb
+	$(call stamp_inputs,$@,$(TFU)/6_final.odb $(TFU_FLOW)/abstract.tcl $(TFU_PNR_INPUTS),$(PNR_VERSION) $(TFU_PNR_ENV))
+
+$(TFU_ABSTRACT)/tfu.lef: $(TFU_ABSTRACT)/tfu.inputs
+	@echo "tfu: abstract"
+	@$(TFU_PNR_ENV) INPUT_DB=$(TFU)/6_final.odb ABSTRACT_LEF=$@ \
+	  $(call tfu_pnr_run,$(TFU_FLOW)/abstract.tcl,$(TFU)/logs/abstract.log) > /dev/null \
+	  || { tail -20 $(TFU)/logs/abstract.log; exit 1; }
+
+$(TFU_VIEW_SDC): $(TFU_SDC)
+	@mkdir -p $(dir $@)
+	@grep -v '^ *set_driving_cell' $< > $@
+
+$(TFU_ABSTRACT)/tfu_%.inputs: FORCE | $(TFU)/6_final.odb $(TFU_VIEW_SDC) $(TFU_BANK_ABSTRACT)/tfu_bank_%.lib
+	$(call stamp_inputs,$@,$(TFU)/6_final.odb $(TFU)/6_final.spef $(TFU_VIEW_SDC) $(TFU_BANK_ABSTRACT)/tfu_bank_$*.lib $(TFU_FLOW)/timing_view.tcl $(TFU_PNR_INPUTS) $(call asap7_libs,$*),$(PNR_VERSION) $(TFU_PNR_ENV))
+
+$(TFU_ABSTRACT)/tfu_%.lib: $(TFU_ABSTRACT)/tfu_%.inputs
+	@echo "tfu: timing view $*"
+	@$(TFU_PNR_ENV) LIB_FILES="$(call asap7_libs,$*)" ADDITIONAL_LIBS=$(TFU_BANK_ABSTRACT)/tfu_bank_$*.lib \
+	  SDC_FILE=$(TFU_VIEW_SDC) INPUT_DB=$(TFU)/6_final.odb CLOCK_TREE_BUILT=1 \
+	  VIEW_SPEF=$(TFU)/6_final.spef VIEW_CORNER=$* VIEW_LIB=$@ \
+	  $(call tfu_pnr_run,$(TFU_FLOW)/timing_view.tcl,$(TFU)/logs/timing_view_$*.log) > /dev/null \
+	  || { tail -20 $(TFU)/logs/timing_view_$*.log; exit 1; }
+
+.PRECIOUS: $(TFU_ABSTRACT)/tfu_%.inputs
 
 # floorplan and scan targets of the placed top, or of a later stage by
 # TFU_CHECK_STAGE (6_final for the routed top)
