@@ -1881,8 +1881,8 @@ module tfu_tb;
         replace_after_hit(4 * position + i, position, i[0], i / 2);
     ahb_write(REG_CTRL, 32'h3);
     wait_config("prefetch on for P2");
-    for (int lead = 2; lead < 8; lead++)
-      replace_after_allocation(lead, lead);
+    for (int bank = 0; bank < 8; bank++)
+      replace_after_allocation(bank, bank < 2 ? bank + 2 : bank);
     ahb_write(REG_CTRL, 32'h1);
     wait_config("prefetch off after P2");
     replace_across_count(0, 500, 30, 20, 20);
@@ -1956,6 +1956,7 @@ module tfu_tb;
   task automatic hazard_entry_match();
     tile_t tiles [$];
     tile_t freed;
+    tile_t last;
     int earlier;
 
     earlier = int'(l2_requests_total);
@@ -1978,8 +1979,16 @@ module tfu_tb;
         l2_hold(tiles[i]);
     l2_hold_all = 1'b0;
     idle(150);
+
+    // The waiting demands leave the bank one credit, so the tile whose miss
+    // took the highest ID is asked for first.
+    last = tiles[7];
+    foreach (l2_misses[id])
+      if (id[5:3] == 3'd3 && l2_misses[id].tile != freed)
+        last = l2_misses[id].tile;
+    push_demand(1, last, 2'd1);
     foreach (tiles[i])
-      if (tiles[i] != freed)
+      if (tiles[i] != freed && tiles[i] != last)
         push_demand(i % 2, tiles[i], 2'd1);
     idle(150);
     foreach (tiles[i])
