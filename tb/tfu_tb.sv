@@ -398,6 +398,7 @@ module tfu_tb;
   longint returns_since_reset = 0;
   longint port_returned [2] = '{0, 0};
   longint measured_latency [2] = '{0, 0};
+  longint worst_latency [2] = '{0, 0};
 
   function automatic void retire_return(int port);
     string message;
@@ -410,6 +411,8 @@ module tfu_tb;
     if (message != "")
       fail(message);
     measured_latency[port] = scoreboard.latency;
+    if (scoreboard.latency > worst_latency[port])
+      worst_latency[port] = scoreboard.latency;
     returns_since_reset++;
     port_returned[port]++;
   endfunction
@@ -1914,20 +1917,33 @@ module tfu_tb;
   endtask
 
   // DR22 with the hits from both ports, so that the demand queue alone pins
-  // both ways whenever the miss comes back
-  task automatic hazard_hits_both_ports();
+  // both ways whenever the miss comes back. Demands already waiting for a
+  // held fill in the same bank make the refused miss wait behind them.
+  task automatic hits_both_ports(input int index, input int waiting);
     tile_t first;
     tile_t second;
     tile_t missing;
+    tile_t held;
     int waited;
     bit [7:0] tag;
+    bit seen;
+    string when;
 
-    first = place_tile(25'h06300, 6'd10, 3'd0, 2'd0);
-    second = place_tile(25'h06400, 6'd10, 3'd0, 2'd0);
-    missing = place_tile(25'h06500, 6'd10, 3'd0, 2'd0);
+    when = $sformatf("hits from both ports and a miss, %0d demands waiting", waiting);
+    first = place_tile(25'(32'h06300 + index), 6'(10 + index), 3'd0, 2'd0);
+    second = place_tile(25'(32'h06400 + index), 6'(10 + index), 3'd0, 2'd0);
+    missing = place_tile(25'(32'h06500 + index), 6'(10 + index), 3'd0, 2'd0);
+    held = place_tile(25'(32'h06600 + index), 6'(30 + index), 3'd0, 2'd0);
     push_demand(0, first, 2'd0);
     push_demand(1, second, 2'd0);
-    wait_demands("hits from both ports, priming");
+    wait_demands({when, ", priming"});
+    if (waiting > 0) begin
+      l2_hold(held);
+      for (int i = 0; i < waiting; i++)
+        push_demand(i % 2, held, 2'(i));
+      wait_request(held, requests_for(held), when, seen);
+      idle(20);
+    end
     idle(10);
     tag = 8'hD5;
     push_demand(1, missing, 2'd1, 1'b0, 1'b0, 10'd0, int'(tag));
@@ -1943,12 +1959,13 @@ module tfu_tb;
       @(posedge core_clk);
     end
     if (scoreboard.outstanding(1, tag))
-      fail("a demand miss in a set kept busy by hits from both ports did not return within 2000 cycles");
+      fail($sformatf("%s: the miss did not return within 2000 cycles of hits to its set", when));
     else
-      $display("hits from both ports and a miss: the miss returned after %0d cycles", waited);
+      $display("%s: the miss returned after %0d cycles", when, waited);
     demand_queue[0].delete();
     demand_queue[1].delete();
-    drain("hits from both ports and a miss");
+    l2_release(held);
+    drain(when);
   endtask
 
   // A second demand to a tile that is being filled makes no request, also
@@ -2014,9 +2031,132 @@ module tfu_tb;
     hazard_p1();
     hazard_allocations();
     hazard_miss_storm();
-    hazard_hits_both_ports();
+    hits_both_ports(0, 0);
     test_replacement();
     check_counters("after the hazard cases");
+  endtask
+
+  // races of replay slots, filling marks and returns
+  // Five prefetches hold their fills for the whole sweep. In each step two
+  // more prefetches take the next IDs of the bank, the first is completed,
+  // and three demand misses follow while the second fill is released at a
+  // swept offset, so that an ID frees between two allocations and its
+  // reuse meets another miss's filling mark.
+  int mark_race_offsets = 20;
+
+  task automatic race_filling_marks();
+    tile_t held [$];
+    tile_t spare;
+    tile_t late;
+    tile_t misses [3];
+    int earlier;
+    int offset;
+    string when;
+
+    earlier = int'(l2_requests_total);
+    for (int i = 0; i < 5; i++) begin
+      held.push_back(place_tile(25'(32'h0E800 + i), 6'(i), 3'd6, 2'd0));
+      l2_hold(held[i]);
+      predictor_queue.push_back(tile_record(held[i], 10'd900));
+    end
+    for (int waited = 0; waited < 1000 && l2_requests_total < earlier + 5; waited++)
+      @(posedge core_clk);
+    if (l2_requests_total < earlier + 5)
+      fail("filling marks: the five held prefetches did not all reach L2, so the case was not exercised");
+
+    for (int step = 0; step < mark_race_offsets; step++) begin
+      offset = step - 6;
+      when = $sformatf("filling marks, fill released at offset %0d", offset);
+      spare = place_tile(25'(32'h0E900 + step), 6'(8 + step), 3'd6, 2'd0);
+      late = place_tile(25'(32'h0EA00 + step), 6'(40 + step % 16), 3'd6, 2'd0);
+      for (int i = 0; i < 3; i++)
+        misses[i] = place_tile(25'(32'h0EB00 + 4 * step + i), 6'(28 + 4 * (step % 3) + i), 3'd6, 2'd0);
+      l2_hold(spare);
+      l2_hold(late);
+      earlier = int'(l2_requests_total);
+      predictor_queue.push_back(tile_record(spare, 10'd900));
+      predictor_queue.push_back(tile_record(late, 10'd900));
+      for (int waited = 0; waited < 1000 && l2_requests_total < earlier + 2; waited++)
+        @(posedge core_clk);
+      if (l2_requests_total < earlier + 2)
+        fail({when, ": the two prefetches did not reach L2, so the case was not exercised"});
+
+      l2_latency_min = 0;
+      l2_latency_max = 0;
+      l2_release(spare);
+      idle(40);
+      if (offset < 0) begin
+        l2_release(late);
+        idle(-offset);
+      end
+      foreach (misses[i])
+        push_demand(0, misses[i], 2'(i));
+      if (offset >= 0) begin
+        idle(offset);
+        l2_release(late);
+      end
+      wait_demands(when, 1000);
+      l2_latency_min = 10;
+      l2_latency_max = 30;
+    end
+    foreach (held[i])
+      l2_release(held[i]);
+    drain("filling marks");
+  endtask
+
+  // A short burst of hits from one port to one bank stays below the port's
+  // peak rate, so every quad must meet the 11-cycle hit bound. Each bank is
+  // tried after it and its column partner have handed over quads together
+  // once and twice.
+  int burst_lengths = 3;
+  int burst_steps = 16;
+
+  task automatic race_column_bursts();
+    tile_t tiles [8];
+    int bank;
+    int partner;
+    int port;
+    string when;
+
+    for (int b = 0; b < 8; b++) begin
+      tiles[b] = place_tile(25'(32'h0ED00 + b), 6'd6, 3'(b), 2'd0);
+      push_demand(b % 2, tiles[b], 2'd0);
+    end
+    wait_demands("column bursts, priming");
+    idle(10);
+    for (int step = 0; step < burst_steps; step++) begin
+      bank = step % 8;
+      partner = (bank + 4) % 8;
+      port = step / 8;
+      for (int pairs = 1; pairs < 3; pairs++) begin
+        for (int i = 0; i < pairs; i++) begin
+          push_demand(port, tiles[bank], 2'(i));
+          push_demand(1 - port, tiles[partner], 2'(i));
+        end
+        wait_demands("column bursts, paired quads");
+        idle(10);
+        for (int burst = 2; burst < 2 + burst_lengths; burst++) begin
+          when = $sformatf("burst of %0d hits from bank %0d on port %0d after %0d paired quads", burst, bank, port,
+                           pairs);
+          worst_latency[port] = 0;
+          for (int i = 0; i < burst; i++)
+            push_demand(port, tiles[bank], 2'(i));
+          wait_demands(when);
+          if (worst_latency[port] > 11)
+            fail($sformatf("%s: a quad took %0d cycles, above the bound of 11", when, worst_latency[port]));
+          idle(10);
+        end
+      end
+    end
+    drain("column bursts");
+  endtask
+
+  task automatic test_races();
+    for (int waiting = 1; waiting < 5; waiting++)
+      hits_both_ports(waiting, waiting);
+    race_filling_marks();
+    race_column_bursts();
+    check_counters("after the races");
   endtask
 
   // aliasing, hash changes and invalidation
@@ -2657,6 +2797,7 @@ module tfu_tb;
       "latency": test_latency();
       "workload": test_workload();
       "hazards": test_hazards();
+      "races": test_races();
       "aliasing": test_aliasing();
       "backpressure": test_backpressure();
       "core_reset": test_core_reset();
