@@ -2036,7 +2036,55 @@ module tfu_tb;
     check_counters("after the hazard cases");
   endtask
 
-  // races of replay slots, filling marks and returns
+  // races of pins, replay slots, filling marks and returns
+  // A miss whose set has a way that no demand asks for takes that way at
+  // once, so every demand miss here counts exactly one replay, for its own
+  // fill. The miss reaches the bank right behind a miss in another set,
+  // whose filling mark and reuse write then hold the arbiter while demands
+  // for the set's other tile queue up behind it from both ports. The second
+  // port's delay is swept.
+  int queue_pin_delays = 8;
+
+  task automatic race_queue_pins();
+    tile_t unused;
+    tile_t busy;
+    tile_t missing;
+    tile_t ahead;
+    bit [31:0] replays_before;
+    bit [31:0] misses_before;
+    bit [31:0] replays;
+    bit [31:0] misses;
+    string when;
+
+    ahb_read(REG_REPLAYS, replays_before);
+    ahb_read(REG_MISSES, misses_before);
+    for (int delay = 0; delay < queue_pin_delays; delay++) begin
+      when = $sformatf("queue pins, port 1 delayed by %0d cycles", delay);
+      unused = place_tile(25'(32'h0E100 + delay), 6'(delay), 3'd5, 2'd0);
+      busy = place_tile(25'(32'h0E200 + delay), 6'(delay), 3'd5, 2'd0);
+      missing = place_tile(25'(32'h0E300 + delay), 6'(delay), 3'd5, 2'd0);
+      ahead = place_tile(25'(32'h0E400 + delay), 6'(16 + delay), 3'd5, 2'd0);
+      fill_set(when, unused, 10'd900, busy, 10'd20);
+      push_demand(0, ahead, 2'd0);
+      push_demand(0, busy, 2'd1, 1'b0, 1'b0, 10'd20);
+      push_demand(0, busy, 2'd2, 1'b0, 1'b0, 10'd20);
+      push_demand(0, missing, 2'd3);
+      for (int i = 0; i < 3; i++)
+        push_demand(0, busy, 2'(i), 1'b0, 1'b0, 10'd20);
+      idle(delay);
+      for (int i = 0; i < 6; i++)
+        push_demand(1, busy, 2'(i), 1'b0, 1'b0, 10'd20);
+      wait_demands(when);
+    end
+    drain("queue pins");
+    ahb_read(REG_REPLAYS, replays);
+    ahb_read(REG_MISSES, misses);
+    $display("queue pins: %0d replays for %0d demand misses", replays - replays_before, misses - misses_before);
+    if (replays - replays_before != misses - misses_before)
+      fail($sformatf("queue pins: REPLAYS rose by %0d, but only the %0d demand misses had to wait",
+                     replays - replays_before, misses - misses_before));
+  endtask
+
   // Five prefetches hold their fills for the whole sweep. In each step two
   // more prefetches take the next IDs of the bank, the first is completed,
   // and three demand misses follow while the second fill is released at a
@@ -2152,6 +2200,7 @@ module tfu_tb;
   endtask
 
   task automatic test_races();
+    race_queue_pins();
     for (int waiting = 1; waiting < 5; waiting++)
       hits_both_ports(waiting, waiting);
     race_filling_marks();
