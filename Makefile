@@ -46,8 +46,8 @@ lint:
 
 # sign-off function checks of both levels, as CI runs them
 ci-function:
-	$(SIGNOFF) run signoff/tfu_bank.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci.tfu_bank.function
-	$(SIGNOFF) run signoff/tfu.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci.tfu.function
+	$(SIGNOFF) run signoff/tfu_bank.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci.tfu_bank.function
+	$(SIGNOFF) run signoff/tfu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci.tfu.function
 
 # the bank through global placement, its floorplan and scan targets, and its equivalence
 ci-flow: tfu_bank-place tfu_bank-check tfu_bank-eqcheck
