@@ -265,6 +265,14 @@ after it was accepted: the transfer edge of the demand is edge 0 and
 ``return_valid`` is sampled high at edge 9. The bound is 11. Peak throughput is
 two quads per cycle, and a panning eye-buffer workload sustains at least 1.5.
 
+Both figures hold across banks. One bank returns less than a quad per cycle,
+because its eight demand credits and the return stop's two-entry buffer
+limit it, so a back-to-back stream of hits into one bank is contention. A
+testbench probe outside the listed runs sent hits from one port into one
+bank: bursts of up to 8 kept the bound, from the ninth hit on a quad took 13
+cycles, and 24 quads took 35 cycles. The races run holds bursts of 2 to 4
+hits to the bound.
+
 Resets
 ------
 
