@@ -35,37 +35,164 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
 # M9 runs at a quarter column pitch (about 45 um) with every fourth pair
 # centred in a channel, so that each column sees the same straps and every
-# channel gets both supplies for its rails. The channel pairs are the wide
-# ones, because the data SRAMs of two partitions face each other there and
-# draw about twice the average current. An offset places a strap's centre
-# line.
+# channel gets both supplies for its rails. Every strap is 4 um wide: with
+# the quarter straps at 1.6 um the top dropped 3.5% against 2.4% (run 9),
+# because M8 and M9 have 0.4 ohm a square. An offset places a strap's left
+# edge.
 set quarter [expr {$column_pitch / 4}]
 set first_channel [lindex $channels 0]
-add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing 1.2 -pitch $column_pitch \
+set m9_width 4.0
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing 1.2 -pitch $column_pitch \
   -offset [expr {fmod($first_channel - 2.6 - $core_x, $column_pitch)}]
 foreach step {1 2 3} {
   set centre [expr {$first_channel + $step * $quarter}]
-  add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$quarter / 2 - 1.6}] -pitch $column_pitch \
-    -offset [expr {fmod($centre - $quarter / 4 - $core_x, $column_pitch)}]
+  add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$quarter / 2 - $m9_width}] -pitch $column_pitch \
+    -offset [expr {fmod($centre - $quarter / 4 - $m9_width / 2 - $core_x, $column_pitch)}]
 }
 
+# Two more pairs stand near the die's ends, where the rails ran up to 56 um
+# from a strap of their net and the east end of the spine dropped 3.6% on
+# VSS (run 10).
+set die_right [microns [[$block getDieArea] xMax]]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing 2.0 -pitch [expr {2 * $die_right}] \
+  -offset [expr {6.0 - $core_x}]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing 2.0 -pitch [expr {2 * $die_right}] \
+  -offset [expr {$die_right - 16.5 - $core_x}] -starts_with GROUND
+
 # The vias above M6 need wider cut pitches than the generator picks, or
-# the V6 and V8 spacing rules fail.
+# the V6 and V8 spacing rules fail. A stack's M6 and M7 pads take the size
+# of the crossing, and the rules allow them 0.64 um across their direction,
+# so the arrays are held to four cuts that way.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 
 # partitions, with M8 joining their M5 straps to M9
 # M8 runs over the partitions only. In the spine and channels it would lie
-# parallel to the rails and cross their via stacks to M9. The straps over
-# the facing data SRAMs stay at 1.6 um too: doubled to 3.2 um, they broke
-# M8's 2.0 um width limit and shorted the other supply's via stacks from
-# the channel rails (1,344 router markers).
+# parallel to the rails and cross their via stacks to M9. Rather than wider
+# straps over the facing data SRAMs (3.2 um broke M8's 2.0 um width limit
+# and shorted the other supply's via stacks from the channel rails, 1,344
+# router markers), every partition gets straps twice as dense, 1.7 um at
+# the 1.0 um spacing that long wide M8 needs.
 define_pdn_grid -macro -cells tfu_bank -name partition -voltage_domains CORE
-add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.114
+add_pdn_stripe -grid partition -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 0.5
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
+
+# M5 straps join the rails in the spine and channels into a mesh, so that a
+# large clock buffer draws from many rows. The generator drops an M9 strap
+# whose via stacks meet an M5 strap of the other supply, so the M5 offset is
+# the first on the site grid that keeps every pair 0.4 um clear of the M9
+# straps just built, and the grid is built again with them. Over the
+# partitions, whose LEF closes M1 to M5, the generator leaves them out.
+set m9_spans {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
+        lappend m9_spans [list [microns [$sbox xMin]] [microns [$sbox xMax]]]
+      }
+    }
+  }
+}
+set m5_pitch [expr {$quarter / 4}]
+set m5_pair 0.312
+set core_right [microns [[$block getCoreArea] xMax]]
+set m5_offset ""
+for {set step 0} {$step * 0.054 < $m5_pitch} {incr step} {
+  set offset [expr {$step * 0.054}]
+  set clear 1
+  for {set x [expr {$core_x + $offset}]} {$x + $m5_pair < $core_right} {set x [expr {$x + $m5_pitch}]} {
+    foreach span $m9_spans {
+      lassign $span left right
+      if {$x - 0.4 < $right && $x + $m5_pair + 0.4 > $left} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} break
+  }
+  if {$clear} {
+    set m5_offset $offset
+    break
+  }
+}
+if {$m5_offset eq ""} {
+  error "grid: no M5 offset clears the M9 straps at a pitch of $m5_pitch um"
+}
+puts "grid: M5 straps every [format %.3f $m5_pitch] um from offset $m5_offset"
+pdngen -ripup
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+add_pdn_connect -grid top -layers {M2 M5}
+pdngen
+set m9_count 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
+        incr m9_count
+      }
+    }
+  }
+}
+if {$m9_count != [llength $m9_spans]} {
+  error "grid: [llength $m9_spans] M9 straps without the M5 straps, $m9_count with them"
+}
+
+# The M5 straps stop 2 um short of the partitions' pin edges, where the
+# router needs M5 and M6 to reach the pins. A strap that ran up to the edge
+# left a short on M6 beside bank 0's pins. Their via stacks down to the
+# rails in that band go with them; the rails there keep their stacks to M9.
+set m5 [$tech findLayer M5]
+set band [expr {round(2.0 * $dbu)}]
+set bands {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tfu_bank"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] > [[$block getDieArea] yMax] / 2} {
+    lappend bands [list [$box xMin] [expr {[$box yMin] - $band}] [$box xMax] [$box yMin]]
+  } else {
+    lappend bands [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band}]]
+  }
+}
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set cut {}
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $m5 || [$sbox getDY] < $band} continue
+      foreach region $bands {
+        lassign $region x0 y0 x1 y1
+        if {[$sbox xMax] <= $x0 || [$sbox xMin] >= $x1 || [$sbox yMax] <= $y0 || [$sbox yMin] >= $y1} continue
+        lappend cut [list $sbox $region]
+        break
+      }
+    }
+    foreach item $cut {
+      lassign $item sbox region
+      lassign $region x0 y0 x1 y1
+      set left [$sbox xMin]
+      set right [$sbox xMax]
+      set bottom [$sbox yMin]
+      set top [$sbox yMax]
+      odb::dbSBox_destroy $sbox
+      if {$bottom < $y0} { odb::dbSBox_create $swire $m5 $left $bottom $right $y0 STRIPE }
+      if {$top > $y1} { odb::dbSBox_create $swire $m5 $left $y1 $right $top STRIPE }
+      foreach piece [$swire getWires] {
+        if {![$piece isVia] && [lsearch -exact {M3 M4 M6 M7} [[$piece getTechLayer] getName]] < 0} continue
+        set pbox [$piece getBox]
+        set px [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+        set py [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+        if {$px >= $left && $px <= $right && $py >= $y0 && $py <= $y1} {
+          odb::dbSBox_destroy $piece
+        }
+      }
+      incr trimmed
+    }
+  }
+}
+puts "grid: $trimmed M5 straps cut back from the partitions' pin edges"
 
 # no cells under the M9 straps in the spine
 # Every M9 strap has via stacks down to each rail of its net below it. In
@@ -114,22 +241,29 @@ foreach region $blocked {
   create_blockage -region [lmap value $region {microns $value}]
 }
 
-# The taps under them go, as in the keep-out. Taps stand 25 um apart, so the
-# rows' cells stay within reach of the next ones.
-set taps_removed 0
+# The taps under them move to the blockage's west edge. Taken out, they
+# left 2,105 cells up to 47.5 um from a tap (30 allowed) once the straps
+# were 4 um wide.
+set taps_moved 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} continue
   set box [$inst getBBox]
   foreach region $blocked {
     lassign $region x0 y0 x1 y1
     if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      odb::dbInst_destroy $inst
-      incr taps_removed
+      set site [[[$inst getMaster] getSite] getWidth]
+      set row_x [[[lindex [$block getRows] 0] getBBox] xMin]
+      set x [expr {$row_x + (($x0 - [$box dx] - $row_x) / $site) * $site}]
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus $status
+      incr taps_moved
       break
     }
   }
 }
-puts "grid: [llength $blocked] blockages under [llength [lsort -unique $straps]] M9 straps in the spine, $taps_removed taps taken out"
+puts "grid: [llength $blocked] blockages under [llength [lsort -unique $straps]] M9 straps in the spine, $taps_moved taps moved west of them"
 
 # monitor site
 # Signals may not run below M5 over the 15 x 15 um site, which sits in the
