@@ -161,7 +161,7 @@ write_figures 4_cts_tree [concat [clock_figures 4_cts_tree] [corner_timing 4_cts
 repair_design_freed
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 tighten_port_hold
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 load_constraints 1
 detailed_placement
 check_placement -verbose

@@ -90,8 +90,17 @@ global_route -start_incremental
 repair_design_freed
 repair_timing -setup -setup_margin $setup_margin
 tighten_port_hold
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 load_constraints 1
+detailed_placement
+global_route -end_incremental
+
+# A second setup round on the rerouted nets. Hold buffers and the cells
+# that the repair moves reroute some nets, and one net of the demand bus
+# to column 3 came back 70 ps late on an INVx1.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
