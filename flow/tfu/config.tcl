@@ -34,6 +34,12 @@ set port_hold_margin 15
 # Detailed routing goes ahead only from a global route without overflow
 # whose repaired slack misses by no more than this (ps) at either corner.
 set route_slack_limit 20
+# routed ECO
+# Nets rerouted on M2 and up after a sign-off run's DRC. Run 11: the router
+# left an M1 patch beside a V0 of _47000_ (OAI21x1) at (318.03, 108.14) um,
+# which breaks V0.M1.AUX.3.
+set eco_reroute_nets {_29688_}
+
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
