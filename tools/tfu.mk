@@ -78,7 +78,7 @@ TFU_PNR_ENV = \
 TFU_PNR_INPUTS = $(TOOLS_DIR)/tfu_layout_hook.tcl $(TFU_FLOW)/setup.tcl $(TFU_FLOW)/config.tcl $(TFU_SDC) /opt/signoff/sdc.tcl $(TFU_BANK_LEF) $(TFU_BANK_LIB) \
   $(wildcard flow/common/*.tcl)
 
-.PHONY: tfu-synth tfu-floorplan tfu-grid tfu-place tfu-cts tfu-route tfu-final tfu-views tfu-check tfu-images tfu-power-sources \
+.PHONY: tfu-synth tfu-floorplan tfu-grid tfu-place tfu-cts tfu-route tfu-eco tfu-final tfu-views tfu-check tfu-images tfu-power-sources \
   tfu-early
 
 # 1 synthesis
@@ -158,15 +158,28 @@ $(TFU)/5_route.odb: $(TFU)/5_route.inputs
 	  || { tail -30 $(TFU)/logs/5_route.log; exit 1; }
 	@grep -E '^(route|5_)' $(TFU)/logs/5_route.log
 
+# 5 routed ECO: the nets that config.tcl names rerouted
+
+tfu-eco: $(TFU)/5_eco.odb
+
+$(TFU)/5_eco.inputs: FORCE | $(TFU)/5_route.odb
+	$(call stamp_inputs,$@,$(TFU)/5_route.odb $(TFU_FLOW)/eco.tcl $(TFU_CORNER_INPUTS),$(PNR_VERSION) $(TFU_PNR_ENV) $(TFU_CORNER_ENV))
+
+$(TFU)/5_eco.odb: $(TFU)/5_eco.inputs
+	@$(TFU_PNR_ENV) $(TFU_CORNER_ENV) INPUT_DB=$(TFU)/5_route.odb CLOCK_TREE_BUILT=1 \
+	  $(call tfu_pnr_run,$(TFU_FLOW)/eco.tcl,$(TFU)/logs/5_eco.log) > /dev/null \
+	  || { tail -30 $(TFU)/logs/5_eco.log; exit 1; }
+	@grep -E '^eco' $(TFU)/logs/5_eco.log
+
 # 6 final database, DEF, netlists and parasitics
 
 tfu-final: $(TFU)/6_final.gds
 
-$(TFU)/6_final.inputs: FORCE | $(TFU)/5_route.odb
-	$(call stamp_inputs,$@,$(TFU)/5_route.odb $(TFU_FLOW)/final.tcl $(TFU_CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_VERSION) $(TFU_PNR_ENV) $(TFU_CORNER_ENV))
+$(TFU)/6_final.inputs: FORCE | $(TFU)/5_eco.odb
+	$(call stamp_inputs,$@,$(TFU)/5_eco.odb $(TFU_FLOW)/final.tcl $(TFU_CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_VERSION) $(TFU_PNR_ENV) $(TFU_CORNER_ENV))
 
 $(TFU)/6_final.odb: $(TFU)/6_final.inputs
-	@$(TFU_PNR_ENV) $(TFU_CORNER_ENV) INPUT_DB=$(TFU)/5_route.odb CLOCK_TREE_BUILT=1 \
+	@$(TFU_PNR_ENV) $(TFU_CORNER_ENV) INPUT_DB=$(TFU)/5_eco.odb CLOCK_TREE_BUILT=1 \
 	  $(call tfu_pnr_run,$(TFU_FLOW)/final.tcl,$(TFU)/logs/6_final.log) > /dev/null \
 	  || { tail -30 $(TFU)/logs/6_final.log; exit 1; }
 	@grep -E '^6_' $(TFU)/logs/6_final.log
