@@ -945,56 +945,65 @@ and keeps M8 and M9 for supply.
      - top-level grid
    * - M1, M2
      - rails in the spine and the channels
+   * - M5
+     - straps every quarter of an M9 pitch (11.4 um) in the spine and the
+       channels, joining the rails into a mesh. They stop 2 um short of the
+       partitions' pin edges, where the router needs M5 and M6 to reach the
+       pins, and their offset keeps them clear of the M9 straps, whose via
+       stacks to the rails would otherwise meet them.
    * - M8
-     - straps over the partitions only, 1.6 um at a 10.8 um pitch, joined by
-       via stacks to the partitions' M5 straps. They are doubled to 3.2 um
-       over the strips where two partitions' data SRAMs face each other. In
-       the spine and channels M8 would run along the rails and block their
-       via stacks.
+     - straps over the partitions only, 1.7 um at a 5.4 um pitch, joined by
+       via stacks to the partitions' M5 straps. In the spine and channels M8
+       would run along the rails and block their via stacks.
    * - M9
-     - straps at a quarter of the column pitch (about 45 um), with the pair in
-       each channel 4 um wide and the others 1.6 um, so every column sees the
-       same straps and every channel gets both supplies
+     - 4 um straps at a quarter of the column pitch (about 45 um), with one
+       pair in each channel, so every column sees the same straps and every
+       channel gets both supplies, and one more strap at each end of the die
 
 The SoC feeds each rail from bumps every 50 um along its M9 straps. The drop
 analysis models each bump by its 16 um pad, as five feed points 4 um apart,
-because a single point would crowd the current into the thin M9.
+because a single point would crowd the current into the thin M9. M8 and M9
+have 0.4 ohm a square in the sign-off extraction, the same as M7, so the
+mesh needs their width and density more than the layer's name suggests.
+
+The stacks of the grid's vias are held to four cuts across M6 and M7,
+because the deck allows those layers' pads 0.64 um across their direction
+(M6.W.2 and M7.W.2).
 
 The static drop of 3% of the supply is shared, because the drops of the two
 levels add. At the 0.7 V typical supply that is 21 mV in all.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 22 18 30 30
 
    * - level
      - limit
-     - estimate
+     - VDD
+     - VSS
    * - partition
      - 0.6% (4.2 mV)
-     - 0.2 to 0.5%
+     - 0.35% (run 5)
+     - 0.38% (run 5)
    * - top
      - 2.4% (16.8 mV)
-     - about 2.5% over the facing data SRAMs before widening
+     - 2.28%, at the banks (run 10)
+     - 2.16%, at the banks (run 10)
    * - both
      - 3% (21 mV)
-     -
+     - 2.63%
+     - 2.54%
 
-A quick estimate follows, until layout gives the real drop. The SRAMs are
-taken at 6 mW for each ``fakeram_256x128`` and 1 mW for each smaller one, 15
-mW a bank. With about as much again in a bank's logic and about 30 mW in the
-top's own logic and buses, the unit draws roughly 270 mW, about 0.4 A at
-0.7 V, or 1.6 W/mm2 on average. A measured case on this kit read 1.3% at the
-top with pad-sized feed points at 1.6 W/mm2 and a block's own drop of about
-0.2%. Where two partitions' data SRAMs face each other across a channel
-(2 x 6 mW over about 44 x 84 um) the density reaches about 3.1 W/mm2, which
-scales to about 2.5% at the top. The plan was to widen the M8 straps over
-those strips, but M8 straps of 3.2 um broke the layer's 2.0 um width limit
-and shorted the via stacks down to the channel rails, so the layout keeps
-them at 1.6 um, and M9 carries a wide pair in each channel instead. This rests
-on scaling one case. The bank's drop is measured (0.35% on VDD, 0.38% on VSS
-after its straps were tripled over the tag and reuse SRAMs), and the top's
-is not yet.
+The first layout of the top had 1.6 um quarter straps on M9 and M8 at a
+10.8 um pitch, and dropped 3.53% on VDD and 3.45% on VSS (run 9). Widening
+M9 and doubling M8 brought the banks to 2.28%, and then the spine's own rows
+were the worst: 3.6% on VSS at the east end, where the rails ran 56 um from a
+strap of their net, and 2.6% on VDD at the centre. The end straps and the M5
+mesh mended both. The plan had been to widen M8 over the strips where two
+partitions' data SRAMs face each other, but M8 straps of 3.2 um broke the
+layer's 2.0 um width limit and shorted the via stacks down to the channel
+rails, so the straps got denser instead. The partitions' figures rest on the
+SRAMs' typical-only views and are estimates.
 
 Clocking
 --------
