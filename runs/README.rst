@@ -101,6 +101,36 @@ the design or the flow are beside this file.
      - see record
      - 7,926
      - `008-top-first-signoff.rst`
+   * - 9
+     - tfu
+     - whole sign-off, FAIL (20 passed)
+     - +26.8
+     - 0
+     - +0.6
+     - none
+     - M6.W.2, M7.W.2
+     - 7,993
+     - `009-top-second-signoff.rst`
+   * - 10
+     - tfu
+     - routed, drop and placement checks
+     - +27.8
+     - 0
+     - +7.0
+     - none
+     - 0 router markers
+     - 8,120
+     - `010-top-grid-drop.rst`
+   * - 11
+     - tfu
+     - whole sign-off, FAIL (28 passed)
+     - +27.2
+     - 0
+     - +7.1
+     - none
+     - 1 (V0.M1.AUX.3)
+     - 8,120
+     - `011-top-third-signoff.rst`
 
 Testbench workload runs, in Verilator at 0.937 ns:
 
