@@ -114,16 +114,18 @@ testbench runs are named by their ``+test=`` argument.
        3.1 W/mm2, which scales to about 2.5% of drop at the top alone,
        against a 2% share.
      - serious
-     - The split is 0.6% partition and 2.4% top, bumps are modelled by their
-       pad footprint, and M9 carries a wide pair in each channel (M8 could not be
-       widened past its 2.0 um limit).
-       The figure rests on scaling one case.
+     - The split is 0.6% partition and 2.4% top, and bumps are modelled by
+       their pad footprint. M8 could not be widened past its 2.0 um limit, so
+       the layout has 4 um M9 straps everywhere, M8 twice as dense over the
+       partitions and an M5 mesh in the spine. Measured: 2.28% at the top and
+       0.38% in the bank at worst (runs 5 and 10).
      - sign-off's ir at both levels
    * - DR12
      - A prefetch evicts a tile whose demand still waits in the demand queue.
      - minor
      - The pin compare covers the demand queue too.
-     - pipeline model, ``hazards``
+     - pipeline model, ``hazards``, ``races`` (queue pins, held to the replay
+       count)
    * - DR13
      - A synchronous reset does not reach flops behind a closed clock gate, so
        a stale replay entry survives a core reset.
@@ -197,4 +199,5 @@ testbench runs are named by their ``+test=`` argument.
        miss refused only by demand-queue pins got no wake-up, so such a miss
        is eligible again at once.
      - pipeline model, ``hazards`` (hits on both ways from one port while the
-       other misses, bounded at 2,000 cycles)
+       other misses, bounded at 2,000 cycles), ``races`` (the same with one to
+       four demands already waiting for a fill)
