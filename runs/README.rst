@@ -131,6 +131,16 @@ the design or the flow are beside this file.
      - 1 (V0.M1.AUX.3)
      - 8,120
      - `011-top-third-signoff.rst`
+   * - 12
+     - tfu
+     - whole sign-off, OPEN (29 passed, wells on a tool row)
+     - +27.2
+     - 0
+     - +7.1
+     - none
+     - 0
+     - 8,120
+     - `012-top-signoff-open.rst`
 
 Testbench workload runs, in Verilator at 0.937 ns:
 
