@@ -140,7 +140,8 @@ the design or the flow are beside this file.
      - none
      - 0
      - 8,120
-     - `012-top-signoff-open.rst`
+     - `012-top-signoff-open.rst`,
+       `013-top-spine-congestion.rst`
 
 Testbench workload runs, in Verilator at 0.937 ns:
 
