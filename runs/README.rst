@@ -142,6 +142,16 @@ the design or the flow are beside this file.
      - 8,120
      - `012-top-signoff-open.rst`,
        `013-top-spine-congestion.rst`
+   * - 14
+     - tfu_bank
+     - SIGNOFF PASS, with the races run
+     - +50.8
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 3,902
+     - `014-bank-signoff-pass.rst`
 
 Testbench workload runs, in Verilator at 0.937 ns:
 
