@@ -228,8 +228,10 @@ proc chain_loads {net} {
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    # A chain's last flop may also drive a functional output, which is no
+    # chain end.
     foreach port [$net getBTerms] {
-      if {[$port getIoType] eq "OUTPUT"} {
+      if {[$port getIoType] eq "OUTPUT" && [string match {scan_out*} [$port getName]]} {
         lappend ports [$port getName]
       }
     }

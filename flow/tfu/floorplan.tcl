@@ -93,13 +93,14 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env
   -halo_width_x 1.08 -halo_width_y 0.54
 
 # The tap step ignores placement blockages, so the taps that it put into the
-# keep-out are taken out again. The rows beside it keep theirs within reach.
+# keep-out are split to its west and east edges.
+set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} continue
   set box [$inst getBBox]
   if {[microns [$box xMax]] > $monitor_x - $keepout && [microns [$box xMin]] < $monitor_x + $keepout &&
       [microns [$box yMax]] > $monitor_y - $keepout && [microns [$box yMin]] < $monitor_y + $keepout} {
-    odb::dbInst_destroy $inst
+    split_tap $inst [expr {round(($monitor_x - $keepout) * $dbu)}] [expr {round(($monitor_x + $keepout) * $dbu)}]
   }
 }
 

@@ -241,29 +241,26 @@ foreach region $blocked {
   create_blockage -region [lmap value $region {microns $value}]
 }
 
-# The taps under them move to the blockage's west edge. Taken out, they
+# The taps under them are split to the blockages' edges. Taken out, they
 # left 2,105 cells up to 47.5 um from a tap (30 allowed) once the straps
 # were 4 um wide.
 set taps_moved 0
+set taps_added 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} continue
+  if {[string match *_east [$inst getName]]} continue
   set box [$inst getBBox]
   foreach region $blocked {
     lassign $region x0 y0 x1 y1
     if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      set site [[[$inst getMaster] getSite] getWidth]
-      set row_x [[[lindex [$block getRows] 0] getBBox] xMin]
-      set x [expr {$row_x + (($x0 - [$box dx] - $row_x) / $site) * $site}]
-      set status [$inst getPlacementStatus]
-      $inst setPlacementStatus PLACED
-      $inst setLocation $x [$box yMin]
-      $inst setPlacementStatus $status
+      incr taps_added [split_tap $inst $x0 $x1]
       incr taps_moved
       break
     }
   }
 }
-puts "grid: [llength $blocked] blockages under [llength [lsort -unique $straps]] M9 straps in the spine, $taps_moved taps moved west of them"
+global_connect
+puts "grid: [llength $blocked] blockages under [llength [lsort -unique $straps]] M9 straps in the spine, $taps_moved taps split to their edges, $taps_added added"
 
 # monitor site
 # Signals may not run below M5 over the 15 x 15 um site, which sits in the

@@ -49,6 +49,37 @@ proc monitor_keepout {} {
   error "no monitor keep-out found"
 }
 
+# A tap that falls under a placement blockage moves to the blockage's west
+# edge, and a second tap is placed at its east edge, so that the n-wells of
+# the row pieces on both sides keep a tap. With the taps moved west alone, the
+# pieces between two blockages that no tap column crossed had none.
+proc split_tap {inst x0 x1} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set site [[$master getSite] getWidth]
+  set row_x [[[lindex [$block getRows] 0] getBBox] xMin]
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set west [expr {$row_x + (($x0 - [$box dx] - $row_x) / $site) * $site}]
+  set east [expr {$row_x + (($x1 - $row_x + $site - 1) / $site) * $site}]
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $west $y
+  $inst setPlacementStatus $status
+  foreach other [$block getInsts] {
+    if {[$other getMaster] ne $master} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] == $y && [$other_box xMax] > $east && [$other_box xMin] < $east + [$box dx]} {
+      return 0
+    }
+  }
+  set copy [odb::dbInst_create $block $master "[$inst getName]_east"]
+  $copy setOrient [$inst getOrient]
+  $copy setLocation $east $y
+  $copy setPlacementStatus $status
+  return 1
+}
+
 # The constraints count port budgets from the clock port until the tree is
 # built, and from the registers' mean clock arrival after it, which the SDC
 # finds from the wire estimates made here.
