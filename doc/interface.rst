@@ -206,11 +206,26 @@ snapshot of the counter and hands it over, a few ``fabric_clk`` cycles.
 
 The core puts a new configuration into effect as follows. Enables and
 HIT_REUSE take effect at once. A change of ``CTRL.hash`` or a write of
-``COMMAND.invalidate`` first closes the demand and predictor ports, waits until
-every accepted demand has returned its quad and every miss and prefetch has
-finished, invalidates every tag of every bank, switches the hash and reopens
-the ports. Software therefore needs no drain of its own, and STATUS.busy
-reading 0 means that no tile cached before the write can be returned.
+``COMMAND.invalidate`` goes through a drain. The core closes the demand and
+predictor ports and waits until every accepted demand has returned its quad,
+every miss and prefetch has finished, and the unit has then been quiet for 15
+cycles in a row. It then tells every bank to invalidate its tags, switches the
+hash and reopens the ports in the next cycle, while the banks are still
+invalidating (64 cycles, one set per cycle). A bank finishes its invalidation
+before it looks up any demand or prefetch that arrives after the reopening,
+because the invalidation reaches it first and goes ahead of every lookup.
+Software therefore needs no drain of its own, and STATUS.busy reading 0 means
+that no tile cached before the write can be returned.
+
+The quiet stretch starts over whenever the unit has work again. Fill beats are
+taken throughout a drain, and a beat whose ID has no outstanding miss is
+dropped as at any other time. If it reaches its bank before the stretch is
+over, the stretch starts again, so a stream of such beats keeps the ports
+closed until it stops. A beat that arrives later is dropped while the banks
+invalidate. In the aliasing run, 48 stray beats that start one to four cycles
+after the ports close keep them closed for 172 to 174 cycles. A prefetch that hits in the last
+cycles of a drain ends it in the same way as a demand, and the tiles it found
+are invalidated with the rest.
 
 The bank of a tile is ``tile[2:0]`` XOR a fold of the tag bits, chosen by
 ``CTRL.hash``:
@@ -251,6 +266,9 @@ eight misses outstanding in a bank             further misses wait for a free
 hash change or invalidate under traffic        accepted demands complete with
                                                correct data; the ports reopen
                                                when STATUS.busy falls
+invalidate during the tag sweep after a core   waits for the sweep and for the
+reset                                          ports to open, then drains and
+                                               invalidates again (see Resets)
 counter read while the core is in reset        returns 0 at once and sets
                                                STATUS.zero_read
 register write during a transfer               waits until the transfer is in
@@ -303,6 +321,18 @@ before the reset. A beat of a request made before the reset that arrives
 anyway is dropped, provided it arrives before the demand and predictor ports
 reopen (at least 64 cycles after the reset ends, while every bank sweeps its
 tags). Later, its ID may belong to a new miss whose data it would replace.
+
+Unlike a drain, the sweep after a core reset keeps the ports closed until every
+bank has finished it and the unit has been quiet for 15 cycles. A write of
+COMMAND.invalidate never restarts or shortens this sweep. A write taken while
+STATUS.core_reset reads 1 completes at once and has no further effect, because
+the sweep covers it. A write taken after STATUS.core_reset has fallen, while
+the sweep runs, waits (``ahb_hreadyout`` low) until the configuration that the
+core asked for is in effect, and is then carried out as a drain of its own.
+The demand ports therefore open twice after such a reset, briefly and then for
+good. Demands taken in the first opening complete before the second. In the
+core_reset run the write waited 31 ``fabric_clk`` cycles and the ports were
+closed for 17 cycles between the two openings.
 
 A fabric reset alone leaves traffic running. The register block returns to its
 reset values and sends them to the core, which puts them into effect as for a

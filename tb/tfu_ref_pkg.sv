@@ -173,6 +173,24 @@ package tfu_ref_pkg;
     return tiles;
   endfunction
 
+  // COMMAND.invalidate against the tag sweep after a core reset. A write taken
+  // while STATUS.core_reset reads 1 is covered by that sweep. One taken during
+  // the sweep waits for it and for the ports to open, then drains and sweeps
+  // again, so the demand ports open twice after the reset.
+  typedef enum {INVALIDATE_ABSORBED, INVALIDATE_AFTER_SWEEP, INVALIDATE_DRAIN} invalidate_outcome_t;
+
+  function automatic invalidate_outcome_t invalidate_outcome(bit core_reset, bit sweeping);
+    if (core_reset)
+      return INVALIDATE_ABSORBED;
+    if (sweeping)
+      return INVALIDATE_AFTER_SWEEP;
+    return INVALIDATE_DRAIN;
+  endfunction
+
+  function automatic int openings_after_reset(invalidate_outcome_t outcome);
+    return outcome == INVALIDATE_AFTER_SWEEP ? 2 : 1;
+  endfunction
+
   // Outstanding demands by port and tag. A demand may see any memory content
   // from the oldest generation that was live when it was accepted up to now.
   class tfu_scoreboard;

@@ -713,6 +713,28 @@ module tfu_tb;
       fail_once("unknown control", "a valid or ready output is unknown after the core reset");
   end
 
+  // Openings of demand port 0 and its longest closed stretch since the first
+  // one. With no demand at the pins its ready is the port's open state.
+  bit watch_ports = 1'b0;
+  bit port_was_open = 1'b0;
+  int port_openings = 0;
+  int closed_now = 0;
+  int longest_closed = 0;
+
+  always @(posedge core_clk)
+    if (watch_ports && core_rst_n) begin
+      if (demand_ready[0] === 1'b1) begin
+        if (!port_was_open)
+          port_openings++;
+        closed_now = 0;
+      end else if (port_openings > 0) begin
+        closed_now++;
+        if (closed_now > longest_closed)
+          longest_closed = closed_now;
+      end
+      port_was_open = demand_ready[0] === 1'b1;
+    end
+
   // stall cycles as the STALLS counter defines them
   longint stalls_since_reset = 0;
   bit stalls_exact = 1'b1;
@@ -2199,13 +2221,158 @@ module tfu_tb;
     drain("column bursts");
   endtask
 
+  // Three demands wait for a held fill in one way of the set, so the refused
+  // miss takes the fourth replay slot and only the other way can be its
+  // victim. Hits to that way's tile then come from both ports without a gap.
+  task automatic starve_fourth_slot();
+    tile_t kept;
+    tile_t held;
+    tile_t missing;
+    int waited;
+    bit [7:0] tag;
+    bit seen;
+    string when;
+
+    when = "miss refused from the fourth replay slot";
+    kept = place_tile(25'h0F710, 6'd52, 3'd0, 2'd0);
+    held = place_tile(25'h0F720, 6'd52, 3'd0, 2'd0);
+    missing = place_tile(25'h0F730, 6'd52, 3'd0, 2'd0);
+    push_demand(0, kept, 2'd0);
+    wait_demands({when, ", priming"});
+    l2_hold(held);
+    for (int i = 0; i < 3; i++)
+      push_demand(i % 2, held, 2'(i));
+    wait_request(held, requests_for(held), when, seen);
+    idle(20);
+
+    tag = 8'hD7;
+    push_demand(1, missing, 2'd2, 1'b0, 1'b0, 10'd0, int'(tag));
+    for (waited = 0; waited < 100 && !scoreboard.outstanding(1, tag); waited++)
+      @(posedge core_clk);
+    for (waited = 0; waited < 2000 && scoreboard.outstanding(1, tag); waited++) begin
+      for (int port = 0; port < 2; port++)
+        while (demand_queue[port].size() < 4)
+          push_demand(port, kept, 2'(random32()));
+      @(posedge core_clk);
+    end
+    if (scoreboard.outstanding(1, tag))
+      fail($sformatf("%s: the miss did not return within 2000 cycles of hits to its victim", when));
+    else
+      $display("%s: the miss returned after %0d cycles", when, waited);
+    demand_queue[0].delete();
+    demand_queue[1].delete();
+    l2_release(held);
+    drain(when);
+  endtask
+
   task automatic test_races();
     race_queue_pins();
     for (int waiting = 1; waiting < 5; waiting++)
       hits_both_ports(waiting, waiting);
+    starve_fourth_slot();
     race_filling_marks();
     race_column_bursts();
     check_counters("after the races");
+  endtask
+
+  // drain edges
+  int drain_rounds = 4;
+
+  task automatic wait_ports_closed(input string when);
+    int waited;
+
+    for (waited = 0; waited < 400 && demand_ready[0] === 1'b1; waited++)
+      @(posedge core_clk);
+    if (demand_ready[0] === 1'b1)
+      fail($sformatf("%s: the demand ports did not close within 400 cycles of the write", when));
+  endtask
+
+  // Records for cached tiles of bank 0 keep coming until the ports close, so
+  // the drain ends with prefetch hits passing B3 while the rest is quiet.
+  task automatic drain_behind_prefetches();
+    tile_t tiles [$];
+    bit [1:0] hash;
+    int waited;
+    string when;
+
+    for (int round = 0; round < drain_rounds; round++) begin
+      when = $sformatf("drain behind prefetch hits, round %0d", round);
+      hash = reg_ctrl[3:2];
+      tiles.delete();
+      for (int i = 0; i < 4; i++)
+        tiles.push_back(place_tile(25'(32'h0C500 + 4 * round + i), 6'(9 * i + round), 3'd0, hash));
+      foreach (tiles[i])
+        push_demand(i % 2, tiles[i], 2'(i));
+      wait_demands({when, ", priming"});
+      idle(20);
+
+      fork
+        if (round % 2 == 0) begin
+          ahb_write(REG_CTRL, 32'h3 | ((hash ^ 2'd1) << 2));
+        end else begin
+          scoreboard.generation++;
+          ahb_write(REG_COMMAND, 32'h1);
+        end
+        for (waited = 0; waited < 2000 && demand_ready[0] === 1'b1; waited++) begin
+          while (predictor_queue.size() < 2)
+            predictor_queue.push_back(tile_record(tiles[random_below(4)], 10'(random_range(40, 900))));
+          @(posedge core_clk);
+        end
+      join
+      predictor_queue.delete();
+      if (demand_ready[0] === 1'b1)
+        fail($sformatf("%s: the ports did not close within 2000 cycles", when));
+      wait_config(when);
+
+      foreach (tiles[i])
+        push_demand(1 - i % 2, tiles[i], 2'(i + 1), i == 2, i == 3);
+      wait_demands(when);
+      drain(when);
+    end
+  endtask
+
+  // Stray beats make the unit busy again part-way through the quiet stretch
+  // that ends a drain, and keep it busy for longer than that stretch. Beats
+  // that start more than about 5 cycles after the ports close reach the banks
+  // after the drain has ended, so the offset is swept below that.
+  task automatic drain_with_strays();
+    tile_t tiles [$];
+    bit [1:0] hash;
+    int waited;
+    string when;
+
+    for (int round = 0; round < drain_rounds; round++) begin
+      when = $sformatf("stray beats in a drain, %0d cycles after the ports closed", 1 + round);
+      hash = reg_ctrl[3:2];
+      tiles.delete();
+      for (int i = 0; i < 8; i++)
+        tiles.push_back(place_tile(25'(32'h0C600 + 8 * round + i), 6'(7 * i + round), 3'(i), hash));
+      foreach (tiles[i])
+        push_demand(i % 2, tiles[i], 2'(i));
+      wait_demands({when, ", priming"});
+      idle(20);
+
+      if (round % 2 == 0) begin
+        scoreboard.generation++;
+        ahb_write(REG_COMMAND, 32'h1);
+      end else begin
+        ahb_write(REG_CTRL, 32'h3 | ((hash ^ 2'd2) << 2));
+      end
+      wait_ports_closed(when);
+      idle(1 + round);
+      for (int i = 0; i < 48; i++)
+        stray_ids.push_back({3'(i), 3'(i / 8)});
+      for (waited = 0; waited < 1000 && (stray_ids.size() > 0 || l2_fill_valid); waited++)
+        @(posedge core_clk);
+      if (stray_ids.size() > 0 || l2_fill_valid)
+        fail($sformatf("%s: %0d stray beats not taken within 1000 cycles", when, stray_ids.size()));
+      wait_config(when);
+
+      foreach (tiles[i])
+        push_demand(1 - i % 2, tiles[i], 2'(i + 1));
+      wait_demands(when);
+      drain(when);
+    end
   endtask
 
   // aliasing, hash changes and invalidation
@@ -2309,6 +2476,8 @@ module tfu_tb;
     idle(300);
     traffic_on = 1'b0;
     drain("fabric reset under hash 2");
+    drain_behind_prefetches();
+    drain_with_strays();
     check_counters("after aliasing");
   endtask
 
@@ -2399,6 +2568,83 @@ module tfu_tb;
     check_counters("after back-pressure");
   endtask
 
+  // COMMAND.invalidate against the tag sweep after a core reset, written once
+  // while STATUS.core_reset reads 1 and once after it has fallen, with the
+  // ports still closed. Demand port 0 is watched with no demand at the pins.
+  task automatic invalidate_in_sweep();
+    bit [31:0] status;
+    bit [31:0] unused;
+    int waits;
+    int polls;
+    bit sweeping;
+    invalidate_outcome_t outcome;
+    string when;
+
+    for (int round = 0; round < 2; round++) begin
+      when = round == 0 ? "invalidate during the core reset" : "invalidate during the sweep after a core reset";
+      make_pool(16, 4);
+      foreach (tile_pool[i])
+        push_demand(i % 2, tile_pool[i], 2'(i));
+      wait_demands({when, ", priming"});
+      drain({when, ", priming"});
+
+      watch_ports = 1'b0;
+      port_was_open = 1'b0;
+      port_openings = 0;
+      longest_closed = 0;
+      closed_now = 0;
+      if (round == 0) begin
+        fork
+          pulse_core_reset(120);
+          begin
+            polls = 0;
+            do begin
+              ahb_read(REG_STATUS, status);
+              polls++;
+            end while (!status[0] && polls < 20);
+            watch_ports = 1'b1;
+            scoreboard.generation++;
+            ahb_transfer(1'b1, REG_COMMAND, 32'h1, unused, waits);
+            if (!status[0] || core_rst_n !== 1'b0)
+              fail($sformatf("%s: the write was not taken while the core was in reset", when));
+            outcome = invalidate_outcome(1'b1, 1'b0);
+          end
+        join
+      end else begin
+        pulse_core_reset();
+        watch_ports = 1'b1;
+        polls = 0;
+        do begin
+          ahb_read(REG_STATUS, status);
+          polls++;
+        end while (status[0] && polls < 20);
+        sweeping = port_openings == 0 && demand_ready[0] !== 1'b1;
+        if (!sweeping)
+          fail($sformatf("%s: the ports were open before the write, so the case was not exercised", when));
+        scoreboard.generation++;
+        ahb_transfer(1'b1, REG_COMMAND, 32'h1, unused, waits);
+        outcome = invalidate_outcome(1'b0, sweeping);
+      end
+      wait_ports_open(when);
+      wait_config(when);
+      idle(20);
+      watch_ports = 1'b0;
+      $display("%s: %0d wait states, ports opened %0d times, longest closed stretch %0d cycles", when, waits,
+               port_openings, longest_closed);
+
+      if (port_openings != openings_after_reset(outcome))
+        fail($sformatf("%s: the demand ports opened %0d times after the reset, expected %0d", when, port_openings,
+                       openings_after_reset(outcome)));
+      if (outcome == INVALIDATE_AFTER_SWEEP && waits == 0)
+        fail($sformatf("%s: the write took no wait states while the reset's configuration was in transfer", when));
+
+      foreach (tile_pool[i])
+        push_demand(1 - i % 2, tile_pool[i], 2'(i + 1));
+      wait_demands(when);
+      drain(when);
+    end
+  endtask
+
   // core reset alone in mid-traffic
   task automatic test_core_reset();
     int waited;
@@ -2443,6 +2689,9 @@ module tfu_tb;
     traffic_on = 1'b0;
     drain("stray beats");
     check_counters("after stray beats");
+
+    invalidate_in_sweep();
+    check_counters("after invalidations against the sweep");
   endtask
 
   // fabric reset alone, and the register block while the core is in reset
