@@ -3,41 +3,65 @@
 .DEFAULT_GOAL := all
 
 include tools/common.mk
-include $(filter-out tools/common.mk,$(sort $(wildcard tools/*.mk)))
+include $(filter-out tools/common.mk tools/eco.mk,$(sort $(wildcard tools/*.mk)))
 include model/model.mk
+include eco/kit.mk
+include tools/eco.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci ci-function ci-flow ci-early signoff handoff lint
+.PHONY: all ci ci-function ci-flow ci-early ci-eco signoff handoff lint eco-checks eco-faults
 
 all: handoff
 
-# hand-off views of both levels
+# hand-off views of both levels, for the frozen design and the ECO on the
+# updated kit
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 
-handoff: tfu_bank-views tfu-final tfu-views
-	@for level in tfu_bank tfu; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp build/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp build/$$level/abstract/$$level.lef $(HANDOFF)/$$level/$$level.lef; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cp build/$$level/abstract/$${level}_$$corner.lib $(HANDOFF)/$$level/$${level}_$$corner.lib; done; \
-	  cp constraints/$$level.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	  echo "handoff: $(HANDOFF)/$$level: $$(ls $(HANDOFF)/$$level | tr '\n' ' ')"; \
+handoff: tfu_bank-views tfu-final tfu-views eco-bank-views eco-top eco-top-views
+	@for build in frozen:build eco:$(ECO); do \
+	  kind=$${build%%:*}; root=$${build#*:}; \
+	  for level in tfu_bank tfu; do \
+	    out=$(HANDOFF)/$$kind/$$level; mkdir -p $$out; \
+	    for file in gds v spef; do cp $$root/$$level/6_final.$$file $$out/$$level.$$file; done; \
+	    cp $$root/$$level/abstract/$$level.lef $$out/$$level.lef; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      cp $$root/$$level/abstract/$${level}_$$corner.lib $$out/$${level}_$$corner.lib; done; \
+	    cp constraints/$$level.sdc constraints/$$level.shift.sdc $$out/; \
+	    echo "handoff: $$out: $$(ls $$out | tr '\n' ' ')"; \
+	  done; \
 	done
 
-# Both levels rebuilt to their hand-off views, then sign-off of each and the
-# project's own checks. Every step runs, and the target fails if any did.
+# The ECO's own checks: banned cells, frozen outlines, macros, pins and
+# abstracts, the top's floorplan targets, and scan, SLVT share, flat timing
+# and the X check on the ECO netlists with the updated kit.
+ECO_OWN := build/own/eco
+eco-checks: eco-banned-check eco-frozen-check eco-lef-check eco-top-check
+	@$(MAKE) --no-print-directory scan-shift OWN_BANK=$(ECO)/tfu_bank OWN_TOP=$(ECO)/tfu SCAN=$(ECO_OWN)/scan SCAN_TOP_STAGE=6_final
+	@$(MAKE) --no-print-directory vt-share OWN_BANK=$(ECO)/tfu_bank OWN_TOP=$(ECO)/tfu VT_TOP_STAGE=6_final
+	@$(MAKE) --no-print-directory flat-timing OWN_BANK=$(ECO)/tfu_bank OWN_TOP=$(ECO)/tfu FLAT=$(ECO_OWN)/flat \
+	  FLAT_TOP_STAGE=6_final PLATFORM_DIR=$(ECO)/platform LIBS_SS="$(ECO_LIBS_SS)" LIBS_FF="$(ECO_LIBS_FF)"
+	@$(MAKE) --no-print-directory sim-xcheck XCHECK_NETLIST="$(ECO)/tfu/6_final.v $(ECO)/tfu_bank/6_final.v"
+
+eco-faults: eco-kit-fault eco-banned-check-fault eco-frozen-check-fault eco-lef-check-fault
+
+# Both levels rebuilt to their hand-off views, frozen and ECO, then sign-off
+# of all four and the project's own checks. Every step runs, and the target
+# fails if any did.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run.
+SIGNOFF_CORES ?= 12
+SIGNOFF_RECORD ?=
 signoff: handoff
 	@failed=""; \
-	$(SIGNOFF) run signoff/tfu_bank.toml --out $(SIGNOFF_OUT)/tfu_bank || failed="$$failed tfu_bank"; \
-	$(SIGNOFF) run signoff/tfu.toml --out $(SIGNOFF_OUT)/tfu || failed="$$failed tfu"; \
-	for step in own-checks own-faults sim-xcheck tfu_bank-check; do \
+	for config in tfu_bank tfu tfu_bank_eco tfu_eco; do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$$config \
+	    || failed="$$failed $$config"; done; \
+	for step in own-checks own-faults sim-xcheck tfu_bank-check eco-checks eco-faults; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	$(MAKE) --no-print-directory tfu-check TFU_CHECK_STAGE=6_final || failed="$$failed tfu-check"; \
+	$(MAKE) --no-print-directory sim-xcheck XCHECK_NETLIST="build/tfu/6_final.v build/tfu_bank/6_final.v" \
+	  || failed="$$failed sim-xcheck-routed"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 # lint of the whole RTL
@@ -55,8 +79,11 @@ ci-flow: tfu_bank-place tfu_bank-check tfu_bank-eqcheck
 # constraints and taps of every level, the top's floorplan and its equivalence
 ci-early: tfu_bank-early tfu_bank-views tfu-early tfu-check tfu-eqcheck
 
+# the kit update's views and its checks on bad kits
+ci-eco: eco-kit eco-kit-fault
+
 # CI's steps, in order
-CI_STEPS := ci-function sim-xcheck ci-flow ci-early
+CI_STEPS := ci-function sim-xcheck ci-flow ci-early ci-eco
 
 ci: $(CI_STEPS)
 

@@ -1137,3 +1137,46 @@ Because the flops are already LVT, the SLVT ban should touch no flop. The xp33
 ban and the extra wire capacitance will cost some setup. The long spine
 buses on M4 are the most exposed, while M6 and M7 are unchanged, and the
 partitions see the full 10% on every signal layer.
+
+Late kit update
+---------------
+
+The update touched no instance of either level, because the frozen flow
+already kept every xp cell out of layout and held the flops, latches and
+clock gates to LVT. The 10% of extra wire capacitance cost the frozen bank
+about 3 ps of setup at SS and no hold, so both frozen databases would have
+met timing on the updated kit as they stood (run 18). We still ran the ECO
+on copies of them, because the views and the sign-off of each level must
+come from the updated kit. It found nothing to swap and nothing to repair
+for setup, and its work was hold. The layout's repair aims 5 ps past hold
+at FF, and the frozen bank stood at +4.5 ps there, so the bank got 577
+hold buffers and the top 731 buffers and 342 resized cells. Only the nets
+of those cells were routed again, and every other cell kept its place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - level
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - cells added
+     - router markers
+     - SLVT share
+   * - bank
+     - +42.0
+     - +7.5
+     - 577
+     - 0
+     - 1.6%
+   * - top
+     - +43.5
+     - +10.1
+     - 731
+     - 0
+     - 11.1%
+
+The slack figures are the layout tool's on its own extraction with the
+updated rules (run 18). The bank's outline goal stays open after the ECO,
+for the reason it is open in the frozen design, since the ECO keeps the
+outline.
