@@ -10,6 +10,51 @@ centre. The ports and registers are specified in "Bochnia-TFU interface", and
 the floorplan and timing budgets in "Bochnia-TFU design plan". These notes
 add what the SoC must do around the macro.
 
+Ports and budgets
+-----------------
+
+Every port is registered inside the macro. The budgets below are the share
+of the clock period that the SoC may take outside the macro, on the same
+edge, with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. The macro meets
+its side of each in both sign-off corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - ports
+     - clock
+     - outside, in and out
+     - notes
+   * - ``demand0_*``, ``demand1_*``
+     - ``core_clk``
+     - 0.375 ns
+     - west edge, at the spine's height
+   * - ``return0_*``, ``return1_*``
+     - ``core_clk``
+     - 0.375 ns
+     - west edge
+   * - ``predictor_*``
+     - ``core_clk``
+     - 0.470 ns
+     - south edge, centre
+   * - ``l2_request_*``, ``l2_fill_*``
+     - ``core_clk``
+     - 0.515 ns
+     - east edge
+   * - ``ahb_*``
+     - ``fabric_clk``
+     - 1.25 ns
+     - south edge, centre
+   * - resets, test and scan ports
+     - ``core_clk``
+     - 0.375 ns, the tightest core budget
+     - south edge, centre
+   * - every port in scan shift
+     - 10 ns shift clock
+     - 2.0 ns
+     -
+
 Clocks
 ------
 
@@ -115,8 +160,10 @@ Process monitor keep-out
 ------------------------
 
 The SoC's ring-oscillator process monitor goes in a keep-out on the spine's
-centre line, 150 um east of the macro's centre (at about x = 511 um, y = 118
-um from its lower-left corner). The macro's LEF gives the final position.
+centre line, 150 um east of the macro's centre. In the routed top the site
+is the square from (503.33, 110.63) to (518.33, 125.63) um, measured from the
+macro's lower-left corner. The LEF obstructs every layer over the whole
+macro, so the site's position is given only here.
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +187,26 @@ top is routed.
 Power
 -----
 
-The macro has two rails, VDD and VSS, on M8 and M9 straps. The SoC feeds each
-rail from bumps every 50 um along the M9 straps. The macro's static drop
-analysis models each bump by its pad footprint, and the macro keeps its own
-drop within 3% of the supply (0.6% in a partition, 2.4% at the top). The drop
-above the bumps is the SoC's. The macro draws roughly 270 mW at
-``core_clk`` (an estimate, until sign-off's power figure from the workload
-run replaces it).
+The macro has two rails, VDD and VSS. Its LEF gives them as 17 vertical M9
+straps each, 4 um wide, across the whole height, with M8 straps below them.
+The SoC feeds each rail from bumps every 50 um along those straps, 85 bumps
+a rail. The macro's static drop analysis models each bump as its 16 um pad,
+five feed points 4 um apart on the strap under it. With those feed points
+the macro keeps its own drop within 3% of the supply (0.6% in a partition,
+2.4% at the top), and the drop above the bumps is the SoC's. If the bumps
+end up elsewhere, the drop must be computed again from the new feed points
+(``flow/tfu/power_sources.tcl`` writes them from the grid). Sign-off's
+workload run puts the macro at 298.6 mW at ``core_clk`` (run 17), 278 mW
+of it in the bank copies.
+
+Routing layers
+--------------
+
+Inside the macro, signals use M1 to M5 in the partitions and M1 to M7 in
+the spine, and M8 and M9 carry the supply over the whole area. No layer is
+left free over the macro, so SoC wires go around it. Over the monitor
+keep-out, M1 to M4 are blocked for the macro's signals and left to the
+monitor.
 
 Scan
 ----
@@ -180,8 +240,9 @@ every port 2 ns of the 10 ns.
 Hand-off views
 --------------
 
-The Makefile's hand-off target builds every view from a clean checkout. None
-of them is committed.
+``make`` builds every view from a clean checkout, for the frozen design and
+for the ECO alike, under ``build/handoff/frozen/`` and ``build/handoff/eco/``,
+a folder for each level. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -190,19 +251,36 @@ of them is committed.
    * - view
      - contents
    * - GDS
-     - the whole macro, partitions merged
+     - ``tfu_bank.gds`` and the whole macro ``tfu.gds``, partitions merged
    * - LEF
-     - abstract of ``tfu``, with pins, the supply straps and the keep-out's
-       blockages
+     - abstracts of ``tfu_bank`` and ``tfu``, with pins, the supply straps
+       and obstructions over the whole area
    * - Liberty
-     - timing view of ``tfu`` for each sign-off corner
+     - timing views of both levels at SS, TT and FF, each written with its
+       own corner alone
    * - netlists
      - routed Verilog of ``tfu`` and of ``tfu_bank``
    * - SPEF
-     - extracted parasitics of both levels for each corner
+     - extracted parasitics of both levels, one set of rules for every corner
    * - SDC
-     - constraints of ``tfu`` in ``func`` and ``shift`` modes
+     - constraints of both levels in ``func`` and ``shift`` modes
 
-The macro is signed off only when sign-off passes at both levels. Until then
-the README lists what is still open, and views handed over before that are
-for floorplanning only.
+Kits and databases
+------------------
+
+The frozen databases were signed off on the ASAP7 PDK as installed. The ECO
+databases were signed off on the late kit update, whose views
+``eco/kit_update.py`` writes from the installed kit: SLVT flip-flops, latches
+and clock gates and every cell of xp33 drive or less are ``dont_use``, and the
+M1 to M5 wire capacitance is 1.1 times the kit's in the placement RC and the
+extraction rules. The ECO keeps the frozen outline, pins and macro places, and
+its LEF is checked to be the frozen one, so a floorplan made with the frozen
+LEF stands. Integration should take the ECO views.
+
+What is open
+------------
+
+The README's first paragraph and its list of open items give the sign-off
+state of each level. Each level's outline goal and the top's ``levels`` item,
+which follows the bank, are open. Every other check of both levels passes on
+the frozen and the ECO databases, as the README's figures show.

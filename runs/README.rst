@@ -152,6 +152,56 @@ the design or the flow are beside this file.
      - 0
      - 3,902
      - `014-bank-signoff-pass.rst`
+   * - 15
+     - both
+     - extra DRC draws (``--only drc --seed N``)
+     - --
+     - --
+     - --
+     - --
+     - 0 on every draw
+     - --
+     - `015-drc-draws.rst`
+   * - 16
+     - tfu
+     - whole sign-off, FAIL on wells (233 untied n-wells)
+     - +27.2
+     - 0
+     - +7.1
+     - none
+     - 0
+     - 8,120
+     - `016-top-wells.rst`
+   * - 17
+     - tfu
+     - whole sign-off, OPEN (29 passed, levels open)
+     - +39.0
+     - 0
+     - +7.1
+     - none
+     - 0
+     - 8,183
+     - `017-top-signoff-open.rst`
+   * - 18
+     - both, ECO
+     - kit-update ECO, routed (layout tool's figures)
+     - bank +42.0, top +43.5
+     - 0
+     - bank +7.5, top +10.1
+     - none
+     - 0 markers
+     - 3,944; 8,246
+     - `018-eco-kit-update.rst`
+   * - 19
+     - all four
+     - make signoff, release 1.0: all OPEN (outline goal, levels)
+     - bank +50.8, top +39.0; ECO +47.7, +36.4
+     - 0
+     - +4.5, +7.1; ECO +7.3, +10.0
+     - none
+     - 0
+     - 3,902; 8,183; ECO 3,944; 8,246
+     - `019-release-signoff.rst`
 
 Testbench workload runs, in Verilator at 0.937 ns:
 
