@@ -13,6 +13,7 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 # global route
 # Without -allow_congestion the router stops on overflow, so a route that
 # gets past this line has none.
+file delete $reports/5_global_route_congestion.rpt
 global_route -congestion_report_file $reports/5_global_route_congestion.rpt
 estimate_parasitics -global_routing
 
@@ -77,9 +78,17 @@ for {set row 0} {$row < [llength $grid_y]} {incr row} {
   puts $file $line
 }
 close $file
-set file [open $reports/5_global_route_congestion.rpt]
-set crowded [regexp -all -line {^violation type} [read $file]]
-close $file
+# The router writes its congestion report only when some edge is crowded.
+if {[file exists $reports/5_global_route_congestion.rpt]} {
+  set file [open $reports/5_global_route_congestion.rpt]
+  set crowded [regexp -all -line {^violation type} [read $file]]
+  close $file
+} elseif {$full == 0} {
+  puts "global route: no congestion report written, and no gcell over capacity"
+  set crowded 0
+} else {
+  error "no congestion report, but $full gcells over capacity"
+}
 write_figures 5_global_route [concat [corner_timing 5_global_route] overflow 0 \
   gcells_over_capacity $full fullest_gcell [format %.2f $worst] crowded_gcell_edges $crowded \
   wire_length_um [wire_length $reports/5_global_route_wire_length.txt global_route]]

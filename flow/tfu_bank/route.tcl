@@ -12,6 +12,7 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 # global route
 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+file delete $reports/5_global_route_congestion.rpt
 global_route -congestion_report_file $reports/5_global_route_congestion.rpt
 estimate_parasitics -global_routing
 set file [open $reports/5_global_route_congestion.rpt]
