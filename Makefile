@@ -49,10 +49,11 @@ eco-faults: eco-kit-fault eco-banned-check-fault eco-frozen-check-fault eco-lef-
 # Both levels rebuilt to their hand-off views, frozen and ECO, then sign-off
 # of all four and the project's own checks. Every step runs, and the target
 # fails if any did.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run. The top's
+# bump feed points are rebuilt for its [[rebuilt]] comparison.
 SIGNOFF_CORES ?= 12
 SIGNOFF_RECORD ?=
-signoff: handoff
+signoff: handoff tfu-power-sources
 	@failed=""; \
 	for config in tfu_bank tfu tfu_bank_eco tfu_eco; do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$$config \
