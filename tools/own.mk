@@ -150,9 +150,10 @@ flat-timing-fault:
 
 # hit latency
 
-LATENCY_LOGS ?= $(wildcard build/sim/verilator/runs/*latency*.log)
+# from the Verilator runs, which this target runs first
+LATENCY_LOGS ?= build/sim/verilator/runs/*latency*.log
 
-latency-check:
+latency-check: sim-verilator
 	@python3 scripts/latency_check.py --limit 11 $(LATENCY_LOGS)
 
 latency-check-fault:
