@@ -65,6 +65,42 @@ signoff: handoff tfu-power-sources
 	  || failed="$$failed sim-xcheck-routed"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
+# DRC draws. Sign-off checks a sample of the die's 10 um squares; these
+# run its DRC again with further seeds, each into a folder of its own, and
+# count the squares that all draws of a configuration have checked, the
+# whole run's included. The seeds were chosen as those that add the most
+# unchecked squares (runs 15 and 20).
+DRC_SEEDS_tfu_bank := 1 2 3 4 182 45 76 52 41 142 71 165
+DRC_SEEDS_tfu := 1 2 35 273 99 116
+DRC_SEEDS_tfu_bank_eco := $(DRC_SEEDS_tfu_bank)
+DRC_SEEDS_tfu_eco := $(DRC_SEEDS_tfu)
+DRC_CORES ?= 4
+DRC_LEFS := $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) build/tfu_bank/abstract/tfu_bank.lef
+drc_windows = python3 scripts/drc_windows.py --name $(1) --def $(SIGNOFF_OUT)/$(1)/layout/final.def \
+  $(addprefix --lef ,$(DRC_LEFS)) $(2)
+
+.PHONY: drc-draws-% drc-windows-% drc-windows-fault
+drc-draws-%:
+	@failed=""; for seed in $(DRC_SEEDS_$*); do \
+	  $(SIGNOFF) run signoff/$*.toml --only drc --seed $$seed -j $(DRC_CORES) --out $(SIGNOFF_OUT)/drc.$*.s$$seed \
+	    | grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|note: the deck' || failed="$$failed $$seed"; done; \
+	if [ -n "$$failed" ]; then echo "$@: failed seeds:$$failed"; exit 1; fi
+
+drc-windows-%:
+	@$(call drc_windows,$*,$(SIGNOFF_OUT)/$* $(foreach seed,$(DRC_SEEDS_$*),$(SIGNOFF_OUT)/drc.$*.s$(seed)))
+
+# the bank's whole-run draw with one cut doubled, which must fail
+DRC_FAULT := build/faults/drc-windows
+drc-windows-fault:
+	@rm -rf $(DRC_FAULT); mkdir -p $(DRC_FAULT)/drc
+	@cp $(SIGNOFF_OUT)/tfu_bank/report.json $(DRC_FAULT)/
+	@cp $(SIGNOFF_OUT)/tfu_bank/drc/window*.gds $(DRC_FAULT)/drc/
+	@cp $(DRC_FAULT)/drc/window0.gds $(DRC_FAULT)/drc/window1.gds
+	@if $(call drc_windows,tfu_bank,$(DRC_FAULT)) > $(DRC_FAULT)/drc_windows.log 2>&1; then \
+	  echo "$@: the doubled cut passed"; exit 1; fi; \
+	if grep -q 'a second cut on square' $(DRC_FAULT)/drc_windows.log; then \
+	  echo "$@: the doubled cut was found"; else cat $(DRC_FAULT)/drc_windows.log; exit 1; fi
+
 # lint of the whole RTL
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module tfu $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/models/*.v

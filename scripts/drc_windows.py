@@ -1,0 +1,193 @@
+"""Squares of the die that DRC runs have checked.
+
+Sign-off checks an ASAP7 die on a sample of 10 um squares and keeps each
+checked cut as drc/windowN.gds in its run folder, but names no square. This
+places every cut on its square by the gate shapes that it holds, all of
+which lie within the square and a 0.6 um halo but for the tap cell that
+each cut gets; a cut without other gate shapes is placed by all its shapes.
+It prints the squares that each run adds, the total, and a map:
+'#' checked, 'o' unchecked over a macro or partition, '.' unchecked elsewhere.
+
+    python3 scripts/drc_windows.py --def L.def --lef M.lef ... RUN_DIR ...
+
+Fails on a run without cuts, on a cut count that differs from the run's
+report, on a cut that fits no square, and on two cuts of a run on one square.
+"""
+
+import argparse
+import glob
+import json
+import math
+import os
+import re
+import sys
+
+import klayout.db as db
+
+SQUARE_UM = 10.0
+HALO_UM = 0.6
+GATE = (7, 0)
+BOUNDARY = (235, 0)
+TAP_SHAPES = 2
+
+
+def die_and_macros(def_path, lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    text = open(def_path).read()
+    unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / unit for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    boxes = []
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for name, master, x, y, orient in re.findall(
+            r"- (\S+) (\S+)[^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", components):
+        if master not in sizes:
+            continue
+        w, h = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        x0, y0 = float(x) / unit, float(y) / unit
+        boxes.append((x0, y0, x0 + w, y0 + h))
+    if not boxes:
+        sys.exit(f"drc-windows: no macro of the LEF files placed in {def_path}")
+    return die, boxes
+
+
+def shape_boxes(gds, layer):
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    boxes = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        key = (info.layer, info.datatype)
+        if key == BOUNDARY or (layer and key != layer):
+            continue
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            box = shapes.shape().bbox().transformed(shapes.trans())
+            boxes.append((box.left * layout.dbu, box.bottom * layout.dbu,
+                          box.right * layout.dbu, box.top * layout.dbu))
+            shapes.next()
+    return boxes
+
+
+def outside(boxes, grid, square):
+    """How many shapes miss a square and its halo."""
+    x0, y0, sx, sy, nx, ny = grid
+    column, row = square
+    left, bottom = x0 + column * sx - HALO_UM, y0 + row * sy - HALO_UM
+    right, top = left + sx + 2 * HALO_UM, bottom + sy + 2 * HALO_UM
+    return sum(1 for x0_, y0_, x1_, y1_ in boxes
+               if x1_ < left or x0_ > right or y1_ < bottom or y0_ > top)
+
+
+def place(boxes, grid):
+    """The square, among those that hold shape centers and their neighbours,
+    that leaves the fewest shapes outside its halo, and of those the one
+    that holds the most centers. A cut holds whole cells, so a sparse square
+    can hold fewer centers than the cells along its edges."""
+    x0, y0, sx, sy, nx, ny = grid
+    votes = {}
+    for left, bottom, right, top in boxes:
+        x, y = (left + right) / 2, (bottom + top) / 2
+        column = min(max(int((x - x0) // sx), 0), nx - 1)
+        row = min(max(int((y - y0) // sy), 0), ny - 1)
+        votes[(column, row)] = votes.get((column, row), 0) + 1
+    candidates = {(c + dc, r + dr) for c, r in votes for dc in (-1, 0, 1) for dr in (-1, 0, 1)
+                  if 0 <= c + dc < nx and 0 <= r + dr < ny}
+    scored = sorted((outside(boxes, grid, square), -votes.get(square, 0), square) for square in candidates)
+    best, _, square = scored[0]
+    tied = len(scored) > 1 and scored[1][:2] == scored[0][:2]
+    return square, best, tied
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--name", default="")
+    parser.add_argument("runs", nargs="+")
+    args = parser.parse_args()
+
+    die, macros = die_and_macros(args.def_path, args.lef)
+    nx = math.ceil((die[2] - die[0]) / SQUARE_UM)
+    ny = math.ceil((die[3] - die[1]) / SQUARE_UM)
+    grid = (die[0], die[1], (die[2] - die[0]) / nx, (die[3] - die[1]) / ny, nx, ny)
+    name = args.name or os.path.splitext(os.path.basename(args.def_path))[0]
+
+    checked = set()
+    failed = False
+    for run in args.runs:
+        cuts = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        report = json.load(open(os.path.join(run, "report.json")))
+        note = " ".join(report["checks"]["drc"].get("notes", []))
+        drawn = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
+        if not cuts or not drawn:
+            print(f"drc-windows: FAIL, {run}: no cuts or no window count in its report")
+            failed = True
+            continue
+        if int(drawn.group(2)) != nx * ny or int(drawn.group(1)) != len(cuts):
+            print(f"drc-windows: FAIL, {run}: {len(cuts)} cuts of {nx * ny} squares, "
+                  f"the report says {drawn.group(1)} of {drawn.group(2)}")
+            failed = True
+            continue
+        squares = set()
+        worst = 0
+        by_all = 0
+        for cut in cuts:
+            boxes = shape_boxes(cut, GATE)
+            if len(boxes) <= TAP_SHAPES:
+                boxes = shape_boxes(cut, None)
+                by_all += 1
+                square, missed, tied = place(boxes, grid)
+                share = missed / max(len(boxes), 1)
+                if share > 0.5:
+                    print(f"drc-windows: FAIL, {cut}: most shapes lie outside every square")
+                    failed = True
+            else:
+                square, missed, tied = place(boxes, grid)
+                worst = max(worst, missed)
+                if missed > TAP_SHAPES:
+                    print(f"drc-windows: FAIL, {cut}: {missed} gate shapes outside square {square}")
+                    failed = True
+            if tied:
+                print(f"drc-windows: FAIL, {cut}: two squares fit it equally well")
+                failed = True
+            if square in squares:
+                print(f"drc-windows: FAIL, {cut}: a second cut on square {square}")
+                failed = True
+            squares.add(square)
+        new = len(squares - checked)
+        checked |= squares
+        print(f"{name}: {run}: {len(cuts)} cuts, {new} new squares, {len(checked)} of {nx * ny} checked; "
+              f"at most {worst} gate shapes outside a square, {by_all} cuts placed by all shapes")
+
+    def over_macro(column, row):
+        cx = grid[0] + (column + 0.5) * grid[2]
+        cy = grid[1] + (row + 0.5) * grid[3]
+        return any(x0 <= cx <= x1 and y0 <= cy <= y1 for x0, y0, x1, y1 in macros)
+
+    unchecked = [(c, r) for c in range(nx) for r in range(ny) if (c, r) not in checked]
+    under = sum(1 for c, r in unchecked if over_macro(c, r))
+    print(f"{name}: {len(checked)} of {nx * ny} squares checked ({100 * len(checked) / (nx * ny):.0f}%), "
+          f"{len(unchecked)} unchecked, {under} of them over a macro or partition")
+    for row in reversed(range(ny)):
+        print("".join("#" if (c, row) in checked else "o" if over_macro(c, row) else "."
+                      for c in range(nx)))
+    if failed:
+        print("drc-windows: FAIL")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
