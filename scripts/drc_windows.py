@@ -4,7 +4,8 @@ Sign-off checks an ASAP7 die on a sample of 10 um squares and keeps each
 checked cut as drc/windowN.gds in its run folder, but names no square. This
 places every cut on its square by the gate shapes that it holds, all of
 which lie within the square and a 0.6 um halo but for the tap cell that
-each cut gets; a cut without other gate shapes is placed by all its shapes.
+each cut gets. A cut without other gate shapes (over a macro, say) is
+placed by its other shapes, and listed.
 It prints the squares that each run adds, the total, and a map:
 '#' checked, 'o' unchecked over a macro or partition, '.' unchecked elsewhere.
 
@@ -23,12 +24,14 @@ import re
 import sys
 
 import klayout.db as db
+import numpy
 
 SQUARE_UM = 10.0
 HALO_UM = 0.6
 GATE = (7, 0)
 BOUNDARY = (235, 0)
 TAP_SHAPES = 2
+MISSED_SHARE = 0.01
 
 
 def die_and_macros(def_path, lef_paths):
@@ -61,23 +64,27 @@ def die_and_macros(def_path, lef_paths):
     return die, boxes
 
 
-def shape_boxes(gds, layer):
+def shape_boxes(gds):
+    """Boxes of the cut's gate shapes and of all its shapes, in um."""
     layout = db.Layout()
     layout.read(gds)
     top = layout.top_cell()
-    boxes = []
+    gates, shapes = [], []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         key = (info.layer, info.datatype)
-        if key == BOUNDARY or (layer and key != layer):
+        if key == BOUNDARY:
             continue
-        shapes = top.begin_shapes_rec(index)
-        while not shapes.at_end():
-            box = shapes.shape().bbox().transformed(shapes.trans())
-            boxes.append((box.left * layout.dbu, box.bottom * layout.dbu,
-                          box.right * layout.dbu, box.top * layout.dbu))
-            shapes.next()
-    return boxes
+        found = shapes if key != GATE else gates
+        it = top.begin_shapes_rec(index)
+        while not it.at_end():
+            box = it.shape().bbox().transformed(it.trans())
+            found.append((box.left, box.bottom, box.right, box.top))
+            it.next()
+    shapes.extend(gates)
+    unit = layout.dbu
+    return (numpy.array(gates, dtype=float).reshape(-1, 4) * unit,
+            numpy.array(shapes, dtype=float).reshape(-1, 4) * unit)
 
 
 def outside(boxes, grid, square):
@@ -86,25 +93,35 @@ def outside(boxes, grid, square):
     column, row = square
     left, bottom = x0 + column * sx - HALO_UM, y0 + row * sy - HALO_UM
     right, top = left + sx + 2 * HALO_UM, bottom + sy + 2 * HALO_UM
-    return sum(1 for x0_, y0_, x1_, y1_ in boxes
-               if x1_ < left or x0_ > right or y1_ < bottom or y0_ > top)
+    return int(numpy.count_nonzero((boxes[:, 2] < left) | (boxes[:, 0] > right) |
+                                   (boxes[:, 3] < bottom) | (boxes[:, 1] > top)))
 
 
-def place(boxes, grid):
-    """The square, among those that hold shape centers and their neighbours,
-    that leaves the fewest shapes outside its halo, and of those the one
-    that holds the most centers. A cut holds whole cells, so a sparse square
-    can hold fewer centers than the cells along its edges."""
+def votes_of(boxes, grid):
     x0, y0, sx, sy, nx, ny = grid
+    columns = numpy.clip(((boxes[:, 0] + boxes[:, 2]) / 2 - x0) // sx, 0, nx - 1).astype(int)
+    rows = numpy.clip(((boxes[:, 1] + boxes[:, 3]) / 2 - y0) // sy, 0, ny - 1).astype(int)
     votes = {}
-    for left, bottom, right, top in boxes:
-        x, y = (left + right) / 2, (bottom + top) / 2
-        column = min(max(int((x - x0) // sx), 0), nx - 1)
-        row = min(max(int((y - y0) // sy), 0), ny - 1)
+    for column, row in zip(columns.tolist(), rows.tolist()):
         votes[(column, row)] = votes.get((column, row), 0) + 1
-    candidates = {(c + dc, r + dr) for c, r in votes for dc in (-1, 0, 1) for dr in (-1, 0, 1)
+    return votes
+
+
+def place(gates, shapes, grid):
+    """The cut's square. A cut holds every shape that touches its square and
+    halo, whole, so the square is the one that leaves the fewest of all the
+    cut's shapes outside its halo; ties go to the square that holds the most
+    gate centers. Candidates are the squares that hold the most centers and
+    their neighbours: a square mostly over a macro, or sparse, can hold fewer
+    centers than the cells along its edges."""
+    nx, ny = grid[4], grid[5]
+    gate_votes = votes_of(gates, grid)
+    votes = gate_votes if len(gates) > TAP_SHAPES else votes_of(shapes, grid)
+    top = sorted(votes, key=votes.get, reverse=True)[:3]
+    candidates = {(c + dc, r + dr) for c, r in top for dc in (-1, 0, 1) for dr in (-1, 0, 1)
                   if 0 <= c + dc < nx and 0 <= r + dr < ny}
-    scored = sorted((outside(boxes, grid, square), -votes.get(square, 0), square) for square in candidates)
+    scored = sorted((outside(shapes, grid, square), -gate_votes.get(square, 0), square)
+                    for square in candidates)
     best, _, square = scored[0]
     tied = len(scored) > 1 and scored[1][:2] == scored[0][:2]
     return square, best, tied
@@ -142,23 +159,22 @@ def main():
             continue
         squares = set()
         worst = 0
-        by_all = 0
+        worst_all = 0
+        few_gates = 0
         for cut in cuts:
-            boxes = shape_boxes(cut, GATE)
-            if len(boxes) <= TAP_SHAPES:
-                boxes = shape_boxes(cut, None)
-                by_all += 1
-                square, missed, tied = place(boxes, grid)
-                share = missed / max(len(boxes), 1)
-                if share > 0.5:
-                    print(f"drc-windows: FAIL, {cut}: most shapes lie outside every square")
-                    failed = True
-            else:
-                square, missed, tied = place(boxes, grid)
-                worst = max(worst, missed)
-                if missed > TAP_SHAPES:
-                    print(f"drc-windows: FAIL, {cut}: {missed} gate shapes outside square {square}")
-                    failed = True
+            gates, shapes = shape_boxes(cut)
+            square, missed, tied = place(gates, shapes, grid)
+            gates_out = outside(gates, grid, square)
+            worst = max(worst, gates_out)
+            worst_all = max(worst_all, missed)
+            few_gates += len(gates) <= TAP_SHAPES
+            if len(gates) <= TAP_SHAPES:
+                print(f"{name}: {cut}: no gate but the tap's, placed on square {square} by its other "
+                      f"shapes, {len(shapes) - missed} of {len(shapes)} inside its halo")
+            elif gates_out > TAP_SHAPES or missed > MISSED_SHARE * len(shapes):
+                print(f"drc-windows: FAIL, {cut}: {gates_out} gate shapes and {missed} shapes "
+                      f"outside square {square}")
+                failed = True
             if tied:
                 print(f"drc-windows: FAIL, {cut}: two squares fit it equally well")
                 failed = True
@@ -169,7 +185,8 @@ def main():
         new = len(squares - checked)
         checked |= squares
         print(f"{name}: {run}: {len(cuts)} cuts, {new} new squares, {len(checked)} of {nx * ny} checked; "
-              f"at most {worst} gate shapes outside a square, {by_all} cuts placed by all shapes")
+              f"at most {worst} gate shapes and {worst_all} shapes outside a square's halo, "
+              f"{few_gates} cuts with no gate but the tap's")
 
     def over_macro(column, row):
         cx = grid[0] + (column + 0.5) * grid[2]
