@@ -202,6 +202,38 @@ the design or the flow are beside this file.
      - 0
      - 3,902; 8,183; ECO 3,944; 8,246
      - `019-release-signoff.rst`
+   * - 20
+     - all four
+     - make signoff on a new build folder: failed on the latency check's
+       missing log; sign-off verdicts as run 19
+     - as run 19
+     - 0
+     - as run 19
+     - none
+     - 0
+     - as run 19
+     - `020-release-signoff-latency.rst`
+   * - 21
+     - all four
+     - make signoff, release 1.0: every step passed, all OPEN (outline goal,
+       levels)
+     - bank +50.8, top +39.0; ECO +47.7, +36.4
+     - 0
+     - +4.5, +7.1; ECO +7.3, +10.0
+     - none
+     - 0
+     - 3,902; 8,183; ECO 3,944; 8,246
+     - `021-release-signoff.rst`
+   * - 22
+     - both
+     - further DRC draws of the frozen layouts, squares named by script
+     - --
+     - --
+     - --
+     - --
+     - 0 judged
+     - --
+     - `022-drc-squares.rst`
 
 Testbench workload runs, in Verilator at 0.937 ns:
 
