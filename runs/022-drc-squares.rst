@@ -18,7 +18,8 @@ script fails on it as it must.
 The draws are ``make drc-draws-LEVEL`` (``signoff run --only drc --seed N``,
 each into ``build/signoff/drc.LEVEL.sN``), and the counts
 ``make drc-windows-LEVEL``, which also reads the whole run's default draw
-(seed 0, run 21). All ran on the layouts of run 21, which give the same
+(seed 0, run 21); the top's count ran with ``DRC_SEEDS_tfu="1 2 273 35"``,
+the seeds that finished. All ran on the layouts of run 21, which give the same
 stock marker counts on every seed as run 15 did (bank seed 1: 18,469; top
 seed 0: 143,495), and every draw passed with no judged marker.
 
@@ -36,16 +37,17 @@ seed 0: 143,495), and every draw passed with no judged marker.
      - 40
      - 17
    * - tfu
-     - 4 (seeds 0, 1, 2, 273)
-     - 726 of 1,752 (41%)
-     - 1,026
-     - 931
+     - 5 (seeds 0, 1, 2, 273, 35)
+     - 819 of 1,752 (47%)
+     - 933
+     - 859
 
 The bank's figures and its map equal those of run 15. At the top the
-first draws add the same squares as in run 15 (351, then 162 and 113); the
-seeds 99 and 116 of run 15 were started but stopped unfinished for lack of
-time, so this count covers fewer squares than run 15's 968. Of the cuts,
-45 (5 in the bank, 40 at the top) hold no gate shape but their tap's (over an SRAM in the bank;
+first draws add the same squares as in run 15 (351, then 162 and 113), and
+the five seeds together reach run 15's 819. Its seeds 99 and 116 were
+started again but stopped unfinished for lack of time, so this count stays
+below run 15's 968 (55%), which rests on the script that was not kept. Of the cuts,
+58 (5 in the bank, 53 at the top) hold no gate shape but their tap's (over an SRAM in the bank;
 in the top's channels and margin), and the script lists each of them with
 the square it chose by its other shapes; for those the square rests on wire
 and via shapes alone. The maps are in ``excerpts/022-drc-squares.txt``
