@@ -1,8 +1,8 @@
 // Core side of the configuration transfer.
 // Enables and the hit reuse distance are applied as soon as a transfer is
 // taken. A new hash or an invalidation first closes the ports and waits for
-// the unit to drain, then invalidates the banks, waits for their sweep, and
-// only then switches the hash and reopens. After a core reset the ports stay
+// the unit to drain, then invalidates the banks, and switches the hash and
+// reopens in the first cycle of their sweep. After a core reset the ports stay
 // closed until a full configuration has arrived and the banks are idle.
 module tfu_config
   import tfu_pkg::*;
