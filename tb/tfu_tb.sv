@@ -3071,6 +3071,189 @@ module tfu_tb;
     check_counters("after random traffic");
   endtask
 
+  // Ports reopening in the first cycle of the banks' sweep. From the close
+  // until reopen_window cycles after the first open cycle, each demand port
+  // and the predictor must hold a request for a case tile whenever it is
+  // ready, so that each takes one in every cycle it accepts.
+  int reopen_rounds = 4;
+  int reopen_window = 80;
+  int reopen_requests = 96;
+  bit reopen_watch = 1'b0;
+  int reopen_open_cycles = 0;
+  bit reopen_tiles [tile_t];
+  longint reopen_first_cycle [2];
+  tile_t reopen_first_tile [2];
+  int reopen_predictor_taken = 0;
+
+  always @(posedge core_clk)
+    if (reopen_watch && core_rst_n) begin
+      if (reopen_open_cycles > 0 || demand_ready !== 2'b00 || predictor_ready === 1'b1)
+        reopen_open_cycles++;
+      for (int port = 0; port < 2; port++)
+        if (demand_ready[port] === 1'b1) begin
+          if (!demand_valid[port] || !reopen_tiles.exists(demand_data[port][41:8]))
+            fail_once($sformatf("reopen idle %0d", port),
+                      $sformatf("demand%0d was ready after the reopening with no case demand offered", port));
+          else if (reopen_first_cycle[port] < 0) begin
+            reopen_first_cycle[port] = core_cycle;
+            reopen_first_tile[port] = demand_data[port][41:8];
+          end
+        end
+      if (predictor_ready === 1'b1) begin
+        if (!predictor_valid)
+          fail_once("reopen idle predictor", "the predictor was ready after the reopening with no record offered");
+        else
+          reopen_predictor_taken++;
+      end
+      if (reopen_open_cycles >= reopen_window)
+        reopen_watch = 1'b0;
+    end
+
+  // One drain, by a hash change or by COMMAND.invalidate alone, with L2's
+  // copy of every case tile changed from the write on. Sixteen tiles are
+  // cached first, two in each bank under the old hash and one in each bank
+  // under the new, in distinct sets. The first demand on each port after the
+  // reopening goes to the north and south bank of one column. Every case
+  // tile must then miss exactly once and every return carry the new texels.
+  task automatic reopen_round(input bit hash_change, input int column, inout bit [7:0] first_banks);
+    tile_t tiles [$];
+    tile_t order [$];
+    bit [1:0] old_hash;
+    bit [1:0] new_hash;
+    int requests_then [tile_t];
+    bit [31:0] hits [2];
+    bit [31:0] misses [2];
+    bit [31:0] prefetches [2];
+    longint returns_before;
+    longint requests_before;
+    bit [2:0] bank;
+    string when;
+
+    old_hash = reg_ctrl[3:2];
+    new_hash = hash_change ? old_hash + 2'd1 : old_hash;
+    when = $sformatf("ports reopening in the sweep, %s, first demands to column %0d",
+                     hash_change ? $sformatf("hash %0d to %0d", old_hash, new_hash) : "invalidate", column);
+
+    // case tiles, in base 0 so that a record names the tile itself
+    reopen_tiles.delete();
+    for (int b = 0; b < 8; b++) begin
+      tiles.push_back(place_tile({4'd0, 21'(random32())}, 6'(63 - b), 3'(b), new_hash));
+      tiles.push_back(place_tile({4'd0, 21'(random32())}, 6'(8 + b), 3'(b), old_hash));
+    end
+    foreach (tiles[i])
+      reopen_tiles[tiles[i]] = 1'b1;
+
+    // every bank holds valid tiles: the second pass makes no L2 request
+    foreach (tiles[i])
+      push_demand(i % 2, tiles[i], 2'(i));
+    wait_demands({when, ", priming"});
+    foreach (tiles[i])
+      requests_then[tiles[i]] = requests_for(tiles[i]);
+    foreach (tiles[i])
+      push_demand(1 - i % 2, tiles[i], 2'(i + 1));
+    wait_demands({when, ", priming hits"});
+    drain({when, ", priming"});
+    foreach (tiles[i])
+      if (requests_for(tiles[i]) != requests_then[tiles[i]])
+        fail($sformatf("%s: tile %09h missed again before the write, so it was not cached", when, tiles[i]));
+
+    ahb_read(REG_HITS, hits[0]);
+    ahb_read(REG_MISSES, misses[0]);
+    ahb_read(REG_PREFETCHES, prefetches[0]);
+    returns_before = returns_since_reset;
+    requests_before = l2_requests_since_reset;
+    foreach (tiles[i])
+      requests_then[tiles[i]] = requests_for(tiles[i]);
+
+    // the write; L2 gives new texels from here on
+    scoreboard.generation++;
+    fork
+      if (hash_change)
+        ahb_write(REG_CTRL, 32'h3 | (new_hash << 2));
+      else
+        ahb_write(REG_COMMAND, 32'h1);
+      wait_ports_closed(when);
+    join
+    if (predictor_ready === 1'b1)
+      fail($sformatf("%s: the predictor port was open while the demand ports were closed", when));
+    scoreboard.oldest_generation = scoreboard.generation;
+
+    // requests held at the closed ports: the column's banks first
+    order.delete();
+    for (int i = 0; i < reopen_requests; i++)
+      order.push_back(tiles[(5 * i + column) % 16]);
+    for (int port = 0; port < 2; port++) begin
+      push_demand(port, tiles[2 * (column + 4 * port)], 2'(port));
+      foreach (order[i])
+        push_demand(port, order[(i + 7 * port) % order.size()], 2'(i), i % 3 == 0, i % 5 == 0);
+    end
+    foreach (order[i])
+      predictor_queue.push_back(tile_record(order[(i + 3) % order.size()], 10'(random_range(40, 900))));
+    reopen_first_cycle = '{-1, -1};
+    reopen_open_cycles = 0;
+    reopen_predictor_taken = 0;
+    reopen_watch = 1'b1;
+
+    wait_ports_open(when);
+    while (reopen_watch)
+      @(posedge core_clk);
+    if (reopen_first_cycle[0] < 0 || reopen_first_cycle[1] < 0) begin
+      fail($sformatf("%s: a demand port took no case demand after the reopening", when));
+    end else begin
+      for (int port = 0; port < 2; port++) begin
+        bank = bank_of(reopen_first_tile[port], new_hash);
+        first_banks[bank] = 1'b1;
+        if (bank != 3'(column + 4 * port))
+          fail($sformatf("%s: the first demand on port %0d went to bank %0d, not bank %0d", when, port, bank,
+                         column + 4 * port));
+      end
+      $display("%s: first demands taken at cycles %0d and %0d, %0d records taken in %0d cycles", when,
+               reopen_first_cycle[0], reopen_first_cycle[1], reopen_predictor_taken, reopen_window);
+    end
+    if (reopen_predictor_taken == 0)
+      fail($sformatf("%s: the predictor took no record after the reopening", when));
+
+    wait_config(when);
+    wait_demands(when);
+    predictor_queue.delete();
+    drain(when);
+
+    // each case tile misses exactly once, and the counters agree
+    foreach (tiles[i])
+      if (requests_for(tiles[i]) != requests_then[tiles[i]] + 1)
+        fail($sformatf("%s: tile %09h made %0d L2 requests after the reopening, expected 1", when, tiles[i],
+                       requests_for(tiles[i]) - requests_then[tiles[i]]));
+    ahb_read(REG_HITS, hits[1]);
+    ahb_read(REG_MISSES, misses[1]);
+    ahb_read(REG_PREFETCHES, prefetches[1]);
+    if (hits[1] - hits[0] != 32'(returns_since_reset - returns_before))
+      fail($sformatf("%s: HITS rose by %0d, but %0d quads were returned", when, hits[1] - hits[0],
+                     returns_since_reset - returns_before));
+    if ((misses[1] - misses[0]) + (prefetches[1] - prefetches[0]) != 32'(tiles.size()) ||
+        l2_requests_since_reset - requests_before != tiles.size())
+      fail($sformatf("%s: MISSES rose by %0d and PREFETCHES by %0d, L2 took %0d requests; expected %0d in all", when,
+                     misses[1] - misses[0], prefetches[1] - prefetches[0], l2_requests_since_reset - requests_before,
+                     tiles.size()));
+    $display("%s: MISSES +%0d, PREFETCHES +%0d, HITS +%0d", when, misses[1] - misses[0], prefetches[1] - prefetches[0],
+             hits[1] - hits[0]);
+  endtask
+
+  task automatic test_reopen();
+    bit [7:0] first_banks;
+
+    ahb_write(REG_CTRL, 32'h3);
+    wait_config("reopen setup");
+    for (int kind = 0; kind < 2; kind++) begin
+      first_banks = '0;
+      for (int column = 0; column < reopen_rounds; column++)
+        reopen_round(kind == 0, column, first_banks);
+      if (first_banks != 8'hFF)
+        fail($sformatf("ports reopening in the sweep, %s: the first demands reached banks %08b, not all eight",
+                       kind == 0 ? "hash change" : "invalidate", first_banks));
+    end
+    check_counters("after the reopening cases");
+  endtask
+
   // run
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3102,6 +3285,7 @@ module tfu_tb;
       "fabric_reset": test_fabric_reset();
       "resets": test_resets();
       "registers": test_registers();
+      "reopen": test_reopen();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
