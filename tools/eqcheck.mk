@@ -43,11 +43,11 @@ define eq_expect_fault
 	else echo "$@: the changed gate was not found (exit $$status)"; exit 1; fi
 endef
 
-.PHONY: tfu_bank-eqcheck tfu_bank-eqcheck-fault tfu-eqcheck tfu-eqcheck-fault
+.PHONY: tfu_bank-equivalence tfu_bank-equivalence-fault tfu-equivalence tfu-equivalence-fault
 
 # bank partition
 
-TFU_BANK_EQ_NAME := tfu_bank-eqcheck
+TFU_BANK_EQ_NAME := tfu_bank-equivalence
 TFU_BANK_EQ_LEVEL := tfu_bank
 TFU_BANK_EQ_DESIGN := designs/tfu_bank.json
 TFU_BANK_EQ_FLOW ?= build/tfu_bank
@@ -56,7 +56,7 @@ TFU_BANK_EQ_LIBS = $(LIBS_SS) $(call sram_libs,$(TFU_BANK_SRAMS))
 TFU_BANK_EQ_BOXES :=
 TFU_BANK_EQ_BOX_LIBS :=
 
-tfu_bank-eqcheck: $(EQ)/tfu_bank/proved
+tfu_bank-equivalence: $(EQ)/tfu_bank/proved
 	@cat $<
 
 $(EQ)/tfu_bank/placed.v: $(TFU_BANK_EQ_FLOW)/1_synth.v FORCE
@@ -71,12 +71,12 @@ $(EQ)/tfu_bank/proved: $(EQ)/tfu_bank/inputs
 	  || { cat $(EQ)/tfu_bank.log; exit 1; }
 	@cp $(EQ)/tfu_bank/verdict.txt $@
 
-tfu_bank-eqcheck-fault: $(TFU_BANK_EQ_FLOW)/1_synth.v $(EQ)/tfu_bank/placed.v
+tfu_bank-equivalence-fault: $(TFU_BANK_EQ_FLOW)/1_synth.v $(EQ)/tfu_bank/placed.v
 	$(call eq_expect_fault,TFU_BANK_EQ,$(EQ)/tfu_bank_fault)
 
 # top level, with the banks as boxes
 
-TFU_EQ_NAME := tfu-eqcheck
+TFU_EQ_NAME := tfu-equivalence
 TFU_EQ_LEVEL := tfu
 TFU_EQ_DESIGN := design.json
 TFU_EQ_FLOW ?= build/tfu
@@ -85,7 +85,7 @@ TFU_EQ_LIBS = $(LIBS_SS)
 TFU_EQ_BOXES := tfu_bank
 TFU_EQ_BOX_LIBS = $(TFU_BANK_LIB)
 
-tfu-eqcheck: $(EQ)/tfu/proved
+tfu-equivalence: $(EQ)/tfu/proved
 	@cat $<
 
 $(EQ)/tfu/placed.v: $(TFU_EQ_FLOW)/1_synth.v FORCE
@@ -100,5 +100,5 @@ $(EQ)/tfu/proved: $(EQ)/tfu/inputs
 	  || { cat $(EQ)/tfu.log; exit 1; }
 	@cp $(EQ)/tfu/verdict.txt $@
 
-tfu-eqcheck-fault: $(TFU_EQ_FLOW)/1_synth.v $(EQ)/tfu/placed.v
+tfu-equivalence-fault: $(TFU_EQ_FLOW)/1_synth.v $(EQ)/tfu/placed.v
 	$(call eq_expect_fault,TFU_EQ,$(EQ)/tfu_fault)
