@@ -58,7 +58,7 @@ signoff: handoff tfu-power-sources
 	for config in tfu_bank tfu tfu_bank_eco tfu_eco; do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$$config \
 	    || failed="$$failed $$config"; done; \
-	for step in own-checks own-faults sim-xcheck tfu_bank-check eco-checks eco-faults; do \
+	for step in own-checks own-faults sim-xcheck sim-faults tfu_bank-check eco-checks eco-faults; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	$(MAKE) --no-print-directory tfu-check TFU_CHECK_STAGE=6_final || failed="$$failed tfu-check"; \
 	$(MAKE) --no-print-directory sim-xcheck XCHECK_NETLIST="build/tfu/6_final.v build/tfu_bank/6_final.v" \
@@ -111,16 +111,16 @@ ci-function:
 	$(SIGNOFF) run signoff/tfu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci.tfu.function
 
 # the bank through global placement, its floorplan and scan targets, and its equivalence
-ci-flow: tfu_bank-place tfu_bank-check tfu_bank-eqcheck
+ci-flow: tfu_bank-place tfu_bank-check tfu_bank-equivalence
 
 # constraints and taps of every level, the top's floorplan and its equivalence
-ci-early: tfu_bank-early tfu_bank-views tfu-early tfu-check tfu-eqcheck
+ci-early: tfu_bank-early tfu_bank-views tfu-early tfu-check tfu-equivalence
 
 # the kit update's views and its checks on bad kits
 ci-eco: eco-kit eco-kit-fault
 
 # CI's steps, in order
-CI_STEPS := ci-function sim-xcheck ci-flow ci-early ci-eco
+CI_STEPS := ci-function sim-xcheck sim-faults ci-flow ci-early ci-eco
 
 ci: $(CI_STEPS)
 
