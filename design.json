@@ -73,7 +73,6 @@
       "+test=fabric_reset",
       "+test=resets",
       "+test=registers",
-      "+test=reopen",
       "+test=races",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -2385,6 +2385,7 @@ module tfu_tb;
     tile_t held;
     bit seen;
 
+    reopen_cases();
     for (int hash = 0; hash < hash_count; hash++) begin
       ahb_write(REG_CTRL, 32'h3 | (hash << 2));
       wait_config($sformatf("hash %0d", hash));
@@ -3238,7 +3239,8 @@ module tfu_tb;
              hits[1] - hits[0]);
   endtask
 
-  task automatic test_reopen();
+  // The aliasing run starts with these cases and prints where they end.
+  task automatic reopen_cases();
     bit [7:0] first_banks;
 
     ahb_write(REG_CTRL, 32'h3);
@@ -3251,7 +3253,7 @@ module tfu_tb;
         fail($sformatf("ports reopening in the sweep, %s: the first demands reached banks %08b, not all eight",
                        kind == 0 ? "hash change" : "invalidate", first_banks));
     end
-    check_counters("after the reopening cases");
+    $display("reopen cases: end, cycle %0d, %0d errors", core_cycle, error_count);
   endtask
 
   // run
@@ -3285,7 +3287,6 @@ module tfu_tb;
       "fabric_reset": test_fabric_reset();
       "resets": test_resets();
       "registers": test_registers();
-      "reopen": test_reopen();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
