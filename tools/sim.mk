@@ -88,10 +88,12 @@ sim-xcheck-fault:
 	if [ $$status -ne 0 ] && grep -q 'is unknown' $(XCHECK_FAULT)/*.log; then echo "$@: the unknown output was found"; \
 	else echo "$@: the unknown output was not found"; exit 1; fi
 
-# RTL faults for the reopen run: each patch under tests/faults is applied to
-# a copy of the RTL, and the run must fail on it.
+# RTL faults for the reopen cases, which open the aliasing run: each patch
+# under tests/faults is applied to a copy of the RTL, and the run must fail
+# with a bench error before the line that ends those cases.
 REOPEN_FAULTS := $(SIM)/reopen_faults
 REOPEN_PATCHES := $(sort $(wildcard tests/faults/*.patch))
+REOPEN_RUN := +test=aliasing
 
 .PHONY: sim-reopen-faults sim-faults
 
@@ -101,14 +103,15 @@ sim-faults: sim-xcheck-fault sim-reopen-faults
 sim-reopen-faults:
 	@rm -rf $(REOPEN_FAULTS)
 	@failed=0; for patch in $(REOPEN_PATCHES); do \
-	  name=$$(basename $$patch .patch); copy=$(REOPEN_FAULTS)/$$name; \
+	  name=$$(basename $$patch .patch); copy=$(REOPEN_FAULTS)/$$name; log=$$copy/logs/test=aliasing.log; \
 	  mkdir -p $$copy/rtl && cp $(SIM_RTL) $$copy/rtl/ && patch -s -p1 -d $$copy < $$patch \
 	    || { echo "$@: $$name does not apply"; failed=1; continue; }; \
-	  if $(bench_runs) --label $$name --logs $$copy/logs --run "+test=reopen" --period $(SIM_PERIOD_NS) \
+	  $(bench_runs) --label $$name --logs $$copy/logs --run "$(REOPEN_RUN)" --period $(SIM_PERIOD_NS) \
 	    -- $(POPPY) sim $(addprefix $$copy/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH_FILES) --top $(SIM_BENCH_TOP) \
-	    --seed $(SIM_SEED) --threads 1 > $$copy/verdict.txt 2>&1; then \
-	    echo "$@: $$name was not caught"; failed=1; \
-	  elif grep -q '^ERROR' $$copy/logs/*.log; then \
-	    echo "$@: $$name caught, first: $$(grep -m1 '^ERROR' $$copy/logs/*.log | cut -c1-110)"; \
-	  else echo "$@: $$name failed without a bench error"; cat $$copy/verdict.txt; failed=1; fi; \
+	    --seed $(SIM_SEED) --threads 1 > $$copy/verdict.txt 2>&1; \
+	  error=$$(grep -n -m1 '^ERROR' $$log | cut -d: -f1); end=$$(grep -n -m1 '^reopen cases: end' $$log | cut -d: -f1); \
+	  if [ -n "$$error" ] && { [ -z "$$end" ] || [ $$error -lt $$end ]; }; then \
+	    echo "$@: $$name caught by the reopen cases, first: $$(grep -m1 '^ERROR' $$log | cut -c1-110)"; \
+	  elif [ -n "$$error" ]; then echo "$@: $$name caught only after the reopen cases"; failed=1; \
+	  else echo "$@: $$name was not caught"; cat $$copy/verdict.txt; failed=1; fi; \
 	done; exit $$failed
