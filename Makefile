@@ -68,13 +68,17 @@ signoff: handoff tfu-power-sources
 # DRC draws. Sign-off checks a sample of the die's 10 um squares; these
 # run its DRC again with further seeds, each into a folder of its own, and
 # count the squares that all draws of a configuration have checked, the
-# whole run's included. The seeds were chosen as those that add the most
-# unchecked squares (runs 15 and 20).
+# whole run's included, and say what each unchecked square holds. The seeds
+# were chosen as those that add the most unchecked squares (runs 15 and 20).
 DRC_SEEDS_tfu_bank := 1 2 3 4 182 45 76 52 41 142 71 165
 DRC_SEEDS_tfu := 1 2 35 273 99 116
 DRC_SEEDS_tfu_bank_eco := $(DRC_SEEDS_tfu_bank)
 DRC_SEEDS_tfu_eco := $(DRC_SEEDS_tfu)
 DRC_CORES ?= 4
+DRC_REGIONS_tfu_bank := block
+DRC_REGIONS_tfu := top
+DRC_REGIONS_tfu_bank_eco := block
+DRC_REGIONS_tfu_eco := top
 DRC_LEFS := $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) build/tfu_bank/abstract/tfu_bank.lef
 drc_windows = python3 scripts/drc_windows.py --name $(1) --def $(SIGNOFF_OUT)/$(1)/layout/final.def \
   $(addprefix --lef ,$(DRC_LEFS)) $(2)
@@ -86,8 +90,11 @@ drc-draws-%:
 	    | grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|note: the deck' || failed="$$failed $$seed"; done; \
 	if [ -n "$$failed" ]; then echo "$@: failed seeds:$$failed"; exit 1; fi
 
+# DRC_EARLIER_L names an earlier excerpt whose map of L is counted too,
+# for draws of the same layout whose folders are gone.
 drc-windows-%:
-	@$(call drc_windows,$*,$(SIGNOFF_OUT)/$* $(foreach seed,$(DRC_SEEDS_$*),$(SIGNOFF_OUT)/drc.$*.s$(seed)))
+	@$(call drc_windows,$*,--describe $(DRC_REGIONS_$*) $(if $(DRC_EARLIER_$*),--earlier $(DRC_EARLIER_$*)) \
+	  $(SIGNOFF_OUT)/$* $(foreach seed,$(DRC_SEEDS_$*),$(SIGNOFF_OUT)/drc.$*.s$(seed)))
 
 # the bank's whole-run draw with one cut doubled, which must fail
 DRC_FAULT := build/faults/drc-windows

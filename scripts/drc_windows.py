@@ -8,8 +8,17 @@ each cut gets. A cut without other gate shapes (over a macro, say) is
 placed by its other shapes, and listed.
 It prints the squares that each run adds, the total, and a map:
 '#' checked, 'o' unchecked over a macro or partition, '.' unchecked elsewhere.
+With --describe it also says what each unchecked square holds: where it
+lies (in a block, over an SRAM or in the logic area; at the top, over a
+partition, in the spine between the partition rows, in a channel between
+two partitions of a row, or in the margin outside them all) and whether any
+signal wire of the layout's DEF or any cell other than fill, tap and decap
+lies in it.
 
     python3 scripts/drc_windows.py --def L.def --lef M.lef ... RUN_DIR ...
+
+--earlier EXCERPT adds the squares of the map that an earlier run of this
+script printed for the same name, for draws whose folders are gone.
 
 Fails on a run without cuts, on a cut count that differs from the run's
 report, on a cut that fits no square, and on two cuts of a run on one square.
@@ -127,12 +136,95 @@ def place(gates, shapes, grid):
     return square, best, tied
 
 
+FILL_MASTER = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
+def square_of(grid, x, y):
+    x0, y0, sx, sy, nx, ny = grid
+    return (min(max(int((x - x0) // sx), 0), nx - 1), min(max(int((y - y0) // sy), 0), ny - 1))
+
+
+def contents(def_path, grid):
+    """Signal wire layers and cells by square, from the DEF's NETS and
+    COMPONENTS. A wire marks every square that its segment crosses."""
+    text = open(def_path).read()
+    unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    wires, logic, fill = {}, {}, {}
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for master, x, y in re.findall(r"- \S+ (\S+)[^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", components):
+        square = square_of(grid, float(x) / unit, float(y) / unit)
+        found = fill if FILL_MASTER.match(master) else logic
+        found[square] = found.get(square, 0) + 1
+    nets = text[text.index("\nNETS "):text.index("END NETS")]
+    for statement in re.split(r"\+ ROUTED|\bNEW\b", nets):
+        words = statement.split(None, 1)
+        if len(words) < 2 or not words[0].startswith("M"):
+            continue
+        layer = words[0]
+        last = None
+        for px, py in POINT.findall(words[1].split(";")[0].split("\n-")[0]):
+            x = last[0] if px == "*" else float(px) / unit
+            y = last[1] if py == "*" else float(py) / unit
+            start = square_of(grid, *(last or (x, y)))
+            end = square_of(grid, x, y)
+            for column in range(min(start[0], end[0]), max(start[0], end[0]) + 1):
+                for row in range(min(start[1], end[1]), max(start[1], end[1]) + 1):
+                    wires.setdefault((column, row), set()).add(layer)
+            last = (x, y)
+    return wires, logic, fill
+
+
+def earlier_squares(path, name, nx, ny):
+    """The '#' squares of NAME's map in an earlier excerpt of this script."""
+    lines = open(path).read().splitlines()
+    for index, line in enumerate(lines):
+        found = re.match(rf"{re.escape(name)}: (\d+) of (\d+) squares checked", line)
+        if found:
+            break
+    else:
+        sys.exit(f"drc-windows: FAIL, {path} has no map of {name}")
+    rows = lines[index + 1:index + 1 + ny]
+    if int(found.group(2)) != nx * ny or len(rows) != ny or any(
+            len(row) != nx or set(row) - set("#o.") for row in rows):
+        sys.exit(f"drc-windows: FAIL, the map of {name} in {path} is not a {nx} x {ny} map")
+    squares = {(column, ny - 1 - number) for number, row in enumerate(rows)
+               for column, mark in enumerate(row) if mark == "#"}
+    if len(squares) != int(found.group(1)):
+        sys.exit(f"drc-windows: FAIL, the map of {name} in {path} has {len(squares)} squares, "
+                 f"its line says {found.group(1)}")
+    return squares
+
+
+REGIONS = {
+    "block": {"macro": "over an SRAM", "rows": "logic area", "row": "logic area", "margin": "logic area"},
+    "top": {"macro": "over a partition", "rows": "spine", "row": "channel", "margin": "margin"},
+}
+
+
+def region_of(grid, macros, square):
+    """Over a macro, between macro rows, between macros of a row, or outside them all."""
+    cx = grid[0] + (square[0] + 0.5) * grid[2]
+    cy = grid[1] + (square[1] + 0.5) * grid[3]
+    if any(x0 <= cx <= x1 and y0 <= cy <= y1 for x0, y0, x1, y1 in macros):
+        return "macro"
+    if not (min(b[0] for b in macros) <= cx <= max(b[2] for b in macros) and
+            min(b[1] for b in macros) <= cy <= max(b[3] for b in macros)):
+        return "margin"
+    if any(y0 <= cy <= y1 for x0, y0, x1, y1 in macros):
+        return "row"
+    return "rows"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--name", default="")
-    parser.add_argument("runs", nargs="+")
+    parser.add_argument("--describe", choices=sorted(REGIONS),
+                        help="say what each unchecked square holds, in a block's or a top's terms")
+    parser.add_argument("--earlier", help="also count the squares of the map of this name in an earlier excerpt")
+    parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
 
     die, macros = die_and_macros(args.def_path, args.lef)
@@ -143,6 +235,9 @@ def main():
 
     checked = set()
     failed = False
+    if args.earlier:
+        checked = earlier_squares(args.earlier, name, nx, ny)
+        print(f"{name}: {args.earlier}: {len(checked)} squares checked by earlier draws of the same layout")
     for run in args.runs:
         cuts = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         report = json.load(open(os.path.join(run, "report.json")))
@@ -200,6 +295,19 @@ def main():
     for row in reversed(range(ny)):
         print("".join("#" if (c, row) in checked else "o" if over_macro(c, row) else "."
                       for c in range(nx)))
+    if args.describe:
+        wires, logic, fill = contents(args.def_path, grid)
+        kinds = {}
+        for square in unchecked:
+            region = REGIONS[args.describe][region_of(grid, macros, square)]
+            held = ("signal wire" if square in wires else
+                    "cells, no signal wire" if square in logic else "supply and fill only")
+            kinds[(region, held)] = kinds.get((region, held), 0) + 1
+            print(f"{name}: unchecked {square}: {region}; signal wire layers "
+                  f"{','.join(sorted(wires.get(square, []))) or 'none'}; "
+                  f"{logic.get(square, 0)} cells, {fill.get(square, 0)} fill, tap and decap")
+        for (region, held), count in sorted(kinds.items()):
+            print(f"{name}: unchecked by kind: {count:4d}  {region}, {held}")
     if failed:
         print("drc-windows: FAIL")
         return 1
