@@ -79,6 +79,9 @@ DRC_REGIONS_tfu_bank := block
 DRC_REGIONS_tfu := top
 DRC_REGIONS_tfu_bank_eco := block
 DRC_REGIONS_tfu_eco := top
+# the ECO layouts' cells that the frozen layouts lack
+DRC_ADDED_SINCE_tfu_bank_eco := build/tfu_bank/6_final.def
+DRC_ADDED_SINCE_tfu_eco := build/tfu/6_final.def
 DRC_LEFS := $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) build/tfu_bank/abstract/tfu_bank.lef
 drc_windows = python3 scripts/drc_windows.py --name $(1) --def $(SIGNOFF_OUT)/$(1)/layout/final.def \
   $(addprefix --lef ,$(DRC_LEFS)) $(2)
@@ -94,6 +97,7 @@ drc-draws-%:
 # for draws of the same layout whose folders are gone.
 drc-windows-%:
 	@$(call drc_windows,$*,--describe $(DRC_REGIONS_$*) $(if $(DRC_EARLIER_$*),--earlier $(DRC_EARLIER_$*)) \
+	  $(if $(DRC_ADDED_SINCE_$*),--added-since $(DRC_ADDED_SINCE_$*)) \
 	  $(SIGNOFF_OUT)/$* $(foreach seed,$(DRC_SEEDS_$*),$(SIGNOFF_OUT)/drc.$*.s$(seed)))
 
 # the bank's whole-run draw with one cut doubled, which must fail

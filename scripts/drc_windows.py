@@ -145,17 +145,27 @@ def square_of(grid, x, y):
     return (min(max(int((x - x0) // sx), 0), nx - 1), min(max(int((y - y0) // sy), 0), ny - 1))
 
 
-def contents(def_path, grid):
+def component_names(def_path):
+    text = open(def_path).read()
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    return set(re.findall(r"^\s*- (\S+) ", components, re.M))
+
+
+def contents(def_path, grid, known=None):
     """Signal wire layers and cells by square, from the DEF's NETS and
-    COMPONENTS. A wire marks every square that its segment crosses."""
+    COMPONENTS, and the cells whose names are not in KNOWN. A wire marks
+    every square that its segment crosses."""
     text = open(def_path).read()
     unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    wires, logic, fill = {}, {}, {}
+    wires, logic, fill, added = {}, {}, {}, {}
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    for master, x, y in re.findall(r"- \S+ (\S+)[^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", components):
+    for name, master, x, y in re.findall(
+            r"- (\S+) (\S+)[^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", components):
         square = square_of(grid, float(x) / unit, float(y) / unit)
         found = fill if FILL_MASTER.match(master) else logic
         found[square] = found.get(square, 0) + 1
+        if known is not None and name not in known and not FILL_MASTER.match(master):
+            added[square] = added.get(square, 0) + 1
     nets = text[text.index("\nNETS "):text.index("END NETS")]
     for statement in re.split(r"\+ ROUTED|\bNEW\b", nets):
         words = statement.split(None, 1)
@@ -172,7 +182,7 @@ def contents(def_path, grid):
                 for row in range(min(start[1], end[1]), max(start[1], end[1]) + 1):
                     wires.setdefault((column, row), set()).add(layer)
             last = (x, y)
-    return wires, logic, fill
+    return wires, logic, fill, added
 
 
 def earlier_squares(path, name, nx, ny):
@@ -223,6 +233,8 @@ def main():
     parser.add_argument("--name", default="")
     parser.add_argument("--describe", choices=sorted(REGIONS),
                         help="say what each unchecked square holds, in a block's or a top's terms")
+    parser.add_argument("--added-since", help="with --describe, also count the cells (fill, tap and decap aside) "
+                        "whose names this earlier DEF of the layout lacks")
     parser.add_argument("--earlier", help="also count the squares of the map of this name in an earlier excerpt")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
@@ -296,7 +308,8 @@ def main():
         print("".join("#" if (c, row) in checked else "o" if over_macro(c, row) else "."
                       for c in range(nx)))
     if args.describe:
-        wires, logic, fill = contents(args.def_path, grid)
+        known = component_names(args.added_since) if args.added_since else None
+        wires, logic, fill, added = contents(args.def_path, grid, known)
         kinds = {}
         for square in unchecked:
             region = REGIONS[args.describe][region_of(grid, macros, square)]
@@ -308,6 +321,11 @@ def main():
                   f"{logic.get(square, 0)} cells, {fill.get(square, 0)} fill, tap and decap")
         for (region, held), count in sorted(kinds.items()):
             print(f"{name}: unchecked by kind: {count:4d}  {region}, {held}")
+        if known is not None:
+            missed = [square for square in unchecked if square in added]
+            print(f"{name}: {sum(added.values())} cells added since {args.added_since} in "
+                  f"{len(added)} squares; {sum(added[square] for square in missed)} of them in "
+                  f"{len(missed)} unchecked squares")
     if failed:
         print("drc-windows: FAIL")
         return 1
