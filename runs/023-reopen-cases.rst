@@ -107,5 +107,13 @@ so 10 (``quiet_now`` without the credit, port and predictor terms) and 24
 (the data SRAM's ``ce_in`` held high) stay survivors, with the reasons in
 ``signoff/pending``. Excerpt in ``excerpts/023-reopen-cases.txt``.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 62ec885, with an empty HOME, ran
+``make ci``'s six steps, the new bad-RTL cases (``sim-faults``) and the
+renamed equivalence targets among them: 6 passed, 0 failed, in 24
+minutes, with the same survivors as above.
+
 Not run here: the whole sign-off of any configuration. The release figures
 stay those of run 21.

@@ -234,6 +234,28 @@ the design or the flow are beside this file.
      - 0 judged
      - --
      - `022-drc-squares.rst`
+   * - 23
+     - both
+     - function groups with the reopen cases: pass; survivor proofs tried
+       at the top, none proved
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `023-reopen-cases.rst`
+   * - 24
+     - all four
+     - DRC draws of the ECO layouts and the frozen top's seeds 99 and 116,
+       squares described
+     - --
+     - --
+     - --
+     - --
+     - 0 judged
+     - --
+     - `024-drc-eco-squares.rst`
 
 Testbench workload runs, in Verilator at 0.937 ns:
 
