@@ -14,10 +14,14 @@ configuration's default draw was run again with ``--only drc`` into
 ``build/signoff/L``. The frozen layouts are those of runs 15 and 22: the
 default draws gave the same stock marker counts (top 143,495, bank
 19,385), as did seeds 99 and 116 at the top (142,991 and 145,294, as in
-run 15). Their other seeds were not run again here. Their squares come
-from the maps that run 22 printed (``DRC_EARLIER_L`` names that excerpt;
+run 15). The bank's other seeds were not run again here: its squares come
+from the map that run 22 printed (``DRC_EARLIER_L`` names that excerpt;
 the script fails on a map whose squares differ from its count line), and
-the default draws here add no square to them.
+the default draw here adds no square to it. The top's seeds 1, 2, 35 and
+273 were first taken from run 22's map in the same way, and then run again
+here at the end: ``make drc-windows-tfu`` on this machine's seven draws
+alone gave the same 968 squares and the same map, with run 15's stock
+marker counts on every seed.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +40,7 @@ the default draws here add no square to them.
      - 120 of 162 (74%)
      - 42
    * - tfu
-     - 7 (seeds 0, 1, 2, 35, 273, 99, 116; 1 to 273 from run 22's map)
+     - 7 (seeds 0, 1, 2, 35, 273, 99, 116), all on this machine
      - 968 of 1,752 (55%)
      - 784
    * - tfu_eco
@@ -102,6 +106,5 @@ The maps, the counts by kind and the list of unchecked squares outside the
 partitions are in ``excerpts/024-drc-eco-squares.txt``. The top's draws
 took 50 to 75 minutes each at 3 or 4 jobs, the bank's 7 to 9 at 3.
 
-Not checked: the squares above, and the frozen layouts' draws 1 to 273
-(top) and all but the default (bank) on this machine, which stand on run
-22's maps.
+Not checked: the squares above. Not run on this machine: the frozen
+bank's draws but the default, which stand on run 22's map.
