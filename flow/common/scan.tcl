@@ -142,28 +142,95 @@ proc scan_remove_dead {net} {
   }
 }
 
-# Each clock's flops are cut into vertical stripes of equal count, one
-# stripe a chain, and each stripe is walked in 5 um bands, west to east and
-# back, from the pin edge up.
-proc scan_order {flops count} {
-  set stripes {}
-  set placed [lsort -real -index 1 $flops]
-  set size [expr {int(ceil([llength $placed] / double($count)))}]
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set stripe [lrange $placed [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
-    set banded {}
-    foreach flop $stripe {
-      lassign $flop inst x y
-      set band [expr {int($y / 5.0)}]
-      lappend banded [list $inst [expr {$band % 2 ? -$x : $x}] $band]
+# The first clock gate above a flop, or "" if its clock comes from the
+# port through buffers only. Before the tree, a gated flop's clock pin sits
+# on its gate's output.
+proc scan_clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver [$load getInst]
+      }
     }
-    lappend stripes [lmap flop [lsort -integer -index 2 [lsort -real -index 1 $banded]] {lindex $flop 0}]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input "NULL"
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        set input $term
+      }
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
   }
-  return $stripes
+  return ""
+}
+
+# A group's flops walked in 5 um bands, west to east and back, from the
+# bottom up.
+proc scan_walk {flops} {
+  set banded {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set band [expr {int($y / 5.0)}]
+    lappend banded [list $inst [expr {$band % 2 ? -$x : $x}] $band]
+  }
+  lmap flop [lsort -integer -index 2 [lsort -real -index 1 $banded]] {lindex $flop 0}
+}
+
+# Each clock's flops go into groups: one for each clock gate, and the
+# ungated flops by the x bands that -regions gives (the top's column taps).
+# The groups are walked one after the other, west to east by their centre,
+# and the walk is cut into chains of equal length. So a chain hop joins two
+# flops of one gate's tree, or of one tap's ungated leaves, except where the
+# walk passes from one group to the next.
+proc scan_order {flops count regions} {
+  set groups {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set gate [scan_clock_gate $inst]
+    if {$gate eq ""} {
+      set region 0
+      foreach edge $regions {
+        if {$x >= $edge} {
+          incr region
+        }
+      }
+      set gate "ungated $region"
+    }
+    dict lappend groups $gate $flop
+  }
+  set centred {}
+  dict for {gate members} $groups {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [lindex $flop 1]}]
+    }
+    lappend centred [list $gate [expr {$sum / [llength $members]}]]
+  }
+  set walk {}
+  foreach entry [lsort -real -index 1 [lsort -index 0 $centred]] {
+    lappend walk {*}[scan_walk [dict get $groups [lindex $entry 0]]]
+  }
+  set size [expr {int(ceil([llength $walk] / double($count)))}]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend chains [lrange $walk [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+  }
+  puts "scan: [llength $walk] flops in [dict size $groups] clock groups, [llength $chains] chains"
+  return $chains
 }
 
 proc scan_stitch {args} {
-  array set option {-chains {} -max_length 1500 -exclude {} -report ""}
+  array set option {-chains {} -max_length 1500 -exclude {} -report "" -regions {}}
   array set option $args
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -193,7 +260,7 @@ proc scan_stitch {args} {
       error "scan: [llength $flops] flops on $clock have no chain"
     }
     set ports [dict get $chains_of $clock]
-    foreach order [scan_order $flops [llength $ports]] ends $ports {
+    foreach order [scan_order $flops [llength $ports] $option(-regions)] ends $ports {
       lassign $ends scan_in scan_out
       if {[llength $order] > $option(-max_length)} {
         error "scan: chain from $scan_in has [llength $order] flops, over $option(-max_length)"

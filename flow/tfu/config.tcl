@@ -23,12 +23,18 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_sink_slew 45
+# Trunk buffers from each column point to its register tap, the tap
+# included. Column 1 clocks both return ports, whose leaf tree is a level
+# deeper than the others, so its chain is a buffer shorter.
+set register_chain_buffers {2 1 2 2}
 
 # timing repair after the tree, at SS and FF (ps)
 set setup_margin 10
 set hold_margin 5
 set port_hold_margin 15
 
+# options of the layout tool's own repairs, which its hook sets
+set repair_hold_options {}
 
 # routing and fill
 # Detailed routing goes ahead only from a global route without overflow

@@ -73,7 +73,7 @@ set rise [trunk_buffer rise $trunk_buffer $rise $root_x [expr {($root_y + $spine
 
 # Along the spine: each half runs to the point between its two columns,
 # with a repeater halfway, and splits there to the two column taps.
-set tap_nets {}
+set column_nets {}
 foreach side {west east} near {0 2} {
   set first [lindex $columns $near]
   set second [lindex $columns [expr {$near + 1}]]
@@ -83,8 +83,24 @@ foreach side {west east} near {0 2} {
   set net [trunk_buffer ${side}_middle $trunk_buffer $net [expr {($root_x + $split_x) / 2 + 2 * $offset}] $spine_y]
   set net [trunk_buffer ${side}_split $trunk_buffer $net $split_x $spine_y]
   foreach column [list $near [expr {$near + 1}]] {
-    lappend tap_nets [trunk_buffer tap_$column $trunk_buffer $net [lindex $columns $column] $spine_y]
+    lappend column_nets [trunk_buffer column_$column $trunk_buffer $net [lindex $columns $column] $spine_y]
   }
+}
+
+# Register taps
+# A column's partition pins hang on its column net. Its registers and clock
+# gates hang on a register tap behind a chain of trunk buffers beside the
+# column point, which holds the delay that the partitions' own trees add
+# to their registers. Every register of a column shares the chain, so its
+# derates come back to paths within the column, and the leaf trees below
+# the tap need only the levels that their fanout asks for.
+set tap_nets {}
+foreach column {0 1 2 3} net $column_nets length $register_chain_buffers {
+  set x [lindex $columns $column]
+  for {set stage 1} {$stage < $length} {incr stage} {
+    set net [trunk_buffer chain_${column}_$stage $trunk_buffer $net $x [expr {$spine_y + 1.08 * $stage}]]
+  }
+  lappend tap_nets [trunk_buffer tap_$column $trunk_buffer $net $x [expr {$spine_y + 1.08 * $length}]]
 }
 
 # sinks to the nearest column tap
@@ -103,20 +119,27 @@ foreach pin [$clock_net getITerms] {
     }
   }
   $pin disconnect
-  $pin connect [lindex $tap_nets $best]
+  if {[[$inst getMaster] isBlock]} {
+    $pin connect [lindex $column_nets $best]
+  } else {
+    $pin connect [lindex $tap_nets $best]
+  }
   incr moved
 }
-puts "cts: $moved core_clk sinks moved to [llength $tap_nets] column taps"
+puts "cts: $moved core_clk sinks moved to [llength $column_nets] column nets and [llength $tap_nets] register taps"
 
 # The trunk is routed on M6 and M7 at double width and spacing, and no
-# later step may size or move it.
+# later step may size or move it. The column nets, which end on the
+# partitions' pins, and the chains beside the column points keep the
+# double rule on any layer.
 detailed_placement
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
-  if {[lsearch -exact $tap_nets $net] < 0} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+  if {[lsearch -exact $tap_nets $net] >= 0} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_dont_touch [get_nets [$net getName]]
+  if {[lsearch -exact $column_nets $net] < 0 && ![string match clock_trunk_chain_* [$net getName]]} {
     set_net_routing -layers $trunk_layers [get_nets [$net getName]]
-    set_dont_touch [get_nets [$net getName]]
   }
 }
 foreach inst $trunk_cells {
@@ -155,13 +178,14 @@ detailed_placement
 # Constraints again, so that the port budgets follow the tree.
 load_constraints 1
 write_figures 4_cts_tree [concat [clock_figures 4_cts_tree] [corner_timing 4_cts_tree]]
+write_db $::env(RESULTS_DIR)/4_cts_tree.odb
 
 # repair at both corners
 
 repair_design_freed
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 tighten_port_hold
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$repair_hold_options
 load_constraints 1
 detailed_placement
 check_placement -verbose

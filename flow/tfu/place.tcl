@@ -45,7 +45,21 @@ for {set chain $bank_chains} {$chain < $last} {incr chain} {
   lappend chains [list "scan_in\[$chain\]" "scan_out\[$chain\]" core_clk]
 }
 lappend chains [list "scan_in\[$last\]" "scan_out\[$last\]" fabric_clk]
-scan_stitch -chains $chains -exclude $scan_excluded -report $reports/3_place_scan.txt
+# Ungated flops are grouped by the column tap that will clock them, the
+# nearest partition clock pin in x.
+set dbu [$block getDbUnitsPerMicron]
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tfu_bank"} continue
+  lassign [[$inst findITerm core_clk] getAvgXY] found x y
+  lappend columns [expr {round($x / double($dbu) * 10) / 10.0}]
+}
+set columns [lsort -real -unique $columns]
+set regions {}
+foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+  lappend regions [expr {($west + $east) / 2}]
+}
+scan_stitch -chains $chains -exclude $scan_excluded -regions $regions -report $reports/3_place_scan.txt
 
 # repair
 # Legalization moves a few cells by up to 35 um, enough to undo buffering on

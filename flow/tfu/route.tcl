@@ -99,7 +99,7 @@ global_route -start_incremental
 repair_design_freed
 repair_timing -setup -setup_margin $setup_margin
 tighten_port_hold
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$repair_hold_options
 load_constraints 1
 detailed_placement
 global_route -end_incremental

@@ -109,6 +109,14 @@ set clock_max_sink_slew 45
 set setup_margin 10
 set hold_margin 5
 
+# Options of the layout tool's own repairs come from a hook of the make
+# include, which may also set more.
+set repair_setup_options {}
+set repair_hold_options {}
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+  source $::env(LAYOUT_HOOK)
+}
+
 # routing and fill, where setup may miss by up to 30 ps at global route
 set global_route_adjustment 0.25
 set route_setup_limit 30

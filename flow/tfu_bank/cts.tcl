@@ -106,12 +106,13 @@ detailed_placement
 read_constraints 1
 estimate_parasitics -placement
 write_figures 4_cts_tree [report_corner_timing 4_cts_tree]
+save_stage 4_cts_tree
 
 # repair at both corners
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$repair_hold_options
 detailed_placement
 check_placement -verbose
 

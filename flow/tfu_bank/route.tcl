@@ -30,8 +30,8 @@ foreach corner [env_list CORNERS] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_hold_options
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
