@@ -274,3 +274,21 @@ $(TFU)/power_sources.toml: $(TFU)/2_2_grid.odb $(TFU_FLOW)/power_sources.tcl
 # constraints and taps before routing
 tfu-early: $(TFU)/3_place.odb
 	$(SIGNOFF) run signoff/tfu.toml --early $(TFU)/3_place.def --out $(TFU)/early
+
+# Clock arrival by tap and clock gate and hold slack by class, at SS and FF,
+# each in a session of its own with that corner's bank view; by default on
+# the tree before repair. Hold is counted under the repair's 5 ps margin.
+TFU_CLOCK_STAGE ?= 4_cts_tree
+TFU_CLOCK_REPORTS := $(TFU)/reports/clock
+
+tfu-clock-report: $(TFU)/4_cts.odb
+	@mkdir -p $(TFU_CLOCK_REPORTS)
+	@for corner in SS FF; do \
+	  if [ $$corner = SS ]; then libs="$(LIBS_SS)"; else libs="$(LIBS_FF)"; fi; \
+	  $(TFU_PNR_ENV) LIB_FILES="$$libs" ADDITIONAL_LIBS=$(TFU_BANK_ABSTRACT)/tfu_bank_$$corner.lib \
+	    INPUT_DB=$(TFU)/$(TFU_CLOCK_STAGE).odb CLOCK_TREE_BUILT=1 \
+	    CLOCK_REPORT=$(TFU_CLOCK_REPORTS)/$(TFU_CLOCK_STAGE)_$$corner CLOCK_HOLD_MARGIN=5 \
+	    $(call tfu_pnr_run,scripts/clock_report.tcl,$(TFU)/logs/clock_report_$$corner.log) > /dev/null \
+	    || { tail -20 $(TFU)/logs/clock_report_$$corner.log; exit 1; }; \
+	  grep -E '^(clock-groups|hold-classes)' $(TFU)/logs/clock_report_$$corner.log | sed "s/^/$$corner /"; \
+	done

@@ -53,7 +53,8 @@ TFU_BANK_PNR_ENV = \
   RESULTS_DIR=$(TFU_BANK) \
   REPORTS_DIR=$(TFU_BANK)/reports \
   LOG_DIR=$(TFU_BANK)/logs \
-  NUM_CORES=$(THREADS)
+  NUM_CORES=$(THREADS) \
+  LAYOUT_HOOK=$(TOOLS_DIR)/tfu_bank_layout_hook.tcl
 
 # From the clock tree on, every stage repairs and reports at SS and FF.
 TFU_BANK_CORNER_ENV = \
@@ -80,7 +81,7 @@ $(TFU_BANK)/1_synth.v: $(TFU_BANK)/1_synth.inputs
 
 # 2 floorplan, power grid, pins and scan flops
 
-TFU_BANK_COMMON_TCL := flow/common/setup.tcl flow/common/scan.tcl
+TFU_BANK_COMMON_TCL := flow/common/setup.tcl flow/common/scan.tcl $(TOOLS_DIR)/tfu_bank_layout_hook.tcl
 TFU_BANK_FLOORPLAN_TCL := $(TFU_BANK_FLOW)/config.tcl $(TFU_BANK_FLOW)/floorplan.tcl $(TFU_BANK_FLOW)/pdn.tcl
 
 tfu_bank-floorplan: $(TFU_BANK)/2_floorplan.odb
@@ -224,4 +225,21 @@ tfu_bank-images: $(TFU_BANK)/6_final.odb
 	    $(OPENROAD) -threads $(THREADS) -no_splash -exit $(TFU_BANK_FLOW)/image.tcl > $(TFU_BANK)/logs/image_$$stage.log 2>&1 \
 	    || { tail -10 $(TFU_BANK)/logs/image_$$stage.log; exit 1; }; \
 	  echo "tfu_bank: $(TFU_BANK)/reports/$$stage.png"; \
+	done
+
+# Clock arrival by clock gate and hold slack by class, at SS and FF, each in
+# a session of its own; by default on the tree before repair. Hold is counted
+# under the repair's 5 ps margin.
+TFU_BANK_CLOCK_STAGE ?= 4_cts_tree
+TFU_BANK_CLOCK_REPORTS := $(TFU_BANK)/reports/clock
+
+tfu_bank-clock-report: $(TFU_BANK)/4_cts.odb
+	@mkdir -p $(TFU_BANK_CLOCK_REPORTS)
+	@for corner in SS FF; do \
+	  if [ $$corner = SS ]; then libs="$(LIBS_SS)"; else libs="$(LIBS_FF)"; fi; \
+	  $(TFU_BANK_PNR_ENV) LIB_FILES="$$libs" INPUT_DB=$(TFU_BANK)/$(TFU_BANK_CLOCK_STAGE).odb \
+	    CLOCK_REPORT=$(TFU_BANK_CLOCK_REPORTS)/$(TFU_BANK_CLOCK_STAGE)_$$corner CLOCK_HOLD_MARGIN=5 \
+	    $(call pnr_run,scripts/clock_report.tcl,$(TFU_BANK)/logs/clock_report_$$corner.log) > /dev/null \
+	    || { tail -20 $(TFU_BANK)/logs/clock_report_$$corner.log; exit 1; }; \
+	  grep -E '^(clock-groups|hold-classes)' $(TFU_BANK)/logs/clock_report_$$corner.log | sed "s/^/$$corner /"; \
 	done

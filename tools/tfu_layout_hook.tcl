@@ -10,3 +10,6 @@ set_signoff_parts -noise_cures 0
 # took out the buffer behind return0_ready as one that does not pay, and
 # sign-off's port_buffers check failed on it.
 set_opt_config -keep_port_buffers 1
+
+# Hold repair pads only the ends under the margin, as in the bank.
+set repair_hold_options {-hold_missed_only}
