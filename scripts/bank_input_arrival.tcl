@@ -1,0 +1,63 @@
+# Earliest data at each bank's inputs against the bank's mean register clock, flat, func, one corner
+
+set mode func
+set corner $::env(FLAT_CORNER)
+source [file dirname [info script]]/flat_load.tcl
+
+set ::clock_tree_built 1
+read_sdc constraints/tfu.sdc
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+sta::worst_slack_cmd min
+
+# early and late arrival pairs of a pin, both edges
+proc arrivals {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  set found {}
+  foreach {all early late} [regexp -all -inline {(-?[0-9.]+):(-?[0-9.]+)} $text] {
+    lappend found [list $early $late]
+  }
+  return $found
+}
+
+set groups {fill_data* fill_entry* fill_valid demand0_* demand1_* prefetch_* return_ready miss_credit
+  hit_reuse* invalidate record_tick rst_n}
+set names {}
+foreach {line bank} $banks {
+  lappend names $bank
+}
+foreach bank [lsort $names] {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {![string match "$bank/*" [get_full_name $pin]]} continue
+    set pair [lindex [arrivals $pin] 0]
+    if {$pair eq ""} continue
+    set sum [expr {$sum + ([lindex $pair 0] + [lindex $pair 1]) / 2}]
+    incr count
+  }
+  if {$count == 0} {
+    puts "bank-input-arrival: FAIL, no register clock of $bank"
+    exit 1
+  }
+  set mean [expr {$sum / $count}]
+  puts [format "bank-input-arrival: %s %d registers, mean clock %.1f ps" $bank $count $mean]
+  foreach group $groups {
+    set earliest ""
+    foreach pin [get_pins -quiet $bank/$group] {
+      if {[get_property $pin direction] ne "input"} continue
+      foreach pair [arrivals $pin] {
+        set early [lindex $pair 0]
+        if {$earliest eq "" || $early < $earliest} {
+          set earliest $early
+        }
+      }
+    }
+    if {$earliest eq ""} {
+      puts "bank-input-arrival: FAIL, no arrival at $bank/$group"
+      exit 1
+    }
+    puts [format "bank-input-arrival: %s %-13s earliest %6.1f ps, %5.1f ps after the mean" \
+      $bank $group $earliest [expr {$earliest - $mean}]]
+  }
+}
