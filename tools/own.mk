@@ -7,7 +7,7 @@ OWN := build/own
 OWN_BANK := build/tfu_bank
 OWN_TOP := build/tfu
 
-.PHONY: scan-shift scan-shift-fault vt-share vt-share-fault flat-timing flat-timing-fault latency-check \
+.PHONY: bank-input-arrival scan-shift scan-shift-fault vt-share vt-share-fault flat-timing flat-timing-fault latency-check \
   latency-check-fault own-checks own-faults
 
 own-checks: scan-shift vt-share flat-timing latency-check
@@ -142,6 +142,18 @@ flat-timing:
 	  done; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; exit 1; fi
+
+# Earliest data at every bank's inputs against its own mean register clock,
+# in the flat timing of the routed top at FF
+bank-input-arrival:
+	@mkdir -p $(FLAT)/logs
+	@for file in $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF) $(OWN_TOP)/6_final.v $(OWN_TOP)/6_final.spef; do \
+	  [ -f $$file ] || { echo "bank-input-arrival: FAIL, $$file is missing"; exit 1; }; done
+	@$(FLAT_ENV) LIB_FILES="$(LIBS_FF)" FLAT_CORNER=FF \
+	  FLAT_TOP_NETLIST=$(OWN_TOP)/6_final.v FLAT_TOP_SPEF=$(OWN_TOP)/6_final.spef \
+	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(FLAT)/logs/bank_input_arrival.log \
+	  scripts/bank_input_arrival.tcl > /dev/null || { tail -5 $(FLAT)/logs/bank_input_arrival.log; exit 1; }
+	@grep '^bank-input-arrival:' $(FLAT)/logs/bank_input_arrival.log
 
 # A missing bank SPEF must fail rather than time the banks without wires.
 flat-timing-fault:
