@@ -1,4 +1,7 @@
 # Earliest data at each bank's inputs against the bank's mean register clock, flat, func, one corner
+#
+# Fails where data comes earlier after the mean than the bank's minimum input
+# delay (BANK_INPUT_MIN_PS), which the bank's own timing assumed.
 
 set mode func
 set corner $::env(FLAT_CORNER)
@@ -20,6 +23,8 @@ proc arrivals {pin} {
   return $found
 }
 
+set minimum $::env(BANK_INPUT_MIN_PS)
+set failed 0
 set groups {fill_data* fill_entry* fill_valid demand0_* demand1_* prefetch_* return_ready miss_credit
   hit_reuse* invalidate record_tick rst_n}
 set names {}
@@ -41,7 +46,7 @@ foreach bank [lsort $names] {
     exit 1
   }
   set mean [expr {$sum / $count}]
-  puts [format "bank-input-arrival: %s %d registers, mean clock %.1f ps" $bank $count $mean]
+  puts [format "bank-input-arrival: %s %s %d registers, mean clock %.1f ps" $corner $bank $count $mean]
   foreach group $groups {
     set earliest ""
     foreach pin [get_pins -quiet $bank/$group] {
@@ -57,7 +62,18 @@ foreach bank [lsort $names] {
       puts "bank-input-arrival: FAIL, no arrival at $bank/$group"
       exit 1
     }
-    puts [format "bank-input-arrival: %s %-13s earliest %6.1f ps, %5.1f ps after the mean" \
-      $bank $group $earliest [expr {$earliest - $mean}]]
+    set after [expr {$earliest - $mean}]
+    set verdict ""
+    if {$after < $minimum} {
+      set verdict ", under the minimum"
+      set failed 1
+    }
+    puts [format "bank-input-arrival: %s %s %-13s earliest %6.1f ps, %5.1f ps after the mean%s" \
+      $corner $bank $group $earliest $after $verdict]
   }
 }
+if {$failed} {
+  puts "bank-input-arrival: FAIL $corner, data under the minimum of $minimum ps"
+  exit 1
+}
+puts "bank-input-arrival: PASS $corner, every input at least $minimum ps after its bank's mean clock"
