@@ -7,11 +7,11 @@ OWN := build/own
 OWN_BANK := build/tfu_bank
 OWN_TOP := build/tfu
 
-.PHONY: bank-input-arrival scan-shift scan-shift-fault vt-share vt-share-fault flat-timing flat-timing-fault latency-check \
+.PHONY: bank-input-arrival bank-input-arrival-fault scan-shift scan-shift-fault vt-share vt-share-fault flat-timing flat-timing-fault latency-check \
   latency-check-fault own-checks own-faults
 
-own-checks: scan-shift vt-share flat-timing latency-check
-own-faults: scan-shift-fault vt-share-fault flat-timing-fault latency-check-fault
+own-checks: scan-shift vt-share flat-timing bank-input-arrival latency-check
+own-faults: scan-shift-fault vt-share-fault flat-timing-fault bank-input-arrival-fault latency-check-fault
 
 # The top is still moving through its stages, so each check takes its
 # newest stage whose file is no older than the stage before it, which
@@ -144,16 +144,28 @@ flat-timing:
 	if [ $$failed -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; exit 1; fi
 
 # Earliest data at every bank's inputs against its own mean register clock,
-# in the flat timing of the routed top at FF
+# in the flat timing of the routed top at SS and FF, held to the bank's
+# minimum input delay
+BANK_INPUT_MIN_PS ?= 0
 bank-input-arrival:
 	@mkdir -p $(FLAT)/logs
 	@for file in $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF) $(OWN_TOP)/6_final.v $(OWN_TOP)/6_final.spef; do \
 	  [ -f $$file ] || { echo "bank-input-arrival: FAIL, $$file is missing"; exit 1; }; done
-	@$(FLAT_ENV) LIB_FILES="$(LIBS_FF)" FLAT_CORNER=FF \
-	  FLAT_TOP_NETLIST=$(OWN_TOP)/6_final.v FLAT_TOP_SPEF=$(OWN_TOP)/6_final.spef \
-	  $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(FLAT)/logs/bank_input_arrival.log \
-	  scripts/bank_input_arrival.tcl > /dev/null || { tail -5 $(FLAT)/logs/bank_input_arrival.log; exit 1; }
-	@grep '^bank-input-arrival:' $(FLAT)/logs/bank_input_arrival.log
+	@failed=0; for corner in SS FF; do \
+	  libs="$(LIBS_SS)"; [ $$corner = FF ] && libs="$(LIBS_FF)"; \
+	  $(FLAT_ENV) LIB_FILES="$$libs" FLAT_CORNER=$$corner BANK_INPUT_MIN_PS=$(BANK_INPUT_MIN_PS) \
+	    FLAT_TOP_NETLIST=$(OWN_TOP)/6_final.v FLAT_TOP_SPEF=$(OWN_TOP)/6_final.spef \
+	    $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(FLAT)/logs/bank_input_arrival_$$corner.log \
+	    scripts/bank_input_arrival.tcl > /dev/null || failed=1; \
+	  grep '^bank-input-arrival:' $(FLAT)/logs/bank_input_arrival_$$corner.log | grep -E 'mean clock|PASS|FAIL|under'; \
+	  grep -q '^bank-input-arrival: \(PASS\|FAIL\)' $(FLAT)/logs/bank_input_arrival_$$corner.log \
+	    || { echo "bank-input-arrival: $$corner did not finish"; failed=1; }; \
+	done; [ $$failed -eq 0 ]
+
+# A minimum above what the top delivers must fail.
+bank-input-arrival-fault:
+	@if $(MAKE) --no-print-directory bank-input-arrival BANK_INPUT_MIN_PS=20 > $(FLAT)/logs/bank_input_arrival_fault.txt 2>&1; then \
+	  echo "$@: a 20 ps minimum passed"; exit 1; else echo "$@: a 20 ps minimum failed as it must"; fi
 
 # A missing bank SPEF must fail rather than time the banks without wires.
 flat-timing-fault:
