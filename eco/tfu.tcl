@@ -33,7 +33,7 @@ global_route -start_incremental
 repair_design_freed
 repair_timing -setup -setup_margin $setup_margin
 tighten_port_hold
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$repair_hold_options
 read_sdc $::env(SDC_FILE)
 eco_legalize $snapshot
 check_placement -verbose
@@ -41,7 +41,10 @@ set touched [eco_unroute_touched $snapshot]
 global_route -end_incremental
 puts "eco: [llength $touched] nets routed again"
 
-detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_routing_layer
+# M2 and up only. With M1 allowed, the router's last pass laid M1 patches on
+# the clock nets' pins that the rest of the route had not touched, and left
+# thousands of spacing faults under their double-spacing rule.
+detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_routing_layer
 
 # fill, none in the monitor keep-out
 

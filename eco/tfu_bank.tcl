@@ -30,7 +30,7 @@ set swapped [eco_swap_banned $banned [concat [env_list DONT_USE_CELLS] $banned]]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$repair_hold_options
 eco_legalize $snapshot
 check_placement -verbose
 set touched [eco_unroute_touched $snapshot]

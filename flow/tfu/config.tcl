@@ -31,7 +31,7 @@ set register_chain_buffers {2 1 2 2}
 # timing repair after the tree, at SS and FF (ps)
 set setup_margin 10
 set hold_margin 5
-set port_hold_margin 15
+set port_hold_margin 10
 
 # options of the layout tool's own repairs, which its hook sets
 set repair_hold_options {}

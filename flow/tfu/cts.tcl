@@ -128,12 +128,13 @@ foreach pin [$clock_net getITerms] {
 }
 puts "cts: $moved core_clk sinks moved to [llength $column_nets] column nets and [llength $tap_nets] register taps"
 
-# The trunk is routed on M6 and M7 at double width and spacing, and no
-# later step may size or move it. The column nets, which end on the
-# partitions' pins, and the chains beside the column points keep the
-# double rule on any layer.
+# The trunk is routed on M6 and M7 at double spacing, and no later step may
+# size or move it. Double width is not used, because the router keeps a
+# wide wire on this kit only at the least width and without the rule's
+# spacing. The column nets, which end on the partitions' pins, and the
+# chains beside the column points keep the rule on any layer.
 detailed_placement
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
   if {[lsearch -exact $tap_nets $net] >= 0} continue
   assign_ndr -ndr clock_trunk -net [$net getName]

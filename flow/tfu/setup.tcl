@@ -97,10 +97,10 @@ proc load_constraints {{tree_built 0}} {
 # Hold repair at the core inputs counts from a launch port_hold_margin
 # earlier than the SDC's -min of 0, and the constraints are read again after
 # it. Flat timing of the whole hierarchy measures port budgets from the mean
-# arrival over every register, the banks' own too. On the routed top of
-# run 8 that left the demand and predictor inputs up to 6.6 ps short of hold
-# at FF, where sign-off, with the banks' timing views, passed them. The last
-# scan chain is the fabric clock's and keeps its budget.
+# arrival over every register, the banks' own too, and with no extra margin
+# it read the demand inputs 2.5 ps short of hold at FF, where sign-off, with
+# the banks' timing views, passed them. The last scan chain is the fabric
+# clock's and keeps its budget.
 proc tighten_port_hold {} {
   set names {demand* return* predictor* l2_*}
   set chains [llength [get_ports {scan_in[*]}]]

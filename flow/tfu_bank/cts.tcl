@@ -12,10 +12,9 @@ set block [ord::get_db_block]
 
 # SRAM clock pins off the tree
 #
-# The tree builder would put the SRAMs on a macro tree of their own and
-# clock them well before the registers, which costs hold buffers on every
-# SRAM input. They are taken off core_clk here and joined to the register
-# tree once it is built.
+# The tree builder would put the SRAMs on a macro tree of their own, not
+# balanced with the registers that drive and take their data. They are
+# taken off core_clk here and joined to the register tree once it is built.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
