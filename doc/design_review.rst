@@ -201,3 +201,85 @@ testbench runs are named by their ``+test=`` argument.
      - pipeline model, ``hazards`` (hits on both ways from one port while the
        other misses, bounded at 2,000 cycles), ``races`` (the same with one to
        four demands already waiting for a fill)
+
+Release 1.1 clock structure
+---------------------------
+
+The clock structure and scan order of release 1.1 ("Clocking" and "Scan and
+clock gating" in the plan) were reviewed against the requirements once the
+first layout with them had been routed, so the cases below come from that
+layout's reports. DR23 to DR29 are the faults and weaknesses found, each
+with its fix or the reason there is none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - DR23
+     - The trunk's double-width rule is not built. The router writes every
+       trunk segment as a taper at the least width and without the rule's
+       spacing (1,189 um of trunk, DRT-9973), so the trunk runs unshielded,
+       as it did in release 1.0.
+     - fault
+     - The rule is double spacing at the least width, which the router
+       keeps: 74 to 85 um of taper remain at pins. One trunk net still
+       leaves M6 and M7 for a few segments (DRT-9860).
+     - route log of run 26
+   * - DR24
+     - The plan said an SRAM clocked before the flops costs hold at its
+       inputs. It is the other way round: the data SRAMs are among the
+       bank's latest sinks, and their write data inputs hold the bank's
+       worst hold path (+0.9 ps at FF).
+     - fault
+     - The plan states the trade-off and names the data SRAMs' inputs as
+       the bank's binding hold case. The tag-to-data estimate holds, because
+       the data SRAM is clocked after the tag SRAM.
+     - bank clock report, run 25
+   * - DR25
+     - The bank's insertion delay was quoted as 90 to 135 ps (the view
+       gives 102 to 147 ps), and the 15 ps extra hold margin at the core
+       inputs rested on it and on run 8's figure, not on the new tree.
+     - weakness
+     - The margin is taken from flat timing of the new tree: with 0 ps
+       and with 5 ps, flat timing missed hold at the demand inputs by 2.5
+       and 2.0 ps at FF. At 10 ps it holds, with 0.6 ps at a predictor
+       input.
+     - flat timing, run 26
+   * - DR26
+     - ``scan_en`` is held at 0 in the functional mode and at 1 in shift,
+       so no mode times the enable's tree into 12,145 scan flops and the
+       clock gates, nor the capture cycle.
+     - weakness
+     - Open. Leaving ``scan_en`` free in the shift constraints timed it
+       into the fabric clock's registers across clocks (-2.16 ns) and
+       showed a 41 ps hold miss into the predictor at SS, because the top
+       repairs no hold from ``scan_en``. It needs an exception for the
+       fabric clock and its own hold repair first.
+     - flat timing with ``scan_en`` free (run 26 record)
+   * - DR27
+     - The bank's input hold budget was measured at FF only, and the
+       measurement could not fail.
+     - weakness
+     - ``make bank-input-arrival`` runs at SS and FF and fails where data
+       reaches a bank input earlier after the bank's mean clock than its
+       minimum input delay. It is one of the own checks, and a 20 ps
+       minimum fails it.
+     - own checks, run 26
+   * - DR28
+     - The plan said only the synchronizers' first stages are off the scan
+       chains. The reset synchronizers' flops are off too (9 of 12,154
+       flops are not scan flops).
+     - weakness
+     - The plan lists them with the reason.
+     - scan check of the floorplan
+   * - DR29
+     - The release 1.0 derate figure did not follow: 5% early and late on
+       about 280 ps gives 28 ps, not 23 ps.
+     - weakness
+     - Corrected.
+     - --

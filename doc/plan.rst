@@ -715,7 +715,9 @@ Scan and clock gating
 ---------------------
 
 Every flop is on a scan chain except the first stages of the synchronizers,
-which are also kept off the chain ends. Chains are stitched in layout by
+which are also kept off the chain ends, and the reset synchronizers' flops.
+These are asynchronous-reset cells with no scan twin in the kit, and
+``test_mode`` bypasses them. Chains are stitched in layout by
 location after the first global placement, so ``scan_out`` is tied to 0 in
 the RTL. Each chain holds flops of one clock only, and none holds more than
 1,500.
@@ -739,6 +741,20 @@ the RTL. Each chain holds flops of one clock only, and none holds more than
 
 The unit first had five chains for the top's core flops. At 12,054 flops they
 would have held about 2,400 each, so the top now has ten.
+
+Each clock's flops are put into groups before they are stitched: one group
+for each clock gate, and the ungated flops by the tap that will clock them
+(in the bank, the ungated flops form one group). The groups are walked one
+after another, west to east by their centre, each in 5 um bands from the
+bottom up, and the walk is cut into chains of equal length. A scan hop then
+joins two flops of one gate's subtree or of one tap's ungated leaves, which
+share their clock down to the last few cells, except at the few hops where
+the walk passes from one group to the next. Release 1.0 cut each clock's
+flops into vertical stripes regardless of their gates, and 6,119 of the
+top's 7,552 chain hold buffers joined flops behind two different gates.
+A gate is found by tracing each flop's clock pin up through buffers before
+the tree is built, so the grouping depends only on the netlist and the
+placement.
 
 Both clocks shift at 10 ns. Clock gates are the kit's ``ICGx1_ASAP7_75t_L``
 inside ``tfu_clock_gate``, with its test enable on ``scan_en``, so gated
@@ -1028,15 +1044,118 @@ Clocking
 
 ``core_clk`` enters at the centre of the south edge and runs up the central
 channel to the spine. From there a designed trunk runs east and west along
-the spine, with a tap at each column for its two partitions' clock pins (the
-middle of their pin edges) and for the spine's registers. The tool builds the
-leaf trees. The top's leaves are balanced to the partitions' insertion delay
-as their timing views give it.
+the spine to one column point for each column, on M6 and M7 at double
+spacing. Double width was dropped, because on this kit the router keeps a
+wide wire only at the least width and without the rule's spacing (release
+1.0's trunk was written that way). The short nets from a column point to
+its partition pins and down the chain keep the double spacing on any layer,
+because the pins are on M5. A column point drives only its two partitions' clock pins, the
+middle of their pin edges. The column's own registers and clock gates hang on
+a register tap, a trunk buffer beside the column point, behind a short chain
+of trunk buffers. The tool builds the leaf trees below each tap.
 
-Every SRAM clock pin hangs on its partition's register tree. The tree builder
-would otherwise put the SRAMs on a macro tree of their own, clocked well
-before the flops, and hold repair would then need many buffers at the SRAM
-inputs. ``fabric_clk`` has a small tree at the register block.
+The banks need about 120 ps from their clock pin to their registers at FF.
+Their timing view gives 102 to 120 ps early and 129 to 147 ps late. Release 1.0
+hung the partitions' pins and the top's registers on one tap and had the
+tool balance the leaves to that insertion delay. That put every top register
+7 to 10 clock cells below its tap, and because each clock gate's subtree was
+built on its own, two registers of different gates shared only the trunk.
+The 5% derates then fell on some 280 ps of unshared clock, 10% of it or
+about 28 ps between launch and capture on every path between two gates, and hold repair
+paid for it on the scan hops and on every path between units.
+
+The chain now takes that delay in the shared part of the tree. The leaf trees
+below a tap need only the levels that their fanout asks for (4 to 7 cells),
+so two registers of one column share the column point and the chain, and
+reconvergence pessimism removal takes back the derates above them. The chain
+is two buffers long (the tap included) at columns 0, 2 and 3. Column 1 clocks
+both return ports, about 6,800 registers, whose leaf tree is a level deeper,
+so its chain has the tap only.
+
+The leaves of a tap are built as one tree, counting each clock gate's own
+subtree, so gated and ungated registers of a tap meet within a few ps. The
+figures below are from the clock tree before repair, at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - sinks
+     - clock cells below their tap
+     - arrival, ps
+     - mean, ps
+   * - partition clock pins, on the column points
+     - 
+     - 124 to 143
+     - 
+   * - bank registers, the pin plus the view's 102 to 147 ps
+     - 
+     - 
+     - 247 to 261 by copy, routed
+   * - tap 0 registers (1,115)
+     - 4 to 6
+     - 222 to 273
+     - 246
+   * - tap 1 registers (6,757)
+     - 6 to 7
+     - 235 to 292
+     - 264
+   * - tap 2 registers (2,388)
+     - 4 to 6
+     - 224 to 275
+     - 248
+   * - tap 3 registers (1,798)
+     - 5 to 6
+     - 234 to 290
+     - 258
+
+The top's registers therefore meet the banks' within about 10 ps on average,
+where release 1.0 had them 20 to 40 ps later. Sign-off measures a port budget
+from the mean arrival of the level's own registers, and flat timing of the
+hierarchy from the mean over all of them, 79% of which are the banks'. With
+the banks at about 253 ps, the flat mean is about ``0.79 x 253 + 0.21 x 258 =
+254`` ps, some 4 ps before the top's own, but the reference register that
+each picks differs from layout to layout. Hold at the top's core inputs is
+therefore repaired against a launch 10 ps before the constraint's. We set it
+from flat timing of this tree: repaired with no extra margin, the demand
+inputs missed hold in flat timing by 2.5 ps at FF, and with 5 ps by 2.0 ps.
+With 10 ps flat timing holds, with 0.6 ps at a predictor input as its worst
+hold path at FF, so the gap between the two means moves by several ps from
+one layout to the next. Release 1.0 used 15 ps.
+
+Hold at an input port cannot be helped by the tree. The timer takes no
+common clock path between a port's reference register and the register that
+captures it, so a register at the mean pays its own early-to-late spread (10%
+of about 255 ps), 8 ps of uncertainty and its library hold time, less the
+input buffer, about 25 to 35 ps at FF. With the 10 ps above, each core input
+needs two or three hold buffers, and these are most of what the top keeps.
+
+Every SRAM clock pin hangs on its partition's register tree, each on a
+buffer of its own beside a leaf buffer. An SRAM clocked after the flops that
+drive it loses hold margin at its inputs, and one clocked before them loses
+setup into its address, data and enable. As built, the data SRAMs' clock
+pins are among the bank's latest sinks (128 to 135 ps early at FF on the
+tree before routing, against 104 ps for the earliest registers), so with the macro's 50 ps hold time the data SRAMs' write
+data inputs are the bank's binding hold case: 229 of its 820 hold buffers
+sit in front of them, and the worst hold path of the routed bank, +0.9 ps
+at FF, ends at one. The tag-to-data path starts at a tag SRAM (117 to 128 ps)
+and ends at a data SRAM, which is clocked up to 11 ps later, so the estimate
+below, which takes them as equal, holds. ``fabric_clk`` has a small tree at the register block.
+
+Hold budget of the bank's inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's functional inputs have a minimum delay of 0 from its mean clock
+arrival. In the flat timing of the routed top (``make
+bank-input-arrival``, at SS and FF), the earliest data reaches a bank's input pins 12.8 ps
+(bank 0, demand port 1) to 25 ps (fill data) after that bank's mean
+register clock, because the column stop's flop adds its clock-to-output and
+driver, and its tap lies within about 10 ps of the bank's mean. The minimum
+is therefore about 13 ps pessimistic. We keep it at 0. A larger minimum
+would bind the top's tree to launch every column stop within that margin of
+the banks, which no limit holds, and the bank meets its hold-buffer count
+without it. The same check fails wherever data reaches a bank input earlier
+than the minimum allows, so it holds the budget together with flat timing.
 
 Timing budgets
 --------------
