@@ -27,6 +27,27 @@ set minimum $::env(BANK_INPUT_MIN_PS)
 set failed 0
 set groups {fill_data* fill_entry* fill_valid demand0_* demand1_* prefetch_* return_ready miss_credit
   hit_reuse* invalidate record_tick rst_n}
+# the top's own registers and all of them, for the port budgets' mean
+set sums {top 0.0 all 0.0}
+set counts {top 0 all 0}
+foreach pin [all_registers -clock_pins] {
+  set pair [lindex [arrivals $pin] 0]
+  if {$pair eq ""} continue
+  set mid [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
+  set kinds all
+  if {![string match "u_bank*" [get_full_name $pin]]} {
+    lappend kinds top
+  }
+  foreach kind $kinds {
+    dict set sums $kind [expr {[dict get $sums $kind] + $mid}]
+    dict incr counts $kind
+  }
+}
+foreach kind {top all} label {"the top's own registers" "all registers, flat"} {
+  puts [format "bank-input-arrival: %s mean clock of %s %.1f ps (%d)" $corner $label \
+    [expr {[dict get $sums $kind] / max(1, [dict get $counts $kind])}] [dict get $counts $kind]]
+}
+
 set names {}
 foreach {line bank} $banks {
   lappend names $bank
