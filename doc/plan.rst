@@ -1074,7 +1074,10 @@ so its chain has the tap only.
 
 The leaves of a tap are built as one tree, counting each clock gate's own
 subtree, so gated and ungated registers of a tap meet within a few ps. The
-figures below are from the clock tree before repair, at FF.
+figures below are from the routed layout at FF, the means taken over the
+middle of each register's early and late arrival (``make
+bank-input-arrival``), and the cell counts from the clock tree before repair
+(``make tfu-clock-report``).
 
 .. list-table::
    :header-rows: 1
@@ -1086,42 +1089,33 @@ figures below are from the clock tree before repair, at FF.
      - mean, ps
    * - partition clock pins, on the column points
      - 
-     - 124 to 143
+     - 125 to 155
      - 
    * - bank registers, the pin plus the view's 102 to 147 ps
      - 
      - 
-     - 247 to 261 by copy, routed
-   * - tap 0 registers (1,115)
-     - 4 to 6
-     - 222 to 273
-     - 246
-   * - tap 1 registers (6,757)
-     - 6 to 7
-     - 235 to 292
-     - 264
-   * - tap 2 registers (2,388)
-     - 4 to 6
-     - 224 to 275
-     - 248
-   * - tap 3 registers (1,798)
-     - 5 to 6
-     - 234 to 290
-     - 258
+     - 247 to 257 by copy
+   * - top registers (12,154)
+     - 4 to 7
+     - 223 to 307
+     - 261
+   * - all registers, flat (59,210)
+     - 
+     - 
+     - 253
 
-The top's registers therefore meet the banks' within about 10 ps on average,
-where release 1.0 had them 20 to 40 ps later. Sign-off measures a port budget
-from the mean arrival of the level's own registers, and flat timing of the
-hierarchy from the mean over all of them, 79% of which are the banks'. With
-the banks at about 253 ps, the flat mean is about ``0.79 x 253 + 0.21 x 258 =
-254`` ps, some 4 ps before the top's own, but the reference register that
-each picks differs from layout to layout. Hold at the top's core inputs is
-therefore repaired against a launch 10 ps before the constraint's. We set it
-from flat timing of this tree: repaired with no extra margin, the demand
-inputs missed hold in flat timing by 2.5 ps at FF, and with 5 ps by 2.0 ps.
-With 10 ps flat timing holds, with 0.6 ps at a predictor input as its worst
-hold path at FF, so the gap between the two means moves by several ps from
-one layout to the next. Release 1.0 used 15 ps.
+The top's registers therefore come about 10 ps after the banks' on average,
+where release 1.0 had them 20 to 40 ps later. Tap 1 is the latest, although
+its chain is a buffer shorter. Sign-off measures a port budget from the mean
+arrival of the level's own registers, and flat timing of the hierarchy from
+the mean over all of them, 79% of which are the banks'. The flat mean is
+8 ps before the top's own at FF (6 ps at SS), and the reference register
+that each picks differs from layout to layout. Hold at the top's core inputs
+is therefore repaired against a launch 10 ps before the constraint's. We
+set it from flat timing of this tree: repaired with no extra margin, the
+demand inputs missed hold in flat timing by 2.5 ps at FF, and with 5 ps by
+2.0 ps. With 10 ps flat timing holds, with 0.6 ps at a predictor input as
+its worst hold path at FF. Release 1.0 used 15 ps.
 
 Hold at an input port cannot be helped by the tree. The timer takes no
 common clock path between a port's reference register and the register that
@@ -1146,14 +1140,14 @@ Hold budget of the bank's inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bank's functional inputs have a minimum delay of 0 from its mean clock
-arrival. In the flat timing of the routed top (``make
-bank-input-arrival``, at SS and FF), the earliest data reaches a bank's input pins 12.8 ps
-(bank 0, demand port 1) to 25 ps (fill data) after that bank's mean
-register clock, because the column stop's flop adds its clock-to-output and
-driver, and its tap lies within about 10 ps of the bank's mean. The minimum
-is therefore about 13 ps pessimistic. We keep it at 0. A larger minimum
-would bind the top's tree to launch every column stop within that margin of
-the banks, which no limit holds, and the bank meets its hold-buffer count
+arrival. In the flat timing of the routed top (``make bank-input-arrival``),
+the earliest data reaches a bank's input pins 12.3 ps after that bank's mean
+register clock at FF (bank 0, demand port 1), 25 ps for the fill data, and
+36 ps at SS. The column stop's flop adds its clock-to-output and driver, and
+its tap lies within about 10 ps of the bank's mean. The minimum is
+therefore about 12 ps pessimistic. We keep it at 0. A larger minimum would
+bind the top's tree to launch every column stop within that margin of the
+banks, which no limit holds, and the bank meets its hold-buffer count
 without it. The same check fails wherever data reaches a bank input earlier
 than the minimum allows, so it holds the budget together with flat timing.
 
