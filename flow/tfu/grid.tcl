@@ -231,8 +231,21 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+# Straps closer than 2 um leave a slot between their blockages that no tap
+# reaches (at the east end of the spine, 1 um wide), so such a slot is
+# blocked with them.
+set merged {}
+foreach strap [lsort -integer -index 0 [lsort -unique $straps]] {
+  lassign $strap left right
+  lassign [lindex $merged end] last_left last_right
+  if {[llength $merged] && $left - $last_right < round(2.0 * $dbu)} {
+    lset merged end [list $last_left [expr {max($last_right, $right)}]]
+  } else {
+    lappend merged $strap
+  }
+}
 set blocked {}
-foreach strap [lsort -unique $straps] {
+foreach strap $merged {
   lassign $strap left right
   lappend blocked [list $left [expr {$south_top + $halo_y}] $right [expr {$spine_centre - $lane_half}]]
   lappend blocked [list $left [expr {$spine_centre + $lane_half}] $right [expr {$north_bottom - $halo_y}]]

@@ -70,6 +70,7 @@ repair_timing -setup -setup_margin 10
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 

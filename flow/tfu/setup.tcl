@@ -112,6 +112,26 @@ proc tighten_port_hold {} {
   puts "setup: hold at [llength $ports] core inputs repaired against a launch $::port_hold_margin ps early"
 }
 
+# Every data input drives one buffer of its own, which sign-off checks. A
+# rebuilt cone of logic can take a port's buffer out (l2_request_ready at
+# placement), so one is put back where a port meets logic directly.
+proc buffer_bare_inputs {} {
+  set clocks [get_ports {core_clk fabric_clk}]
+  set added 0
+  foreach port [all_inputs] {
+    if {[lsearch -exact $clocks $port] >= 0} continue
+    set net [[ord::get_db_block] findNet [get_name $port]]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [string match BUF* [$master getName]]} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_name $port] -buffer_name port_buffer -net_name port_net
+    incr added
+  }
+  puts "setup: $added input ports given a buffer of their own"
+}
+
 # Design repair with the test pins freed, because sign-off judges the slew
 # of held nets too (45 scan enable pins at up to 0.46 ns against 0.32 ns)
 # and the timer gives a held net no slew.

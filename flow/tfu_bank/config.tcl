@@ -108,11 +108,13 @@ set clock_max_sink_slew 45
 # 6 ps by which flat timing at the top reads hold inside a block worse.
 set setup_margin 10
 set hold_margin 5
+set port_hold_margin 3
 
 # Options of the layout tool's own repairs come from a hook of the make
 # include, which may also set more.
 set repair_setup_options {}
 set repair_hold_options {}
+set repair_routed_options {}
 if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
   source $::env(LAYOUT_HOOK)
 }

@@ -39,7 +39,15 @@ check_placement -verbose
 # detailed route
 
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_routing_layer
-repair_routed_timing -setup_margin 0 -hold_margin 0
+
+# Sign-off takes the port budgets from its own reference register, one a few
+# ps from the flow's, and read the prefetch inputs 0.8 ps short of hold at SS
+# where the flow had them met. Hold at the inputs is repaired against a
+# launch port_hold_margin early here, and the constraints are read again.
+set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_name $port}] core_clk]
+set_input_delay -min [expr {-$port_hold_margin}] {*}[at_mean_arrival core_clk] [get_ports $inputs]
+repair_routed_timing -setup_margin 0 -hold_margin 0 {*}$repair_routed_options
+read_sdc $::env(SDC_FILE)
 
 # ASAP7 has no antenna rules, so this only confirms that none are read.
 check_antennas -report_file $reports/5_route_antenna.rpt
