@@ -1089,33 +1089,34 @@ bank-input-arrival``), and the cell counts from the clock tree before repair
      - mean, ps
    * - partition clock pins, on the column points
      - 
-     - 125 to 155
+     - 125 to 151
      - 
    * - bank registers, the pin plus the view's 102 to 147 ps
      - 
      - 
-     - 247 to 257 by copy
+     - 247 to 254 by copy
    * - top registers (12,154)
      - 4 to 7
-     - 223 to 307
-     - 261
+     - 221 to 302
+     - 259
    * - all registers, flat (59,210)
      - 
      - 
-     - 253
+     - 252
 
-The top's registers therefore come about 10 ps after the banks' on average,
+The top's registers therefore come about 8 ps after the banks' on average,
 where release 1.0 had them 20 to 40 ps later. Tap 1 is the latest, although
 its chain is a buffer shorter. Sign-off measures a port budget from the mean
 arrival of the level's own registers, and flat timing of the hierarchy from
 the mean over all of them, 79% of which are the banks'. The flat mean is
-8 ps before the top's own at FF (6 ps at SS), and the reference register
+7 ps before the top's own at FF (6 ps at SS), and the reference register
 that each picks differs from layout to layout. Hold at the top's core inputs
 is therefore repaired against a launch 10 ps before the constraint's. We
 set it from flat timing of this tree: repaired with no extra margin, the
 demand inputs missed hold in flat timing by 2.5 ps at FF, and with 5 ps by
-2.0 ps. With 10 ps flat timing holds, with 0.6 ps at a predictor input as
-its worst hold path at FF. Release 1.0 used 15 ps.
+2.0 ps. With 10 ps flat timing holds: on one layout its worst hold path
+at FF was a predictor input at +0.6 ps, and on the release layout it is a
+data SRAM input inside a bank at +0.9 ps. Release 1.0 used 15 ps.
 
 Hold at an input port cannot be helped by the tree. The timer takes no
 common clock path between a port's reference register and the register that
@@ -1130,7 +1131,7 @@ drive it loses hold margin at its inputs, and one clocked before them loses
 setup into its address, data and enable. As built, the data SRAMs' clock
 pins are among the bank's latest sinks (128 to 135 ps early at FF on the
 tree before routing, against 104 ps for the earliest registers), so with the macro's 50 ps hold time the data SRAMs' write
-data inputs are the bank's binding hold case: 229 of its 820 hold buffers
+data inputs are the bank's binding hold case: 229 of its 824 hold buffers
 sit in front of them, and the worst hold path of the routed bank, +0.9 ps
 at FF, ends at one. The tag-to-data path starts at a tag SRAM (117 to 128 ps)
 and ends at a data SRAM, which is clocked up to 11 ps later, so the estimate
@@ -1141,11 +1142,11 @@ Hold budget of the bank's inputs
 
 The bank's functional inputs have a minimum delay of 0 from its mean clock
 arrival. In the flat timing of the routed top (``make bank-input-arrival``),
-the earliest data reaches a bank's input pins 12.3 ps after that bank's mean
-register clock at FF (bank 0, demand port 1), 25 ps for the fill data, and
-36 ps at SS. The column stop's flop adds its clock-to-output and driver, and
+the earliest data reaches a bank's input pins 13.1 ps after that bank's mean
+register clock at FF (bank 4, prefetch slot), 22.5 ps for the fill data,
+and 33.5 ps at SS. The column stop's flop adds its clock-to-output and driver, and
 its tap lies within about 10 ps of the bank's mean. The minimum is
-therefore about 12 ps pessimistic. We keep it at 0. A larger minimum would
+therefore about 13 ps pessimistic. We keep it at 0. A larger minimum would
 bind the top's tree to launch every column stop within that margin of the
 banks, which no limit holds, and the bank meets its hold-buffer count
 without it. The same check fails wherever data reaches a bank input earlier
@@ -1293,3 +1294,10 @@ The slack figures are the layout tool's on its own extraction with the
 updated rules (run 18). The bank's outline goal stays open after the ECO,
 for the reason it is open in the frozen design, since the ECO keeps the
 outline.
+
+In release 1.1 the ECO's hold repair, like the frozen flow's, pads only the
+ends under its margin. On the new frozen databases it added one hold buffer
+to the bank and none to the top, and routed the bank's touched nets again.
+The ECO routes from M2 up, as the top's own fix-up stage does, because with
+M1 allowed the router's last pass laid M1 patches on clock pins under their
+double-spacing rule and left thousands of spacing faults (run 25).
