@@ -227,8 +227,8 @@ with its fix or the reason there is none.
        as it did in release 1.0.
      - fault
      - The rule is double spacing at the least width, which the router
-       keeps: 74 to 85 um of taper remain at pins. One trunk net still
-       leaves M6 and M7 for a few segments (DRT-9860).
+       keeps: about 70 um of taper remain, at pins, and on the release
+       layout no trunk net leaves M6 and M7 (DRT-9860 is gone).
      - route log of run 26
    * - DR24
      - The plan said an SRAM clocked before the flops costs hold at its
@@ -247,8 +247,9 @@ with its fix or the reason there is none.
      - weakness
      - The margin is taken from flat timing of the new tree: with 0 ps
        and with 5 ps, flat timing missed hold at the demand inputs by 2.5
-       and 2.0 ps at FF. At 10 ps it holds, with 0.6 ps at a predictor
-       input.
+       and 2.0 ps at FF. At 10 ps it holds, by 0.6 ps at a predictor
+       input on that layout. On the release layout the flat mean is 7 ps
+       before the top's own at FF.
      - flat timing, run 26
    * - DR26
      - ``scan_en`` is held at 0 in the functional mode and at 1 in shift,

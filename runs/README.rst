@@ -256,6 +256,17 @@ the design or the flow are beside this file.
      - 0 judged
      - --
      - `024-drc-eco-squares.rst`
+   * - 25
+     - both
+     - clock structure and scan order for hold, layouts to the final stage:
+       bank 824 and top 2,223 hold buffers (from 3,422 and 11,965)
+     - bank +35.8, top +52.0
+     - 0
+     - +0.9, +7.4
+     - none
+     - 0
+     - 3,712; 7,365
+     - `025-clock-structure.rst`
 
 Testbench workload runs, in Verilator at 0.937 ns:
 
