@@ -267,6 +267,17 @@ the design or the flow are beside this file.
      - 0
      - 3,712; 7,365
      - `025-clock-structure.rst`
+   * - 26
+     - all four
+     - make signoff, release 1.1: every step passed, all OPEN (outline goal,
+       levels, the ECO top's frozen item as a tool row)
+     - bank +42.0, top +44.7; ECO +38.7, +43.2
+     - 0
+     - +4.4, +5.9; ECO +3.6, +5.9
+     - none
+     - 0
+     - 3,712; 7,365; ECO 3,712; 7,365
+     - `026-release-signoff.rst`
 
 Testbench workload runs, in Verilator at 0.937 ns:
 
