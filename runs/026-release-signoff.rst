@@ -111,10 +111,19 @@ timing gives +24.0 ps and +5.2 ps. Every bad-input variant failed as it
 must.
 
 The top's mutants pass at 28 of 30 and 20 of 20 in both configurations,
-with survivors 10 and 24 as before. Their proofs did not finish: the kernel
-stopped each proof process (about 13.5 GB) when the machine's 47 GB ran out
-beside the sign-off's other jobs (peak 47.1 GB in the sampled memory), so
-the note reads that the survivors were not tried.
+with survivors 10 and 24 as before. In the release runs their proofs did
+not finish: the kernel stopped each proof process (about 13.5 GB) when the
+machine's 47 GB ran out beside the sign-off's other jobs (peak 47.1 GB in
+the memory sampled every 10 s), so the note reads that the survivors were
+not tried. The frozen top's proofs did run to the end in CI's function step
+on commit bd77bea (``signoff run signoff/tfu.toml --only
+lock,design,bench,coverage,mutants`` at the command's default job count),
+beside the release run's layout steps: the proof took 848 s and 14.1 GB,
+the machine peaked at 45.3 GB of 47, and neither survivor was proved
+equivalent ("28 of 30 caught (0 others proved equivalent)").
+
+CI: ``.ci/run`` on a clean clone of commit bd77bea with an empty HOME ran
+its six steps in 31 minutes, 6 passed and 0 failed.
 
 DRC passed on the whole run's draw of all four configurations. The frozen
 bank's 12 further seeds, on commit 663c9da's layout (the same DEF as the
