@@ -120,7 +120,10 @@ on commit bd77bea (``signoff run signoff/tfu.toml --only
 lock,design,bench,coverage,mutants`` at the command's default job count),
 beside the release run's layout steps: the proof took 848 s and 14.1 GB,
 the machine peaked at 45.3 GB of 47, and neither survivor was proved
-equivalent ("28 of 30 caught (0 others proved equivalent)").
+equivalent ("28 of 30 caught (0 others proved equivalent)"). The ECO top's
+proofs ran to the end after the release run, alone beside its last own
+checks (``signoff run signoff/tfu_eco.toml --only mutants -j 12``, 1,032 s,
+14.1 GB a proof, the machine at 32.9 GB of 47), and proved neither.
 
 CI: ``.ci/run`` on a clean clone of commit bd77bea with an empty HOME ran
 its six steps in 31 minutes, 6 passed and 0 failed.
@@ -131,8 +134,10 @@ release run's), all passed, and ``make drc-windows-tfu_bank`` counts 120 of
 162 squares checked (74%), against 122 for release 1.0.1. Of the 42
 unchecked squares, 24 hold logic with signal wire, 5 lie over an SRAM with
 signal wire, 1 over an SRAM with cells only and 12 over SRAMs with supply
-and fill only. The ECO bank's and the top's further seeds were not drawn on
-these layouts.
+and fill only. The ECO bank's 12 further seeds, on the same DEF as the
+release run's, all passed too: 119 of 162 squares (73%, against 120 for
+release 1.0.1), with 25 unchecked logic squares and the ECO's one added
+cell in a checked square. The top's further seeds were not drawn on these
+layouts.
 
-Not run: the top's further DRC draws, at either kit, and the survivor
-proofs to their end.
+Not run: the top's further DRC draws, at either kit.
