@@ -86,12 +86,29 @@ DRC_LEFS := $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) build/tfu_bank/abstract
 drc_windows = python3 scripts/drc_windows.py --name $(1) --def $(SIGNOFF_OUT)/$(1)/layout/final.def \
   $(addprefix --lef ,$(DRC_LEFS)) $(2)
 
-.PHONY: drc-draws-% drc-windows-% drc-windows-fault
+# A draw counts only if the command exits 0 and passes its drc item: an
+# ERROR line alone, as a full disk gives, fails the seed.
+.PHONY: drc-draws-% drc-draws-fault drc-windows-% drc-windows-fault
 drc-draws-%:
-	@failed=""; for seed in $(DRC_SEEDS_$*); do \
+	@mkdir -p $(SIGNOFF_OUT); failed=""; for seed in $(DRC_SEEDS_$*); do \
+	  log=$(SIGNOFF_OUT)/drc.$*.s$$seed.log; \
 	  $(SIGNOFF) run signoff/$*.toml --only drc --seed $$seed -j $(DRC_CORES) --out $(SIGNOFF_OUT)/drc.$*.s$$seed \
-	    | grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|note: the deck' || failed="$$failed $$seed"; done; \
+	    > $$log 2>&1; rc=$$?; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|note: the deck' $$log; \
+	  if [ $$rc -ne 0 ] || ! grep -qE '^PASS +drc ' $$log; then failed="$$failed $$seed"; echo "seed $$seed: exit $$rc, see $$log"; fi; \
+	done; \
 	if [ -n "$$failed" ]; then echo "$@: failed seeds:$$failed"; exit 1; fi
+
+# a draw that prints ERROR and exits 0, which must fail
+DRC_DRAWS_FAULT := build/faults/drc-draws
+drc-draws-fault:
+	@rm -rf $(DRC_DRAWS_FAULT); mkdir -p $(DRC_DRAWS_FAULT)
+	@printf '#!/bin/sh\necho "ERROR drc          2 of 3 items passed, 1 s"\nexit 0\n' > $(DRC_DRAWS_FAULT)/stub
+	@chmod +x $(DRC_DRAWS_FAULT)/stub
+	@if $(MAKE) --no-print-directory drc-draws-tfu_bank SIGNOFF=$(DRC_DRAWS_FAULT)/stub SIGNOFF_OUT=$(DRC_DRAWS_FAULT) \
+	    DRC_SEEDS_tfu_bank=1 > $(DRC_DRAWS_FAULT)/make.log 2>&1; then \
+	  echo "$@: the failed draw passed"; exit 1; fi; \
+	if grep -q 'failed seeds: 1' $(DRC_DRAWS_FAULT)/make.log; then \
+	  echo "$@: the failed draw was found"; else cat $(DRC_DRAWS_FAULT)/make.log; exit 1; fi
 
 # DRC_EARLIER_L names an earlier excerpt whose map of L is counted too,
 # for draws of the same layout whose folders are gone.
