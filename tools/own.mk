@@ -11,7 +11,7 @@ OWN_TOP := build/tfu
   latency-check-fault own-checks own-faults
 
 own-checks: scan-shift vt-share flat-timing bank-input-arrival latency-check
-own-faults: scan-shift-fault vt-share-fault flat-timing-fault bank-input-arrival-fault latency-check-fault
+own-faults: scan-shift-fault vt-share-fault flat-timing-fault bank-input-arrival-fault latency-check-fault drc-draws-fault
 
 # The top is still moving through its stages, so each check takes its
 # newest stage whose file is no older than the stage before it, which
