@@ -140,4 +140,4 @@ release 1.0.1), with 25 unchecked logic squares and the ECO's one added
 cell in a checked square. The top's further seeds were not drawn on these
 layouts.
 
-Not run: the top's further DRC draws, at either kit.
+Not run: the top's further DRC draws, at either kit (they followed in run 27).

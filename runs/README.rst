@@ -278,6 +278,17 @@ the design or the flow are beside this file.
      - 0
      - 3,712; 7,365; ECO 3,712; 7,365
      - `026-release-signoff.rst`
+   * - 27
+     - tfu, tfu_eco
+     - 6 further DRC draws each on run 26's layouts: 958 of 1,752 squares
+       checked at both kits; a draw's ERROR no longer passes its target
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - `027-drc-top-squares.rst`
 
 Testbench workload runs, in Verilator at 0.937 ns:
 
