@@ -14,7 +14,8 @@ set core_rows 312
 set core_sites 3150
 set core_margin 0.81
 
-# macros, found by master
+# macros, found by master, and the script that places them
+set macro_placement [file dirname [info script]]/macros.tcl
 set data_sram fakeram_256x128
 set tag_sram fakeram7_64x28
 set reuse_sram fakeram7_64x21
@@ -127,3 +128,8 @@ set route_setup_limit 30
 # the flavour of its neighbours.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# a derivative's settings over these
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
