@@ -7,6 +7,10 @@ TFU_FLOW := flow/tfu
 TFU_SDC := constraints/tfu.sdc
 TFU_SHIFT_SDC := constraints/tfu.shift.sdc
 
+# a derivative's settings, read over config.tcl
+TFU_SETTINGS ?=
+TFU_SIGNOFF ?= signoff/tfu.toml
+
 # The top runs on up to eight threads, apart from the shared THREADS, so
 # that its thread count never reaches the bank's stamps.
 TFU_THREADS ?= 8
@@ -73,10 +77,10 @@ TFU_PNR_ENV = \
   RESULTS_DIR=$(TFU) \
   REPORTS_DIR=$(TFU)/reports \
   NUM_CORES=$(TFU_THREADS) \
-  LAYOUT_HOOK=$(TOOLS_DIR)/tfu_layout_hook.tcl
+  LAYOUT_HOOK=$(TOOLS_DIR)/tfu_layout_hook.tcl$(if $(TFU_SETTINGS), LEVEL_SETTINGS=$(TFU_SETTINGS))
 
 TFU_PNR_INPUTS = $(TOOLS_DIR)/tfu_layout_hook.tcl $(TFU_FLOW)/setup.tcl $(TFU_FLOW)/config.tcl $(TFU_SDC) /opt/signoff/sdc.tcl $(TFU_BANK_LEF) $(TFU_BANK_LIB) \
-  $(wildcard flow/common/*.tcl)
+  $(wildcard flow/common/*.tcl) $(TFU_SETTINGS)
 
 .PHONY: tfu-synth tfu-floorplan tfu-grid tfu-place tfu-cts tfu-route tfu-eco tfu-final tfu-views tfu-check tfu-images tfu-power-sources \
   tfu-early
@@ -273,7 +277,7 @@ $(TFU)/power_sources.toml: $(TFU)/2_2_grid.odb $(TFU_FLOW)/power_sources.tcl
 
 # constraints and taps before routing
 tfu-early: $(TFU)/3_place.odb
-	$(SIGNOFF) run signoff/tfu.toml --early $(TFU)/3_place.def --out $(TFU)/early
+	$(SIGNOFF) run $(TFU_SIGNOFF) --early $(TFU)/3_place.def --out $(TFU)/early
 
 # Clock arrival by tap and clock gate and hold slack by class, at SS and FF,
 # each in a session of its own with that corner's bank view; by default on

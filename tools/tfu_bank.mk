@@ -4,6 +4,12 @@ include $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))/common.mk
 
 TFU_BANK := build/tfu_bank
 TFU_BANK_FLOW := flow/tfu_bank
+
+# A derivative's settings file, which its sessions read over config.tcl.
+# Every script in its folder is hashed into the stamps.
+TFU_BANK_SETTINGS ?=
+TFU_BANK_SETTINGS_TCL := $(if $(TFU_BANK_SETTINGS),$(sort $(wildcard $(dir $(TFU_BANK_SETTINGS))*.tcl)))
+TFU_BANK_SIGNOFF ?= signoff/tfu_bank.toml
 TFU_BANK_SRAMS := fakeram_256x128 fakeram7_64x28 fakeram7_64x21
 
 TFU_BANK_RTL ?= rtl/tfu_pkg.sv rtl/tfu_bank.sv $(sort $(wildcard rtl/tfu_bank_*.sv)) \
@@ -54,7 +60,7 @@ TFU_BANK_PNR_ENV = \
   REPORTS_DIR=$(TFU_BANK)/reports \
   LOG_DIR=$(TFU_BANK)/logs \
   NUM_CORES=$(THREADS) \
-  LAYOUT_HOOK=$(TOOLS_DIR)/tfu_bank_layout_hook.tcl
+  LAYOUT_HOOK=$(TOOLS_DIR)/tfu_bank_layout_hook.tcl$(if $(TFU_BANK_SETTINGS), LEVEL_SETTINGS=$(TFU_BANK_SETTINGS))
 
 # From the clock tree on, every stage repairs and reports at SS and FF.
 TFU_BANK_CORNER_ENV = \
@@ -81,8 +87,8 @@ $(TFU_BANK)/1_synth.v: $(TFU_BANK)/1_synth.inputs
 
 # 2 floorplan, power grid, pins and scan flops
 
-TFU_BANK_COMMON_TCL := flow/common/setup.tcl flow/common/scan.tcl $(TOOLS_DIR)/tfu_bank_layout_hook.tcl
-TFU_BANK_FLOORPLAN_TCL := $(TFU_BANK_FLOW)/config.tcl $(TFU_BANK_FLOW)/floorplan.tcl $(TFU_BANK_FLOW)/pdn.tcl
+TFU_BANK_COMMON_TCL := flow/common/setup.tcl flow/common/scan.tcl $(TOOLS_DIR)/tfu_bank_layout_hook.tcl $(TFU_BANK_SETTINGS_TCL)
+TFU_BANK_FLOORPLAN_TCL := $(TFU_BANK_FLOW)/config.tcl $(TFU_BANK_FLOW)/floorplan.tcl $(TFU_BANK_FLOW)/macros.tcl $(TFU_BANK_FLOW)/pdn.tcl
 
 tfu_bank-floorplan: $(TFU_BANK)/2_floorplan.odb
 
@@ -214,7 +220,7 @@ tfu_bank-check: $(TFU_BANK)/3_place.odb
 	  > /dev/null; status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(TFU_BANK)/logs/check_floorplan.log; exit $$status
 
 tfu_bank-early: $(TFU_BANK)/3_place.odb
-	$(SIGNOFF) run signoff/tfu_bank.toml --early $(TFU_BANK)/3_place.def --out $(TFU_BANK)/early
+	$(SIGNOFF) run $(TFU_BANK_SIGNOFF) --early $(TFU_BANK)/3_place.def --out $(TFU_BANK)/early
 
 # Pictures of each stage, drawn by OpenROAD from the stage's DEF because the
 # layout tool draws none.
