@@ -1301,3 +1301,196 @@ to the bank and none to the top, and routed the bank's touched nets again.
 The ECO routes from M2 up, as the top's own fix-up stage does, because with
 M1 allowed the router's last pass laid M1 patches on clock pins under their
 double-spacing rule and left thousands of spacing faults (run 25).
+
+Derivative with split data SRAMs
+--------------------------------
+
+Release 1.1 misses one target, the partition's outline goal, because the
+upright 84 um data SRAM makes the core at least 84.24 um high. The
+derivative keeps the RTL, the constraints, the clock structure and the scan
+order of release 1.1, and builds each data way from two ``fakeram_256x64``
+(16.72 x 42.0 um) instead of one ``fakeram_256x128``. The partition can then
+take the 2:1 outline that 54% utilization gives. It has 56 SRAMs in all,
+seven a bank: four ``fakeram_256x64``, two ``fakeram7_64x28`` and one
+``fakeram7_64x21``.
+
+The derivative is built on the updated kit from its first synthesis. No cell
+that the kit update bans is used at either level, and M1 to M5 wire
+capacitance is 1.1 times the kit's in placement RC, clock tree, repair and
+extraction, so it needs no ECO. Its sign-off configurations are
+``signoff/tfu_bank_split.toml`` and ``signoff/tfu_split.toml``, and its
+build folders are under ``build/split/``. The module names stay ``tfu_bank``
+and ``tfu``. The specification's configuration, with its 40 SRAMs, is
+unchanged and still builds.
+
+Data SRAM wrapper
+~~~~~~~~~~~~~~~~~
+
+The derivative's ``tfu_data_ram`` (``rtl/split/tfu_data_ram.sv``) has the
+release's ports and contains two macros, ``u_low`` with bits 63:0 and
+``u_high`` with bits 127:64. Both halves take the same clock, enable, write
+and address, so a read or a write of a way is one access of both macros, in
+the same cycle and with the same read latency. Bits 63:0 of a way's word are
+texels 0 and 1 of a quad and bits 127:64 are texels 2 and 3, so each half
+feeds the conversion of two texels and nothing else.
+
+Bank outline
+~~~~~~~~~~~~
+
+Release 1.1's routed bank held 3,712 um2 of standard cells and taps (run 26).
+The SRAM area does not change, since two halves have the area of one
+256x128 (702.2 um2 each, 3,046 um2 for the seven SRAMs). We expect the cell
+area to stay within 100 um2 of release 1.1's, because the logic is the same
+and the halves add only the second load on each address and enable bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - cells and taps, release 1.1 (run 26)
+     - 3,712 um2
+   * - SRAMs, 4 x 16.72 x 42.0 + 2 x 14.63 x 6.0 + 5.51 x 11.2
+     - 3,046 um2
+   * - core at 54%
+     - 12,515 um2
+   * - core chosen, 291 rows x 2,940 sites (158.76 x 78.57 um)
+     - 12,474 um2, 54.2%
+   * - die with the 0.81 um ring margin
+     - 160.38 x 80.19 um, 12,861 um2, 2.000:1
+   * - outline goal
+     - at most 13,350 um2
+
+One row more or less moves utilization by about 0.2 points, and 100 um2 of
+cells by 0.8 points, so the first routed bank tells whether the core must
+change by a row or two. The outline is a 2:1 die and the core height is a
+whole number of rows.
+
+Bank floorplan
+~~~~~~~~~~~~~~
+
+The pins stay on the south edge, which faces the spine, in release 1.1's
+groups and order, and may now use the whole edge. At 42 um a half SRAM
+leaves 36.6 um of core below it, so all seven SRAMs stand against the north
+edge of the core and the south band is logic from end to end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - SRAM
+     - x (um from core west)
+     - orientation and pins
+   * - way 0, bits 63:0
+     - 0
+     - MY, pins east
+   * - way 1, bits 63:0
+     - 27.52
+     - R0, pins west, facing way 0 across a 10.8 um channel
+   * - tag way 0
+     - 49.64
+     - MY, pins east into the 20 um tag channel
+   * - tag way 1
+     - 84.27
+     - R0, pins west into the tag channel
+   * - reuse table
+     - 98.90, against tag way 1
+     - MY, pins east, 10.1 um from the next half
+   * - way 0, bits 127:64
+     - 114.52
+     - MY, pins east, facing way 1 across a 10.8 um channel
+   * - way 1, bits 127:64
+     - 142.04
+     - R0, pins west
+
+The halves of one way are apart and the two ways' halves of the same bits
+face each other. The read data of a hit goes through the way select and the
+FP16 conversion to the return buffer, and the select and conversion of
+texels 0 and 1 need only the two low halves, those of texels 2 and 3 only the
+two high halves. The west channel therefore holds the low halves' select and
+conversion, the east channel the high halves', each next to its 256 read
+data pins (128 a half), and the converted quad runs south to the return
+buffer near the return pins. The write data of a fill goes to both ways, and
+the 64 bits of one half run into one channel for both of its SRAMs.
+
+Each channel is 10.8 um wide, which after the 1.08 um row halo on either
+side leaves 8.64 um of rows for the select and conversion of two texels, and
+M3 and M5 tracks for the 278 signal pins of its two halves (0.288 um apart
+on M4). The tag SRAMs face each other across a 20 um channel that holds the
+tag compare, as in release 1.1. The tag compare's result chooses the way,
+and the way's address, enable and write run along the north edge to the two
+halves' control pins, which sit at their north ends: about 52 um to the west
+channel and 62 um to the east one, against about 70 um in release 1.1. The
+tag SRAMs' address comes from the demand and prefetch queues near the pins,
+as before.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top's floorplan script sizes everything from the partition's abstract,
+so the derivative's top follows from the smaller bank without new settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - size
+     - value
+   * - partition
+     - 160.38 x 80.19 um
+   * - column pitch, 170.38 um rounded up to the 0.432 um grid
+     - 170.64 um
+   * - channel
+     - 10.26 um (12 at most)
+   * - spine, 60 um rounded up to whole rows
+     - 60.21 um
+   * - die, 2 x 2.16 + 3 x 170.64 + 160.38 by 2 x 2.16 + 2 x 80.19 + 60.21
+     - 676.6 x 224.9 um, 3.01:1
+
+The spine carries the same buses as in release 1.1 and keeps its height, so
+its track use stays at about 63% west of column 1. The return gather is 33 um
+shorter from column 3 to the west edge. The monitor keep-out stays 150 um east
+of the die's centre on the spine's centre line, at about (488.3, 112.5) um,
+over column 2, with its 25 x 25 um placement blockage and an M1 to M4 routing
+blockage over the 15 x 15 um site. Column 2 ends at 503.8 um, so the
+blockage stays 3 um clear of the channel east of it. The pins keep their
+edges: demand and return west and L2 east at the spine's height, predictor,
+AHB, clocks, resets and test south at the central channel.
+
+Power
+~~~~~
+
+The drop shares stay at 0.6% in a partition and 2.4% at the top. The
+limits give each half 3 mW, since a way's two halves share its 6 mW, so a
+bank's SRAM power is unchanged. A half meets the M4 and M5 ring at its north
+end and the rail grid at its south end, where release 1.1's data SRAM met
+the ring at both ends. The M5 straps stay 4.32 um apart, about four of each
+net over a half, and we check the partition's drop at the first routed bank.
+
+At the top the same power sits on about 13% less area, so the drop over the
+banks, 2.28% in release 1.1, is the figure at risk. The M9 straps follow the
+column pitch (a quarter pitch is 42.7 um against 45.5) and the M8 straps stay
+at 5.4 um, so the grid gets slightly denser with the columns. If the drop
+passes 2.4% we add M9 straps over the banks before anything else.
+
+Updated kit
+~~~~~~~~~~~
+
+On the updated kit, release 1.1's ECO databases lost about 3 ps of setup in
+the bank and 1.5 ps at the top, and flat timing 12 ps, and kept hold. The
+derivative's bank wires are shorter than release 1.1's, so we keep the
+release's budgets: the bank's ports at 150 ps, the core and fabric
+uncertainties, and the hold margins of the repair. Every xp cell is already
+kept out of synthesis and layout, and the flops, latches and clock gates are
+LVT, so the ban removes nothing from the cell choice. The synthesis and
+layout lists also name every banned cell from the kit update's list.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+The bank's tree, the top's trunk with its column points and register taps,
+the scan order by clock gate and the chain counts are those of release 1.1.
+The bank's clock pin stays at the middle of the pin edge. Each half's clock
+pin hangs on the register tree like release 1.1's data SRAMs, so a bank has
+four such pins at its north edge instead of two.
