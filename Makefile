@@ -3,10 +3,11 @@
 .DEFAULT_GOAL := all
 
 include tools/common.mk
-include $(filter-out tools/common.mk tools/eco.mk,$(sort $(wildcard tools/*.mk)))
+include $(filter-out tools/common.mk tools/eco.mk tools/split.mk,$(sort $(wildcard tools/*.mk)))
 include model/model.mk
 include eco/kit.mk
 include tools/eco.mk
+include tools/split.mk
 
 SIGNOFF_OUT := build/signoff
 

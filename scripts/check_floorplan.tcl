@@ -78,6 +78,26 @@ guarded utilization {
     [format "%.1f%% of the core, at most %.1f%%" [expr {100 * $utilization}] [expr {100 * $check_utilization_max}]]
 }
 
+# The lower bound holds for the routed partition, where utilization is
+# measured, so a placed one is held to the upper bound alone.
+if {[info exists check_utilization_min]} {
+  guarded utilization_min {
+    set routed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+      }
+    }
+    if {$routed} {
+      check utilization_min [expr {$utilization >= $check_utilization_min}] \
+        [format "%.1f%% of the routed core, at least %.1f%%" [expr {100 * $utilization}] [expr {100 * $check_utilization_min}]]
+    } else {
+      puts "utilization_min: not judged, the layout is not routed"
+    }
+  }
+}
+
 # outline
 
 guarded outline {

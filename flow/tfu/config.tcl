@@ -8,6 +8,14 @@ set min_clock_layer M4
 # Synchronizer first stages and the reset synchronizers stay off the chains.
 set scan_excluded {u_core_reset.* u_fabric_reset.* *_sync.meta*}
 
+# power grid
+# M9 pairs near the die's ends: the west pair's first strap starts this far
+# from the west edge and the east pair's first strap this far from the east
+# edge, with this spacing between the two straps of a pair.
+set end_pair_west 6.0
+set end_pair_east 16.5
+set end_pair_spacing 2.0
+
 # clock tree
 # The core_clk trunk is placed by script on M6 and M7 from the south pin up
 # the central channel and east and west along the spine. It splits like an

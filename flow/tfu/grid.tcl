@@ -54,10 +54,10 @@ foreach step {1 2 3} {
 # from a strap of their net and the east end of the spine dropped 3.6% on
 # VSS (run 10).
 set die_right [microns [[$block getDieArea] xMax]]
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing 2.0 -pitch [expr {2 * $die_right}] \
-  -offset [expr {6.0 - $core_x}]
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing 2.0 -pitch [expr {2 * $die_right}] \
-  -offset [expr {$die_right - 16.5 - $core_x}] -starts_with GROUND
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $end_pair_spacing -pitch [expr {2 * $die_right}] \
+  -offset [expr {$end_pair_west - $core_x}]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $end_pair_spacing -pitch [expr {2 * $die_right}] \
+  -offset [expr {$die_right - $end_pair_east - $core_x}] -starts_with GROUND
 
 # The vias above M6 need wider cut pitches than the generator picks, or
 # the V6 and V8 spacing rules fail. A stack's M6 and M7 pads take the size

@@ -78,7 +78,21 @@ proc split_tap {inst x0 x1} {
       return 0
     }
   }
-  set copy [odb::dbInst_create $block $master "[$inst getName]_east"]
+  # A strap can end inside the monitor keep-out, whose row pieces need no tap.
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set region [$blockage getBBox]
+    if {$east < [$region xMax] && $east + [$box dx] > [$region xMin] && $y < [$region yMax] && $y + [$box dy] > [$region yMin]} {
+      return 0
+    }
+  }
+
+  # A tap moved to the keep-out's edge can be split again at a strap.
+  set name "[$inst getName]_east"
+  while {[$block findInst $name] ne "NULL"} {
+    append name _east
+  }
+  set copy [odb::dbInst_create $block $master $name]
   $copy setOrient [$inst getOrient]
   $copy setLocation $east $y
   $copy setPlacementStatus $status

@@ -1,0 +1,13 @@
+# tfu derivative with each data way in two 256x64 SRAMs
+
+# The routed ECO has no net to reroute until a sign-off run of this layout
+# names one.
+set eco_reroute_nets {}
+
+# The M5 mesh runs at a sixteenth of the column pitch, 10.665 um, and must
+# keep 0.4 um from every M9 strap. A 10 um end pair leaves no such offset,
+# so the end pairs close up to 1.2 um, as the channel pairs are, and shift
+# until the mesh has one.
+set end_pair_west 5.2
+set end_pair_east 15.6
+set end_pair_spacing 1.2
