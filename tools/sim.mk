@@ -8,14 +8,15 @@ SIM := build/sim
 SIM_SEED ?= 1
 
 # design and bench from the design description
-design_value = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
+SIM_DESIGN ?= design.json
+design_value = $(shell python3 -c 'import json; design = json.load(open("$(SIM_DESIGN)")); print($(1))')
 SIM_RTL := $(call design_value," ".join(design["files"]))
 SIM_BENCH_TOP := $(call design_value,design["bench"]["top"])
 SIM_BENCH_FILES := $(call design_value," ".join(design["bench"]["files"]))
 SIM_PERIOD_NS := $(call design_value,design["clocks"][0]["period_ns"])
 
 # The SRAMs and the clock-gate cell have no RTL, only these models.
-SIM_MODELS := $(sort $(wildcard tb/models/*.v))
+SIM_MODELS ?= $(sort $(wildcard tb/models/*.v))
 
 bench_runs = python3 $(TOOLS_DIR)/bench_runs.py
 
@@ -29,7 +30,7 @@ SIM_POPPY = $(POPPY) sim $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH_FILES) --top $(SIM
 
 sim:
 	@rm -rf $(SIM)/poppy
-	@$(bench_runs) --label sim --logs $(SIM)/poppy --design design.json --jobs $(THREADS) -- $(SIM_POPPY)
+	@$(bench_runs) --label sim --logs $(SIM)/poppy --design $(SIM_DESIGN) --jobs $(THREADS) -- $(SIM_POPPY)
 
 # Verilator runs, with the sign-off bench check's options
 VERILATOR_VERSION := $(shell $(VERILATOR) --version 2>/dev/null)
@@ -48,7 +49,7 @@ $(SIM_VERILATOR_BINARY): $(SIM)/verilator/inputs
 
 sim-verilator: $(SIM_VERILATOR_BINARY)
 	@rm -rf $(SIM)/verilator/runs
-	@$(bench_runs) --label sim-verilator --logs $(SIM)/verilator/runs --design design.json --jobs $(THREADS) \
+	@$(bench_runs) --label sim-verilator --logs $(SIM)/verilator/runs --design $(SIM_DESIGN) --jobs $(THREADS) \
 	  -- $(SIM_VERILATOR_BINARY)
 
 # X check
@@ -107,7 +108,7 @@ sim-reopen-faults:
 	  mkdir -p $$copy/rtl && cp $(SIM_RTL) $$copy/rtl/ && patch -s -p1 -d $$copy < $$patch \
 	    || { echo "$@: $$name does not apply"; failed=1; continue; }; \
 	  $(bench_runs) --label $$name --logs $$copy/logs --run "$(REOPEN_RUN)" --period $(SIM_PERIOD_NS) \
-	    -- $(POPPY) sim $(addprefix $$copy/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH_FILES) --top $(SIM_BENCH_TOP) \
+	    -- $(POPPY) sim $(addprefix $$copy/rtl/,$(notdir $(SIM_RTL))) $(SIM_MODELS) $(SIM_BENCH_FILES) --top $(SIM_BENCH_TOP) \
 	    --seed $(SIM_SEED) --threads 1 > $$copy/verdict.txt 2>&1; \
 	  error=$$(grep -n -m1 '^ERROR' $$log | cut -d: -f1); end=$$(grep -n -m1 '^reopen cases: end' $$log | cut -d: -f1); \
 	  if [ -n "$$error" ] && { [ -z "$$end" ] || [ $$error -lt $$end ]; }; then \

@@ -214,8 +214,13 @@ $(TFU_BANK_ABSTRACT)/tfu_bank_%.lib: $(TFU_BANK_ABSTRACT)/tfu_bank_%.inputs
 
 # floorplan and scan targets of the placed bank, and sign-off's early check
 
-tfu_bank-check: $(TFU_BANK)/3_place.odb
-	@$(TFU_BANK_PNR_ENV) CHECK_DEF=$(TFU_BANK)/3_place.def CHECK_CONFIG=$(TFU_BANK_FLOW)/config.tcl \
+# floorplan targets of the placed bank, or of a later stage by
+# TFU_BANK_CHECK_STAGE (6_final for the routed bank)
+TFU_BANK_CHECK_STAGE ?= 3_place
+TFU_BANK_CHECK_CONFIG ?= $(TFU_BANK_FLOW)/config.tcl
+
+tfu_bank-check: $(TFU_BANK)/$(TFU_BANK_CHECK_STAGE).odb
+	@$(TFU_BANK_PNR_ENV) CHECK_DEF=$(TFU_BANK)/$(TFU_BANK_CHECK_STAGE).def CHECK_CONFIG=$(TFU_BANK_CHECK_CONFIG) \
 	  $(LAYPNR) -threads 1 -no_splash -exit -log $(TFU_BANK)/logs/check_floorplan.log scripts/check_floorplan.tcl \
 	  > /dev/null; status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(TFU_BANK)/logs/check_floorplan.log; exit $$status
 
