@@ -7,7 +7,9 @@ cases through it (the bank's hazards, resets and mode changes, areas and wire
 counts against the floorplan, timing budgets across the spine, the power
 grid) and reported only faults they could show with a failing case. The plan
 was then fixed, and "Bochnia-TFU design plan" holds the fixes. DR18 to DR22
-came from a second reading of the fixed plan.
+came from a second reading of the fixed plan. DR30 onwards came from a
+review of the derivative with each data way in two 256x64 SRAMs, given the
+requirements and the plan with its section on the derivative.
 
 The last column names where each case is tested. The messages model and the
 pipeline model are described in "Bochnia-TFU protocol models", and the
@@ -284,3 +286,66 @@ with its fix or the reason there is none.
      - weakness
      - Corrected.
      - --
+   * - DR30
+     - The derivative is not the hand-off that the requirements describe:
+       it has 56 SRAMs, not 40, and it is built on the updated kit alone,
+       so it has no frozen database on the installed kit and no ECO. The
+       specification's configuration keeps its outline miss.
+     - serious
+     - The derivative is a second configuration beside release 1.1, which
+       stays buildable with its figures and its listed miss. Every document
+       that gives the derivative's figures says that it has 56 SRAMs and is
+       built on the updated kit, and its views are handed over in a folder
+       of their own. Accepting its SRAM list is the customer's decision.
+     - README, ``doc/integration.rst``
+   * - DR31
+     - The way's address, enable and write were planned to run along the
+       north edge to the halves. Every SRAM blocks M1 to M4 and M5 is
+       vertical, so they must pass under the halves: about 127 and 137 um
+       a branch, not 52 and 62 um, on the path from the tag compare to the
+       data launch.
+     - weakness
+     - The plan gives the real route. The orientation stays, because
+       turning the halves would move their read pins away from the return
+       buffer, and the path is measured in the routed bank.
+     - routed bank, run 28
+   * - DR32
+     - The plan said the bank's SRAM power is unchanged. The limits add
+       their figures to each instance's own Liberty power, about 3 mW for
+       every kit SRAM, so seven SRAMs draw about 36 mW against 30 mW, on
+       13% less area, and the top's 2.4% share is at risk.
+     - weakness
+     - The plan gives the 36 mW and measures the top's drop on the first
+       routed top, with denser M8 over the banks as the first remedy.
+     - ir of ``tfu_split``, run 28
+   * - DR33
+     - No simulation model for ``fakeram_256x64`` was planned, and the
+       kit's own model ORs a write into the old word, so a fill over a
+       victim would return mixed texels.
+     - serious
+     - ``designs/models/fakeram_256x64.v``, in which a write replaces the
+       word, named in both derivative configurations.
+     - bench runs of ``tfu_bank_split`` and ``tfu_split``
+   * - DR34
+     - A channel was said to hold 256 read data pins (128 a half). The
+       half has 64.
+     - weakness
+     - Corrected to 128 a channel.
+     - --
+   * - DR35
+     - One row was said to move utilization by about 0.2 points. On a 2:1
+       die a row also adds ten sites, so the step is 0.37 points.
+     - weakness
+     - Corrected, with the ceiling of about 3,920 um2 of cells that the
+       outline goal leaves at 54%.
+     - floorplan check of the routed bank
+   * - DR36
+     - The plan named every SRAM wrapper's macro ``u_macro``, and both
+       configurations write views named ``tfu_bank`` and ``tfu`` with
+       different outlines, which clash on one search path.
+     - weakness
+     - The plan names the halves ``u_low`` and ``u_high``, the floorplan
+       finds them by those names, and the derivative's views are handed
+       over in their own folder, which ``doc/integration.rst`` says must
+       not be mixed with release 1.1's.
+     - ``doc/integration.rst``

@@ -1328,7 +1328,9 @@ Data SRAM wrapper
 
 The derivative's ``tfu_data_ram`` (``rtl/split/tfu_data_ram.sv``) has the
 release's ports and contains two macros, ``u_low`` with bits 63:0 and
-``u_high`` with bits 127:64. Both halves take the same clock, enable, write
+``u_high`` with bits 127:64, where release 1.1's wrapper has ``u_macro``.
+Its simulation model is ``designs/models/fakeram_256x64.v``, in which a
+write replaces the word, as in the other SRAM models. Both halves take the same clock, enable, write
 and address, so a read or a write of a way is one access of both macros, in
 the same cycle and with the same read latency. Bits 63:0 of a way's word are
 texels 0 and 1 of a quad and bits 127:64 are texels 2 and 3, so each half
@@ -1362,10 +1364,12 @@ and the halves add only the second load on each address and enable bit.
    * - outline goal
      - at most 13,350 um2
 
-One row more or less moves utilization by about 0.2 points, and 100 um2 of
-cells by 0.8 points, so the first routed bank tells whether the core must
-change by a row or two. The outline is a 2:1 die and the core height is a
-whole number of rows.
+The outline is a 2:1 die and the core height is a whole number of rows, so
+one row more or less also adds or takes ten sites and moves utilization by
+about 0.37 points, and 100 um2 of cells moves it by 0.8 points. The largest
+2:1 core within the goal is 296 rows by 2,990 sites (12,904 um2), which at
+54% holds at most about 3,920 um2 of cells and taps, 210 um2 more than
+release 1.1's.
 
 Bank floorplan
 ~~~~~~~~~~~~~~
@@ -1409,8 +1413,8 @@ face each other. The read data of a hit goes through the way select and the
 FP16 conversion to the return buffer, and the select and conversion of
 texels 0 and 1 need only the two low halves, those of texels 2 and 3 only the
 two high halves. The west channel therefore holds the low halves' select and
-conversion, the east channel the high halves', each next to its 256 read
-data pins (128 a half), and the converted quad runs south to the return
+conversion, the east channel the high halves', each next to its 128 read
+data pins (64 a half), and the converted quad runs south to the return
 buffer near the return pins. The write data of a fill goes to both ways, and
 the 64 bits of one half run into one channel for both of its SRAMs.
 
@@ -1419,11 +1423,20 @@ side leaves 8.64 um of rows for the select and conversion of two texels, and
 M3 and M5 tracks for the 278 signal pins of its two halves (0.288 um apart
 on M4). The tag SRAMs face each other across a 20 um channel that holds the
 tag compare, as in release 1.1. The tag compare's result chooses the way,
-and the way's address, enable and write run along the north edge to the two
-halves' control pins, which sit at their north ends: about 52 um to the west
-channel and 62 um to the east one, against about 70 um in release 1.1. The
-tag SRAMs' address comes from the demand and prefetch queues near the pins,
-as before.
+and the way's address, enable and write go to the two halves' control pins,
+which sit at their north ends. The partition routes on M1 to M5, every SRAM
+blocks M1 to M4, and M5 is vertical, so no horizontal wire crosses a half.
+These nets leave the tag channel southwards, pass under the halves and rise
+in the channels: about 127 um to the west channel and 137 um to the east
+one, against about 70 um in release 1.1, and about 230 um of wire a net.
+This is the one path that the split makes longer. It starts at the B2 flops
+and the tag SRAM's output and has the whole cycle less the SRAM's setup, so
+we keep the orientation and measure it in the first routed bank. Turning the
+halves upside down would bring the control pins south, but it would move
+their read pins north, away from the return buffer.
+
+The tag SRAMs' address comes from the demand and prefetch queues near the
+pins, as before.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -1462,17 +1475,29 @@ Power
 ~~~~~
 
 The drop shares stay at 0.6% in a partition and 2.4% at the top. The
-limits give each half 3 mW, since a way's two halves share its 6 mW, so a
-bank's SRAM power is unchanged. A half meets the M4 and M5 ring at its north
+limits give each half 3 mW, since a way's two halves share its 6 mW, but
+that is added to each instance's own Liberty power, and every kit SRAM's
+view gives the same leakage (0.13 mW) and clock pin energy (about 2.9 mW at
+1.067 GHz). Seven SRAMs therefore draw about 36 mW a bank in the drop
+analysis against 30 mW for release 1.1's five. A half meets the M4 and M5 ring at its north
 end and the rail grid at its south end, where release 1.1's data SRAM met
 the ring at both ends. The M5 straps stay 4.32 um apart, about four of each
 net over a half, and we check the partition's drop at the first routed bank.
 
-At the top the same power sits on about 13% less area, so the drop over the
-banks, 2.28% in release 1.1, is the figure at risk. The M9 straps follow the
+At the top 20% more SRAM power sits on about 13% less area, so the drop over
+the banks, 2.28% in release 1.1, is the figure at risk. The M9 straps follow the
 column pitch (a quarter pitch is 42.7 um against 45.5) and the M8 straps stay
-at 5.4 um, so the grid gets slightly denser with the columns. If the drop
-passes 2.4% we add M9 straps over the banks before anything else.
+at 5.4 um, so the grid gets slightly denser with the columns, and we measure
+the drop on the first routed top. If it passes 2.4%, the M8 straps over the
+banks get denser first, because an M9 strap only helps where the SoC puts
+bumps on it.
+
+The M5 mesh in the spine and channels runs at a sixteenth of the column
+pitch, 10.665 um, and keeps 0.4 um from every M9 strap. Release 1.1's end
+pairs of M9 straps, two 4 um straps 2 um apart, span 10 um and leave no
+such offset at this pitch, so the derivative's end pairs close up to the
+channel pairs' 1.2 um and stand 5.2 um from the west and 15.6 um from the
+east edge of the die.
 
 Updated kit
 ~~~~~~~~~~~
