@@ -11,7 +11,8 @@ include tools/split.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci ci-function ci-flow ci-early ci-eco signoff handoff lint eco-checks eco-faults
+.PHONY: all ci ci-function ci-flow ci-early ci-eco ci-split signoff handoff lint eco-checks eco-faults \
+  split-handoff split-checks split-faults
 
 all: handoff
 
@@ -20,8 +21,10 @@ all: handoff
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 
-handoff: tfu_bank-views tfu-final tfu-views eco-bank-views eco-top eco-top-views
-	@for build in frozen:build eco:$(ECO); do \
+# $(call handoff_copy,KIND:ROOT ...) copies each level's views from ROOT to
+# $(HANDOFF)/KIND
+define handoff_copy
+	@for build in $(1); do \
 	  kind=$${build%%:*}; root=$${build#*:}; \
 	  for level in tfu_bank tfu; do \
 	    out=$(HANDOFF)/$$kind/$$level; mkdir -p $$out; \
@@ -33,6 +36,30 @@ handoff: tfu_bank-views tfu-final tfu-views eco-bank-views eco-top eco-top-views
 	    echo "handoff: $$out: $$(ls $$out | tr '\n' ' ')"; \
 	  done; \
 	done
+endef
+
+handoff: tfu_bank-views tfu-final tfu-views eco-bank-views eco-top eco-top-views split-handoff
+	$(call handoff_copy,frozen:build eco:$(ECO))
+
+# The derivative with each data way in two 256x64 SRAMs, on the updated kit.
+# Its views keep the names tfu_bank and tfu and must not be mixed with the
+# release's.
+split-handoff: tfu_bank_split-views tfu_split-final tfu_split-views
+	$(call handoff_copy,split:$(SPLIT))
+
+# The derivative's own checks: floorplan targets of both routed levels, no
+# banned cell, scan shift, SLVT share, flat timing, bank input arrival and
+# hit latency, and the X check on its RTL and routed netlists.
+split-checks: tfu_bank_split-check-routed
+	@$(MAKE) --no-print-directory tfu_split-check TFU_CHECK_STAGE=6_final
+	@$(MAKE) --no-print-directory eco-banned-check ECO_BANK_DEF=$(SPLIT)/tfu_bank/6_final.def ECO_TOP_DEF=$(SPLIT)/tfu/6_final.def
+	@$(MAKE) --no-print-directory split-own-own-checks
+	@$(MAKE) --no-print-directory split-sim-xcheck
+	@$(MAKE) --no-print-directory split-sim-xcheck-routed
+
+# the bench's bad-RTL cases on the derivative's RTL, and the floorplan
+# check's lower bound on a bad figure
+split-faults: split-sim-faults tfu_bank_split-check-fault
 
 # The ECO's own checks: banned cells, frozen outlines, macros, pins and
 # abstracts, the top's floorplan targets, and scan, SLVT share, flat timing
@@ -47,19 +74,19 @@ eco-checks: eco-banned-check eco-frozen-check eco-lef-check eco-top-check
 
 eco-faults: eco-kit-fault eco-banned-check-fault eco-frozen-check-fault eco-lef-check-fault
 
-# Both levels rebuilt to their hand-off views, frozen and ECO, then sign-off
-# of all four and the project's own checks. Every step runs, and the target
-# fails if any did.
+# Every level rebuilt to its hand-off views, frozen, ECO and the derivative,
+# then sign-off of all six configurations and the project's own checks.
+# Every step runs, and the target fails if any did.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run. The top's
 # bump feed points are rebuilt for its [[rebuilt]] comparison.
 SIGNOFF_CORES ?= 12
 SIGNOFF_RECORD ?=
-signoff: handoff tfu-power-sources
+signoff: handoff tfu-power-sources tfu_split-power-sources
 	@failed=""; \
-	for config in tfu_bank tfu tfu_bank_eco tfu_eco; do \
+	for config in tfu_bank tfu tfu_bank_eco tfu_eco tfu_bank_split tfu_split; do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$$config \
 	    || failed="$$failed $$config"; done; \
-	for step in own-checks own-faults sim-xcheck sim-faults tfu_bank-check eco-checks eco-faults; do \
+	for step in own-checks own-faults sim-xcheck sim-faults tfu_bank-check eco-checks eco-faults split-checks split-faults; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	$(MAKE) --no-print-directory tfu-check TFU_CHECK_STAGE=6_final || failed="$$failed tfu-check"; \
 	$(MAKE) --no-print-directory sim-xcheck XCHECK_NETLIST="build/tfu/6_final.v build/tfu_bank/6_final.v" \
@@ -75,17 +102,21 @@ DRC_SEEDS_tfu_bank := 1 2 3 4 182 45 76 52 41 142 71 165
 DRC_SEEDS_tfu := 1 2 35 273 99 116
 DRC_SEEDS_tfu_bank_eco := $(DRC_SEEDS_tfu_bank)
 DRC_SEEDS_tfu_eco := $(DRC_SEEDS_tfu)
+DRC_SEEDS_tfu_bank_split := $(DRC_SEEDS_tfu_bank)
+DRC_SEEDS_tfu_split := $(DRC_SEEDS_tfu)
 DRC_CORES ?= 4
 DRC_REGIONS_tfu_bank := block
 DRC_REGIONS_tfu := top
 DRC_REGIONS_tfu_bank_eco := block
 DRC_REGIONS_tfu_eco := top
+DRC_REGIONS_tfu_bank_split := block
+DRC_REGIONS_tfu_split := top
 # the ECO layouts' cells that the frozen layouts lack
 DRC_ADDED_SINCE_tfu_bank_eco := build/tfu_bank/6_final.def
 DRC_ADDED_SINCE_tfu_eco := build/tfu/6_final.def
-DRC_LEFS := $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) build/tfu_bank/abstract/tfu_bank.lef
+DRC_LEFS = $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) $(if $(filter %_split,$(1)),$(SPLIT),build)/tfu_bank/abstract/tfu_bank.lef
 drc_windows = python3 scripts/drc_windows.py --name $(1) --def $(SIGNOFF_OUT)/$(1)/layout/final.def \
-  $(addprefix --lef ,$(DRC_LEFS)) $(2)
+  $(addprefix --lef ,$(call DRC_LEFS,$(1))) $(2)
 
 # A draw counts only if the command exits 0 and passes its drc item: an
 # ERROR line alone, as a full disk gives, fails the seed.
@@ -148,8 +179,12 @@ ci-early: tfu_bank-early tfu_bank-views tfu-early tfu-check tfu-equivalence
 # the kit update's views and its checks on bad kits
 ci-eco: eco-kit eco-kit-fault
 
+# the derivative's bank through global placement, its floorplan targets and
+# its equivalence, and the early check of both derivative levels
+ci-split: tfu_bank_split-place tfu_bank_split-check tfu_bank_split-equivalence tfu_bank_split-early tfu_split-early
+
 # CI's steps, in order
-CI_STEPS := ci-function sim-xcheck sim-faults ci-flow ci-early ci-eco
+CI_STEPS := ci-function sim-xcheck sim-faults ci-flow ci-early ci-eco ci-split
 
 ci: $(CI_STEPS)
 
