@@ -9,6 +9,10 @@ set min_clock_layer M4
 set scan_excluded {u_core_reset.* u_fabric_reset.* *_sync.meta*}
 
 # power grid
+# M9 straps at the quarter points of each column, over the partitions
+set quarter_strap_width 4.0
+set quarter_strap_twins 0
+
 # M9 pairs near the die's ends: the west pair's first strap starts this far
 # from the west edge and the east pair's first strap this far from the east
 # edge, with this spacing between the two straps of a pair.

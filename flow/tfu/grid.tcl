@@ -46,8 +46,8 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing 1.2 -pitch $column_
   -offset [expr {fmod($first_channel - 2.6 - $core_x, $column_pitch)}]
 foreach step {1 2 3} {
   set centre [expr {$first_channel + $step * $quarter}]
-  add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$quarter / 2 - $m9_width}] -pitch $column_pitch \
-    -offset [expr {fmod($centre - $quarter / 4 - $m9_width / 2 - $core_x, $column_pitch)}]
+  add_pdn_stripe -grid top -layer M9 -width $quarter_strap_width -spacing [expr {$quarter / 2 - $quarter_strap_width}] \
+    -pitch $column_pitch -offset [expr {fmod($centre - $quarter / 4 - $quarter_strap_width / 2 - $core_x, $column_pitch)}]
 }
 
 # Two more pairs stand near the die's ends, where the rails ran up to 56 um
@@ -83,14 +83,15 @@ pdngen
 # M5 straps join the rails in the spine and channels into a mesh, so that a
 # large clock buffer draws from many rows. The generator drops an M9 strap
 # whose via stacks meet an M5 strap of the other supply, so the M5 offset is
-# the first on the site grid that keeps every pair 0.4 um clear of the M9
-# straps just built, and the grid is built again with them. Over the
+# the first on the site grid that keeps every pair 0.4 um clear of the
+# full-height M9 straps just built, and the grid is built again with them. Over the
 # partitions, whose LEF closes M1 to M5, the generator leaves them out.
 set m9_spans {}
+set die_height [[$block getDieArea] dy]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
-      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9" && [$sbox getDY] > $die_height / 2} {
         lappend m9_spans [list [microns [$sbox xMin]] [microns [$sbox xMax]]]
       }
     }
@@ -130,7 +131,7 @@ set m9_count 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
-      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9" && [$sbox getDY] > $die_height / 2} {
         incr m9_count
       }
     }
@@ -274,6 +275,90 @@ foreach inst [$block getInsts] {
 }
 global_connect
 puts "grid: [llength $blocked] blockages under [llength [lsort -unique $straps]] M9 straps in the spine, $taps_moved taps split to their edges, $taps_added added"
+
+# M9 twins over the partitions
+# M9 may be at most 4 um wide, so where the partitions need more, each
+# quarter strap gets a twin of its net 1.2 um east of it, over the partition
+# rows alone. The pair fits under one bump pad, and the twin stays out of the
+# spine and channels, where the M5 mesh must clear every M9 strap. The
+# generator has no strap of limited length, so the twins and their vias to
+# M8 are drawn here, with the generator's own via for that crossing.
+set twins 0
+if {$quarter_strap_twins} {
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tfu_bank"} continue
+    set box [$inst getBBox]
+    dict set rows [$box yMin] [$box yMax]
+  }
+  set width [expr {round($quarter_strap_width * $dbu)}]
+  set gap [expr {round(1.2 * $dbu)}]
+  set all_m9 {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $m9} {
+          lappend all_m9 [list [$sbox xMin] [$sbox xMax]]
+        }
+      }
+    }
+  }
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set wire [lindex [$net getSWires] 0]
+    set via ""
+    set m8_boxes {}
+    set m9_edges {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set block_via [$sbox getBlockVia]
+          if {$via eq "" && $block_via ne "NULL" && [[$block_via getBottomLayer] getName] eq "M8"} {
+            set via $block_via
+          }
+        } elseif {[[$sbox getTechLayer] getName] eq "M8"} {
+          lappend m8_boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        } elseif {[[$sbox getTechLayer] getName] eq "M9" && [$sbox getDY] > $die_height / 2 && [$sbox getDX] == $width} {
+          lappend m9_edges [$sbox xMax]
+        }
+      }
+    }
+    if {$via eq ""} {
+      error "grid: no M8 to M9 via of $net_name to copy"
+    }
+    foreach right $m9_edges {
+      set x0 [expr {$right + $gap}]
+      set x1 [expr {$x0 + $width}]
+      set centre_x [expr {($x0 + $x1) / 2}]
+      # The twin must lie over a partition and clear every other strap by
+      # the gap, which leaves out the channel and end pairs.
+      set over 0
+      dict for {left bank_right} $columns {
+        if {$x0 >= round($left * $dbu) && $x1 <= round($bank_right * $dbu)} {
+          set over 1
+        }
+      }
+      foreach span $all_m9 {
+        lassign $span a c
+        if {$a < $x1 + $gap && $c > $x0 - $gap && $c != $right} {
+          set over 0
+        }
+      }
+      if {!$over} continue
+      dict for {y0 y1} $rows {
+        odb::dbSBox_create $wire $m9 $x0 $y0 $x1 $y1 STRIPE
+        incr twins
+        foreach m8_box $m8_boxes {
+          lassign $m8_box a b c d
+          if {$a <= $x0 && $c >= $x1 && $b >= $y0 && $d <= $y1} {
+            odb::dbSBox_create $wire $via $centre_x [expr {($b + $d) / 2}] STRIPE
+          }
+        }
+      }
+    }
+  }
+}
+puts "grid: $twins M9 twins over the partitions"
 
 # monitor site
 # Signals may not run below M5 over the 15 x 15 um site, which sits in the

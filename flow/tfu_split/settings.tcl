@@ -11,3 +11,8 @@ set eco_reroute_nets {}
 set end_pair_west 5.2
 set end_pair_east 15.6
 set end_pair_spacing 1.2
+
+# The partitions draw 20% more SRAM power than release 1.1 on 13% less
+# area, and the top dropped 2.67% on VSS at the banks with single quarter
+# straps (run 28).
+set quarter_strap_twins 1
