@@ -37,9 +37,13 @@ SPLIT_BANK_VARS = $(SPLIT_KIT_VARS) \
   TFU_BANK_RTL="$(subst rtl/tfu_data_ram.sv,rtl/split/tfu_data_ram.sv,$(TFU_BANK_RTL))" \
   TFU_BANK_ABSTRACT=$(SPLIT)/tfu_bank/abstract
 
+# The top's folder and settings can be given for a trial layout.
+SPLIT_TOP ?= $(SPLIT)/tfu
+SPLIT_TOP_SETTINGS ?= flow/tfu_split/settings.tcl
+
 SPLIT_TOP_VARS = $(SPLIT_BANK_VARS) \
-  TFU=$(SPLIT)/tfu \
-  TFU_SETTINGS=flow/tfu_split/settings.tcl \
+  TFU=$(SPLIT_TOP) \
+  TFU_SETTINGS=$(SPLIT_TOP_SETTINGS) \
   TFU_SIGNOFF=signoff/tfu_split.toml \
   TFU_BANK_GDS=$(SPLIT)/tfu_bank/6_final.gds
 
