@@ -12,7 +12,7 @@ include tools/split.mk
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci ci-function ci-flow ci-early ci-eco ci-split signoff handoff lint eco-checks eco-faults \
-  split-handoff split-checks split-faults
+  split-handoff split-checks split-faults split-signoff
 
 all: handoff
 
@@ -56,6 +56,18 @@ split-checks: tfu_bank_split-check-routed
 	@$(MAKE) --no-print-directory split-own-own-checks
 	@$(MAKE) --no-print-directory split-sim-xcheck
 	@$(MAKE) --no-print-directory split-sim-xcheck-routed
+
+# The derivative's own release run: its views, sign-off of both levels and
+# its own checks and bad-input cases. make signoff runs the same within the
+# whole release.
+split-signoff: split-handoff tfu_split-power-sources
+	@failed=""; \
+	for config in tfu_bank_split tfu_split; do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$$config \
+	    || failed="$$failed $$config"; done; \
+	for step in split-checks split-faults; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "split-signoff: failed:$$failed"; exit 1; fi; echo "split-signoff: every step passed"
 
 # the bench's bad-RTL cases on the derivative's RTL, and the floorplan
 # check's lower bound on a bad figure

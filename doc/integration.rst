@@ -277,6 +277,63 @@ extraction rules. The ECO keeps the frozen outline, pins and macro places, and
 its LEF is checked to be the frozen one, so a floorplan made with the frozen
 LEF stands. Integration should take the ECO views.
 
+Derivative with split data SRAMs
+--------------------------------
+
+A derivative of release 1.1 builds each data way from two ``fakeram_256x64``
+(``u_low`` with bits 63:0 and ``u_high`` with bits 127:64, accessed
+together), so that the bank can take a 2:1 outline at 54% utilization. Its
+RTL, constraints, ports, budgets, clocks, resets and scan are those of
+release 1.1, and it is built on the late kit update from its first
+synthesis, so it has no frozen database and no ECO. ``make split-handoff``
+writes its views under ``build/handoff/split/``. They keep the names
+``tfu_bank`` and ``tfu`` and must not share a search path with release
+1.1's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - release 1.1
+     - derivative
+   * - SRAMs
+     - 40, five a bank
+     - 56, seven a bank (four ``fakeram_256x64``, two ``fakeram7_64x28``,
+       one ``fakeram7_64x21``)
+   * - kit
+     - installed kit (frozen), late kit update (ECO)
+     - late kit update only
+   * - bank outline
+     - 171.72 x 85.86 um
+     - 160.38 x 80.19 um
+   * - bank pins, south edge
+     - x 21.3 to 151.8 um
+     - x 17.8 to 145.9 um
+   * - macro outline
+     - 721.66 x 236.25 um
+     - 676.62 x 224.91 um
+   * - west pins (demand, return)
+     - y 98.1 to 137.6 um
+     - y 90.9 to 131.1 um
+   * - east pins (L2)
+     - y 105.6 to 134.9 um
+     - y 100.3 to 125.6 um
+   * - south pins
+     - x 325.6 to 360.7 um
+     - x 304.0 to 348.8 um
+   * - process monitor site
+     - centre (510.8, 118.1) um
+     - centre (488.3, 112.5) um
+   * - bump feed points for the drop
+     - ``flow/tfu/power_sources.toml``
+     - ``flow/tfu_split/power_sources.toml``
+
+The monitor site stays 150 um east of the macro's centre on the spine's
+centre line, and the pin edges, channel width (10.26 um) and spine height
+(60.21 um) follow the plan. The pin figures are those of the routed DEFs of
+this release's build.
+
 What is open
 ------------
 
