@@ -290,6 +290,18 @@ the design or the flow are beside this file.
      - --
      - `027-drc-top-squares.rst`
 
+   * - 28
+     - tfu_bank_split, tfu_split
+     - the derivative with split data SRAMs, routed and signed off on the
+       updated kit: ``SIGNOFF PASS`` at both levels
+     - +30.9 (est.); +42.1
+     - 0
+     - +1.1; +6.7
+     - none
+     - 0
+     - 3,724; 7,448
+     - `028-split-derivative.rst`
+
 Testbench workload runs, in Verilator at 0.937 ns:
 
 .. list-table::

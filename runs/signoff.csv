@@ -42,6 +42,20 @@ tfu_bank_eco,setup_slack_ns,0.038667
 tfu_bank_eco,synth_cells,17464
 tfu_bank_eco,timed_endpoints,36768
 tfu_bank_eco,wire_length_um,175888
+tfu_bank_split,bench_hit_latency_cycles,9
+tfu_bank_split,bench_quads_per_cycle,1.875
+tfu_bank_split,cell_area_um2,3723.88
+tfu_bank_split,core_area_um2,12473.8
+tfu_bank_split,die_area_um2,12860.9
+tfu_bank_split,excepted_endpoints,0
+tfu_bank_split,exceptions,0
+tfu_bank_split,hold_slack_ns,0.001127
+tfu_bank_split,period_ns,0.937
+tfu_bank_split,power_mw,41.0361
+tfu_bank_split,setup_slack_ns,0.030932
+tfu_bank_split,synth_cells,17177
+tfu_bank_split,timed_endpoints,36808
+tfu_bank_split,wire_length_um,169195
 tfu_eco,bench_hit_latency_cycles,9
 tfu_eco,bench_quads_per_cycle,1.875
 tfu_eco,cell_area_um2,7364.88
@@ -57,3 +71,18 @@ tfu_eco,setup_slack_ns,0.043197
 tfu_eco,synth_cells,29722
 tfu_eco,timed_endpoints,57026
 tfu_eco,wire_length_um,1.15176e+06
+tfu_split,bench_hit_latency_cycles,9
+tfu_split,bench_quads_per_cycle,1.875
+tfu_split,cell_area_um2,7447.92
+tfu_split,core_area_um2,148303
+tfu_split,die_area_um2,152179
+tfu_split,excepted_endpoints,677
+tfu_split,exceptions,16
+tfu_split,hold_slack_ns,0.006744
+tfu_split,max_delays_ns,0.937
+tfu_split,period_ns,0.937
+tfu_split,power_mw,348.269
+tfu_split,setup_slack_ns,0.04206
+tfu_split,synth_cells,29548
+tfu_split,timed_endpoints,57026
+tfu_split,wire_length_um,1.11086e+06
