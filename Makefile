@@ -193,7 +193,7 @@ ci-eco: eco-kit eco-kit-fault
 
 # the derivative's bank through global placement, its floorplan targets and
 # its equivalence, and the early check of both derivative levels
-ci-split: tfu_bank_split-place tfu_bank_split-check tfu_bank_split-equivalence tfu_bank_split-early tfu_split-early
+ci-split: tfu_bank_split-place tfu_bank_split-check tfu_bank_split-equivalence tfu_bank_split-early tfu_bank_split-views tfu_split-early
 
 # CI's steps, in order
 CI_STEPS := ci-function sim-xcheck sim-faults ci-flow ci-early ci-eco ci-split
