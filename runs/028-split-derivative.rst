@@ -162,6 +162,43 @@ the whole run's draw they cover 111 of the bank's 153 squares (73%), against
 SRAM (21 of them with signal wire) and 13 in the logic area, 6 of those
 without signal wire in the empty corners below the outer halves.
 
+The top's further seeds were first drawn on the layout of commit 6a9b308.
+Seeds 1 and 99 passed, and seed 35 found one judged marker, the fault that
+run 11 had found in release 1.0's top::
+
+  fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (620.97, 106.25) in tfu; stock blocks have none
+
+The router had left an M1 patch beside a V0 of ``_16798_``. The top's routed
+ECO now reroutes that net on M2 and up (``flow/tfu_split/settings.tcl``),
+as release 1.0's does for its own net, with no router marker after it
+(commit 5ee323c). On that layout, in the working build, the bank was signed
+off again with ``--record`` (``SIGNOFF PASS``, 28 checks), and the own checks
+passed again with the same figures (``make split-checks``: flat timing +24.5
+ps setup at SS and +2.7 ps hold at FF, 2,945 hold buffers at the top). The
+top's first whole run on it passed every check but ``levels``::
+
+  fail tfu_bank: no run of its own has judged this GDS; see 'signoff help levels'
+
+because the bank's report then in the working build came from the clean
+clone, whose GDS differs from the working build's in bytes. Its second whole
+run, after the bank's own run in the working build, and the top's six
+further DRC seeds on the new layout were still running when this record was
+written, so the new top layout has no sign-off verdict and no further DRC
+draw yet (``signoff/pending``).
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit eb3a3ac, with an empty HOME and an
+empty environment but PATH, failed its new ``ci-split`` step: the top's
+early check times the TT corner too, and the step had built the bank's
+view at SS only::
+
+  error run: corner TT: there is no file build/split/tfu_bank/abstract/tfu_bank_TT.lib
+
+The step now builds the bank's views at every corner first. On a clean
+clone of commit 04087a0 the run passed its seven steps in 34 minutes.
+
 Release 1.1 unchanged
 ---------------------
 
