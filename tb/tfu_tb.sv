@@ -911,6 +911,34 @@ module tfu_tb;
     ahb_transfer(1'b0, address, 32'd0, data, waits);
   endtask
 
+  // A STATUS read whose address phase is the data phase of a configuration
+  // write, as a pipelined master issues it. The write may itself sit behind
+  // another one and take wait states.
+  task automatic status_behind_write(input bit [7:0] address, input bit [31:0] data, input bit behind_hash_change,
+                                     input string when);
+    bit [31:0] status;
+    bit [31:0] unused;
+    int waits;
+    int write_waits;
+
+    fork
+      if (behind_hash_change)
+        ahb_write(REG_CTRL, reg_ctrl ^ 32'h4);
+      begin
+        #0.1;
+        ahb_transfer(1'b1, address, data, unused, write_waits, 3'd2, behind_hash_change);
+      end
+      begin
+        #0.2;
+        ahb_transfer(1'b0, REG_STATUS, 32'd0, status, waits, 3'd2, 1'b1);
+      end
+    join
+    if (!status[1])
+      fail($sformatf("%s: STATUS read right behind a write of %02h (%0d wait states) gave %08h, busy must be 1",
+                     when, address, write_waits, status));
+    wait_config(when);
+  endtask
+
   // After a wrong read-back the register model follows the design, so that
   // one lost write is reported once and not again by every later check.
   task automatic ahb_expect(input bit [7:0] address, input bit [31:0] expected, input string when);
@@ -2699,6 +2727,7 @@ module tfu_tb;
   task automatic test_fabric_reset();
     bit [31:0] value;
     int waits;
+    bit [31:0] hits_before;
 
     make_pool(32, 8);
     traffic_record_percent = 10;
@@ -2733,6 +2762,23 @@ module tfu_tb;
       wait_config("after the fabric reset");
       idle(random_range(100, 300));
     end
+
+    // a counter read in the first cycle after the release, with the core running
+    ahb_read(REG_HITS, hits_before);
+    @(posedge fabric_clk);
+    #0.4;
+    fork
+      pulse_fabric_reset(1'b1);
+      begin
+        #0.1;
+        ahb_transfer(1'b0, REG_HITS, 32'h0, value, waits);
+      end
+    join
+    if (hits_before == 32'd0 || value < hits_before)
+      fail($sformatf("HITS read in the first cycle after the fabric reset gave %08h, %08h before the reset", value,
+                     hits_before));
+    wait_config("after the fabric reset with a counter read");
+    idle(100);
     traffic_on = 1'b0;
     drain("fabric resets");
     check_counters("after fabric resets");
@@ -2743,6 +2789,7 @@ module tfu_tb;
       pulse_core_reset(600);
       begin
         repeat (8) @(posedge fabric_clk);
+        ahb_expect(8'h3C, 32'h0, "unmapped address 3C in the core reset");
         ahb_expect(REG_STATUS, 32'h1, "STATUS in the core reset");
         for (int index = 0; index < counter_count; index++) begin
           ahb_transfer(1'b0, 8'(REG_HITS + 4 * index), 32'd0, value, waits);
@@ -2763,6 +2810,10 @@ module tfu_tb;
     ahb_read(REG_STATUS, value);
     if (value[0])
       fail("STATUS.core_reset still 1 after the ports opened");
+    ahb_expect(8'h3C, 32'h0, "unmapped address 3C after the core reset");
+    ahb_read(REG_STATUS, value);
+    if (!value[2])
+      fail("STATUS.zero_read cleared by a read of unmapped address 3C");
     traffic_on = 1'b1;
     idle(300);
     traffic_on = 1'b0;
@@ -2945,6 +2996,16 @@ module tfu_tb;
     if (!value[1])
       fail("STATUS.busy read 0 right after a hash change");
     wait_config("back to hash 0");
+
+    // STATUS read in the data phase of a configuration write
+    status_behind_write(REG_CTRL, 32'h3, 1'b0, "STATUS behind a CTRL write");
+    status_behind_write(REG_HIT_REUSE, 32'h45, 1'b0, "STATUS behind a HIT_REUSE write");
+    status_behind_write(REG_SURFACE, 32'h0, 1'b0, "STATUS behind a SURFACE write");
+    status_behind_write(REG_COMMAND, 32'h0, 1'b0, "STATUS behind a COMMAND write");
+    status_behind_write(REG_COMMAND, 32'h1, 1'b0, "STATUS behind COMMAND.invalidate");
+    status_behind_write(REG_HIT_REUSE, HIT_REUSE_RESET, 1'b1, "STATUS behind a write that waited");
+    ahb_write(REG_CTRL, 32'h3);
+    wait_config("back to hash 0 after the STATUS reads");
 
     // demand port closed
     ahb_write(REG_CTRL, 32'h2);
