@@ -110,7 +110,11 @@ register block. Both clocks must run for the whole of either reset.
 The texture filter, the return sinks and L2 must be in the core reset domain
 with the TFU. When ``core_rst_n`` is asserted they drop whatever was
 outstanding with the TFU. The filter must not wait for quads that were owed,
-and L2 must not deliver fill beats for requests made before the reset. A beat
+and L2 must not deliver fill beats for requests made before the reset. The
+reset reaches the TFU's logic through a local register, so its ports can
+still complete a transfer at the first two ``core_clk`` edges after
+``core_rst_n`` falls. Such a transfer is cancelled like any other in flight,
+and L2 must not deliver beats for a request taken at those edges either. A beat
 that arrives anyway while the demand and predictor ports are still closed is
 accepted and dropped. Once the ports have reopened, a new miss may be given
 the same ID, and a late beat would then be written into the new tile. L2
@@ -143,13 +147,15 @@ Invalidate after a buffer is rewritten
   ``STATUS`` until ``busy`` reads 0. The unit drains its own traffic first, so
   no separate drain is needed. For example, a frame loop renders the eye
   buffer, writes COMMAND = 0x1, waits for STATUS.busy = 0 and only then lets
-  the filter start on it.
+  the filter start on it. A fabric reset may cancel an invalidate that
+  ``STATUS.busy`` has not yet confirmed, so software writes it again after
+  the reset.
 Change the hash only when a short stop is acceptable
   A write that changes ``CTRL.hash`` closes both demand ports and the
   predictor port until every accepted demand has returned, every miss has
-  been filled and every tag has been cleared. The stop lasts about the L2
-  miss latency plus a hundred ``core_clk`` cycles, and the cache is cold
-  afterwards. Choose the hash once at start-up where possible.
+  been filled and the unit has been quiet for 15 cycles. The ports then
+  reopen while the banks clear their tags. The stop lasts about the L2 miss
+  latency plus 20 ``core_clk`` cycles, and the cache is cold afterwards. Choose the hash once at start-up where possible.
 Keep tags unique per port
   Quads may return in any order, and the filter matches them by tag. A tag
   must not be reused on a port while a demand with that tag is outstanding

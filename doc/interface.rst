@@ -122,8 +122,10 @@ sets of each bank. A layout with x alone in the low bits would map every tile
 row of a column of tiles into one set. Demands use the same layout, but the unit never decodes a demand's address
 beyond the bank hash below. Prefetches are advisory: the unit may drop any of
 them, and a prefetch never changes returned data. With ``CTRL.prefetch``
-clear, records are accepted and dropped. Every accepted record advances the
-banks' record count, on which the reuse distances are based.
+clear, records are accepted and dropped. Records accepted before a change of
+``CTRL.prefetch`` or ``SURFACE.base`` may still make prefetches, with the old
+or the new base. Every accepted record advances the banks' record count, on
+which the reuse distances are based.
 
 L2 request port
 ~~~~~~~~~~~~~~~
@@ -193,9 +195,10 @@ address  name            type  reset    fields
                                         high and ready low, per port
 =======  ==============  ====  =======  ======================================
 
-Counters are 32 bits, count ``core_clk`` events, wrap, and are cleared only by
-the core reset. Every returned quad counts once in HITS, and every L2 request
-counts once in MISSES or PREFETCHES.
+Bits outside the fields read 0, and writes to them are ignored. Counters are
+32 bits, count ``core_clk`` events, wrap, and are cleared only by the core
+reset. Every returned quad counts once in HITS, and every L2 request counts
+once in MISSES or PREFETCHES.
 
 The register values live in the fabric domain. A write to CTRL, HIT_REUSE,
 SURFACE or COMMAND starts a transfer of the whole configuration to the core,
@@ -281,15 +284,21 @@ Performance
 With no contention, a demand that hits returns its quad 9 ``core_clk`` cycles
 after it was accepted: the transfer edge of the demand is edge 0 and
 ``return_valid`` is sampled high at edge 9. The bound is 11. Peak throughput is
-two quads per cycle, and a panning eye-buffer workload sustains at least 1.5.
+two quads per cycle, and a panning eye-buffer workload sustains at least 1.5
+with L2 answering within 40 to 80 ``core_clk`` cycles of a request.
 
 Both figures hold across banks. One bank returns less than a quad per cycle,
 because its eight demand credits and the return stop's two-entry buffer
 limit it, so a back-to-back stream of hits into one bank is contention. A
-testbench probe outside the listed runs sent hits from one port into one
-bank: bursts of up to 8 kept the bound, from the ninth hit on a quad took 13
-cycles, and 24 quads took 35 cycles. The races run holds bursts of 2 to 4
-hits to the bound.
+testbench probe outside the listed runs sent back-to-back hits from one port
+into one cached tile. Bursts of up to 6 kept the bound, the 7th and 8th hit
+took 12 cycles and the 9th and 10th 13, and 24 quads took 35 cycles. The
+races run holds bursts of 2 to 4 hits to the bound.
+
+With a slower L2 the panning rate falls below 1.5, because a bank's eight miss
+entries bound the misses in flight and a prefetch that finds none free is
+dropped. A panning run gave 1.42 to 1.56 quads per cycle with L2 answering in
+60 to 110 cycles, and 1.05 to 1.26 with 100 to 150.
 
 Resets
 ------
@@ -307,12 +316,14 @@ reset             minimum length                   effect
                   ``core_clk`` cycles              reset values
 ================  ===============================  ===========================
 
-No port accepts a transfer while the logic behind it is in reset. During the
-core reset and until the core is ready again, ``demand*_ready``,
-``predictor_ready`` and ``l2_fill_ready`` are low, and ``return*_valid`` and
-``l2_request_valid`` are low. After the core reset ends, the core asks the
-register block for the whole configuration, invalidates every tag, and then
-opens the demand and predictor ports. ``l2_fill_ready`` rises first.
+No port accepts a transfer while the logic behind it is in reset. From the
+third ``core_clk`` edge after ``core_rst_n`` falls until the core is ready
+again, ``demand*_ready``, ``predictor_ready`` and ``l2_fill_ready`` are low,
+and ``return*_valid`` and ``l2_request_valid`` are low. A transfer at the
+first two edges is cancelled like any other in flight. After the core reset
+ends, the core asks the register block for the whole configuration,
+invalidates every tag, and then opens the demand and predictor ports.
+``l2_fill_ready`` rises first.
 
 The demand, return and L2 partners of the unit are in the core reset domain.
 They drop whatever was outstanding when the reset was asserted: returns that
@@ -337,11 +348,18 @@ closed for 17 cycles between the two openings.
 A fabric reset alone leaves traffic running. The register block returns to its
 reset values and sends them to the core, which puts them into effect as for a
 write, with a drain and invalidation if the hash changes. During the fabric
-reset ``ahb_hreadyout`` is high and no transfer is taken.
+reset ``ahb_hreadyout`` is high and no transfer is taken. A transfer in the
+first ``fabric_clk`` cycle after the release is taken. A write there may take
+wait states, and the core receives the reset values and then the written
+configuration. A fabric reset may cancel a COMMAND.invalidate that STATUS.busy
+has not yet confirmed, so software writes it again after the reset.
 
 While the core is in reset, a counter read completes at once with 0 and sets
 STATUS.zero_read, and a configuration write updates the register alone. The
 core receives it with the whole configuration when it leaves reset.
+STATUS.busy reads 0 while STATUS.core_reset reads 1, and 1 from the fall of
+STATUS.core_reset until the configuration is in effect and the ports have
+opened.
 
 Integration rules
 -----------------

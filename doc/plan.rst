@@ -261,7 +261,9 @@ Each bank counts records in a 10-bit counter ``now``, raised by
 stored as the absolute time ``(now + distance) mod 1024`` and compared as
 ``(stored - now) mod 1024``, the records left until the predicted use. A
 demand hit or demand allocation stores its own ``reuse`` field, or
-``HIT_REUSE`` when that field is 0. A prefetch stores the record's ``reuse``.
+``HIT_REUSE`` when that field is 0. A prefetch stores ``now + reuse`` with
+the record's ``reuse`` when it allocates, and ``now`` then counts its own
+record and any accepted since.
 
 For example, with ``now = 1000``, way 0 stored at 1010 and way 1 stored at 20,
 way 0 is due in 10 records and way 1 in ``(20 - 1000) mod 1024 = 44``, so way
@@ -446,27 +448,32 @@ Core-side configuration
 
 The core side receives the configuration and keeps the seven event counters.
 Enables and ``HIT_REUSE`` take effect at once. A hash change or an invalidate
-runs this sequence before it acknowledges:
+runs this sequence:
 
 #. close the demand and predictor ports,
 #. wait until the unit is quiet (every demand credit back, the demand ports,
    predictor, banks, return stops and return ports idle) for 15 cycles in a
    row,
 #. pulse ``invalidate`` to every bank,
-#. wait until the unit is quiet again for 15 cycles (the sweep takes 64
-   cycles or more),
-#. switch the hash and reopen the ports,
-#. acknowledge, which clears ``STATUS.busy``.
+#. in the next cycle, switch the hash, reopen the ports and acknowledge,
+   which clears ``STATUS.busy``.
 
-The 15 cycles cover the registers between a bank's ``idle`` and the check, so
-an ``idle`` from before the invalidate cannot be taken for the end of the
-sweep. After a core reset the ports stay closed until the configuration has
-arrived and the unit has been quiet for 15 cycles after the banks' sweeps,
-about 90 cycles in all. The counters sum the banks' event pulses through
-registers along the way, and each is split into two 16-bit halves with the
-carry registered between them. A snapshot adds the carry still in flight. The
-counts lag their events by a few cycles, which is enough because a count needs
-to be exact only once the unit is quiet.
+The banks sweep their tags, one set per cycle, while new traffic arrives. The
+``invalidate`` pulse reaches a bank ahead of any demand or prefetch that
+arrives after the reopening, and the sweep goes ahead of every lookup in B1,
+so each bank finishes its sweep before it looks one of them up.
+
+After a core reset the ports stay closed until the configuration has arrived
+and the unit has been quiet for 15 cycles after the banks' sweeps, about 90
+cycles in all. The 15 cycles cover the registers between a bank's ``idle``
+and the check, so an ``idle`` from before the sweep cannot be taken for its
+end.
+
+The counters sum the banks' event pulses through registers along the way,
+and each is split into two 16-bit halves with the carry registered between
+them. A snapshot adds the carry still in flight. The counts lag their events
+by a few cycles, which is enough because a count needs to be exact only once
+the unit is quiet.
 
 Latency and throughput
 ----------------------
@@ -558,13 +565,17 @@ with every return port ready. It is not part of the testbench.
      - 0.80
    * - one column (banks 0 and 4), to one port
      - 0.67
-   * - one column, to both ports
-     - 0.78
+   * - one column, each port to its own bank
+     - 1.00
+   * - one column, both ports alternating between its two banks
+     - 0.67
    * - four banks in two columns, tiles taken in turn, both ports
      - 2.00
 
-The same run saw ``return_valid`` sampled high at edge 9 after an
-uncontended hit, and the demand ports open 88 cycles after the reset ended.
+The two rows for one column and both ports give the column loop's bound for
+that traffic, not a figure of the run. The same run saw ``return_valid``
+sampled high at edge 9 after an uncontended hit, and the demand ports open 88
+cycles after the reset ended.
 
 Misses are what the loops above leave out. A demand that misses keeps its
 credit for the whole L2 latency, so a few demand misses in one bank use up
@@ -688,9 +699,11 @@ What each reset does:
 ``core_rst_n`` alone
   Every demand, miss, prefetch and return in flight is cancelled, and the
   counters clear. The demand, return and L2 partners are in the same reset
-  domain and drop what was outstanding (DR5). During the reset and until the
-  core is ready, ``demandN_ready``, ``predictor_ready`` and ``l2_fill_ready``
-  are low, and ``returnN_valid`` and ``l2_request_valid`` are low. When it
+  domain and drop what was outstanding (DR5). From the third core edge after
+  ``core_rst_n`` falls until the core is ready, ``demandN_ready``,
+  ``predictor_ready`` and ``l2_fill_ready`` are low, and ``returnN_valid`` and
+  ``l2_request_valid`` are low. A transfer at the first two edges is
+  cancelled like any other in flight. When it
   ends, ``l2_fill_ready`` rises first and any beat for an ID with no live
   entry is dropped. That only holds until the ports reopen, because a later
   stray beat could meet a new miss that was given its ID, so L2 must present
