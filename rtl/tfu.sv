@@ -66,7 +66,6 @@ module tfu
   // resets
 
   logic core_reset_n;
-  logic fabric_reset_n;
 
   tfu_reset_sync u_core_reset (
     .clk         (core_clk),
@@ -75,16 +74,10 @@ module tfu
     .reset_out_n (core_reset_n)
   );
 
-  // One stage only on the fabric side: fabric_rst_n is removed synchronously
-  // to fabric_clk, and AHB-Lite has no way to hold off a transfer that starts
-  // in the first cycle after the release, so the block must be out of reset
-  // by the end of that cycle.
-  tfu_reset_sync #(.STAGES(1)) u_fabric_reset (
-    .clk         (fabric_clk),
-    .reset_in_n  (fabric_rst_n),
-    .test_mode   (test_mode),
-    .reset_out_n (fabric_reset_n)
-  );
+  // The register block takes fabric_rst_n as a synchronous reset, with no
+  // synchronizer. The SoC releases it on fabric_clk within the bus budget, so
+  // the block is out of reset at the edge that samples the first address
+  // phase after the release, which AHB-Lite can't hold off.
 
   // configuration in effect
   logic                   demand_open;
@@ -667,7 +660,7 @@ module tfu
 
   tfu_regs u_regs (
     .clk                  (fabric_clk),
-    .fabric_rst_n         (fabric_reset_n),
+    .fabric_rst_n         (fabric_rst_n),
     .ahb_hsel             (ahb_hsel),
     .ahb_haddr            (ahb_haddr),
     .ahb_htrans           (ahb_htrans),

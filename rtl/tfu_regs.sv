@@ -99,10 +99,10 @@ module tfu_regs (
   );
 
   // AHB phases
-  assign taken = ahb_hsel & ahb_hready & ahb_htrans[1];
+  assign taken = fabric_rst_n & ahb_hsel & ahb_hready & ahb_htrans[1];
   assign write_now = fabric_rst_n & ready_q & phase_valid & phase_write;
   assign config_write = write_now & (phase_address <= COMMAND);
-  assign counter_address = ahb_haddr[7:5] == 3'b001;
+  assign counter_address = (ahb_haddr[7:5] == 3'b001) & (ahb_haddr[4:2] != 3'b111);
 
   // registers after a write completing now
   always_comb begin
@@ -176,7 +176,7 @@ module tfu_regs (
       CTRL: read_value = {28'h0, control_next};
       HIT_REUSE: read_value = {22'h0, hit_reuse_next};
       SURFACE: read_value = {28'h0, surface_base_next};
-      STATUS: read_value = {29'h0, zero_read, busy, core_in_reset};
+      STATUS: read_value = {29'h0, zero_read, busy | (config_write & ~core_in_reset), core_in_reset};
       default: read_value = 32'h0;
     endcase
   end
@@ -215,9 +215,6 @@ module tfu_regs (
     end
   end
 
-  // The address phase and register read data are taken in reset as well, so
-  // a transfer that starts in the first cycle after fabric_rst_n rises is
-  // seen. Its data phase ends once the block is out of reset.
   always_ff @(posedge clk) begin
     if (ready_q) begin
       phase_valid <= taken;
@@ -227,14 +224,14 @@ module tfu_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (ready_q & taken & ~ahb_hwrite & ~(counter_address & ~core_in_reset & fabric_rst_n)) begin
+    if (!fabric_rst_n) begin
+      ahb_hrdata <= '0;
+    end else if (ready_q & taken & ~ahb_hwrite & ~(counter_address & ~core_in_reset)) begin
       ahb_hrdata <= read_value;
     end else if (snapshot_wait & core_in_reset) begin
       ahb_hrdata <= '0;
     end else if (snapshot_wait & snapshot_request & snapshot_done) begin
       ahb_hrdata <= snapshot_value;
-    end else if (!fabric_rst_n) begin
-      ahb_hrdata <= '0;
     end
   end
 
