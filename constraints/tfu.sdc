@@ -100,6 +100,14 @@ set_input_delay {*}$fabric -min 0 $ahb_in
 set_output_delay {*}$fabric -max 1250 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
+# fabric_clk: bus reset
+# The register block takes fabric_rst_n as a synchronous reset with no
+# synchronizer, so the SoC's release must reach every register it resets
+# within the bus budget. Assertion may come at any time and is held for at
+# least four cycles, which covers a register that samples it metastable.
+set_input_delay {*}$fabric -max 1250 [get_ports fabric_rst_n]
+set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
+
 # fabric_clk: last scan chain
 set_input_delay {*}$fabric -max 375 [get_ports "scan_in\[$fabric_chain\]"]
 set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
@@ -116,13 +124,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_max_delay 937 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
-# asynchronous resets
-# Both resets assert asynchronously and are released by their own
-# synchronizers, so they carry no budget of a clock. We bound them to one
-# core period instead and drop hold for the same reason as above.
-set resets [get_ports {core_rst_n fabric_rst_n}]
-set_max_delay 937 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+# core reset
+# core_rst_n asserts asynchronously and is released by its own synchronizer,
+# so it carries no budget of a clock. We bound it to one core period instead
+# and drop hold for the same reason as above.
+set_max_delay 937 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

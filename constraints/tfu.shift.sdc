@@ -47,7 +47,7 @@ set_output_delay {*}$core -min 0 [get_ports $core_out]
 
 # fabric_clk: registers and the last chain
 set fabric_in [get_ports [list ahb_hsel ahb_haddr\[*\] ahb_htrans\[*\] ahb_hwrite ahb_hsize\[*\] ahb_hwdata\[*\] ahb_hready \
-  "scan_in\[$fabric_chain\]"]]
+  fabric_rst_n "scan_in\[$fabric_chain\]"]]
 set fabric_out [get_ports [list ahb_hreadyout ahb_hrdata\[*\] ahb_hresp "scan_out\[$fabric_chain\]"]]
 set_input_delay {*}$fabric -max 2000 $fabric_in
 set_input_delay {*}$fabric -min 0 $fabric_in
@@ -63,12 +63,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_max_delay 937 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
-# asynchronous resets
-# In test mode the resets bypass their synchronizers and reach the flops
-# directly, still asynchronous to either clock, so they keep the same bound.
-set resets [get_ports {core_rst_n fabric_rst_n}]
-set_max_delay 937 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+# core reset
+# In test mode the core reset bypasses its synchronizer and reaches the
+# flops directly, still asynchronous to either clock, so it keeps the same
+# bound.
+set_max_delay 937 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

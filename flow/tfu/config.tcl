@@ -5,8 +5,8 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 
-# Synchronizer first stages and the reset synchronizers stay off the chains.
-set scan_excluded {u_core_reset.* u_fabric_reset.* *_sync.meta*}
+# Synchronizer first stages and the core reset synchronizer stay off the chains.
+set scan_excluded {u_core_reset.* *_sync.meta*}
 
 # power grid
 # M9 straps at the quarter points of each column, over the partitions
@@ -53,10 +53,9 @@ set repair_hold_options {}
 # whose repaired slack misses by no more than this (ps) at either corner.
 set route_slack_limit 20
 # routed ECO
-# Nets rerouted on M2 and up after a sign-off run's DRC. Run 11: the router
-# left an M1 patch beside a V0 of _47000_ (OAI21x1) at (318.03, 108.14) um,
-# which breaks V0.M1.AUX.3.
-set eco_reroute_nets {_29688_}
+# Nets rerouted on M2 and up where a sign-off run's DRC found an M1 patch
+# of the router beside a V0 (V0.M1.AUX.3), which the router does not check.
+set eco_reroute_nets {}
 
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
