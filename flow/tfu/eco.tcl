@@ -18,6 +18,13 @@ foreach name $eco_reroute_nets {
   lappend nets $net
 }
 
+if {![llength $nets]} {
+  puts "eco: no nets listed, the routed top passes through"
+  write_db $::env(RESULTS_DIR)/5_eco.odb
+  write_def $::env(RESULTS_DIR)/5_eco.def
+  return
+}
+
 remove_fillers
 global_route -start_incremental
 foreach net $nets {

@@ -1,10 +1,5 @@
 # tfu derivative with each data way in two 256x64 SRAMs
 
-# Nets rerouted on M2 and up by the routed ECO. Run 28's DRC draw with
-# seed 35: the router left an M1 patch beside a V0 of _16798_ at
-# (620.97, 106.25) um, which breaks V0.M1.AUX.3.
-set eco_reroute_nets {_16798_}
-
 # The M5 mesh runs at a sixteenth of the column pitch, 10.665 um, and must
 # keep 0.4 um from every M9 strap. A 10 um end pair leaves no such offset,
 # so the end pairs close up to 1.2 um, as the channel pairs are, and shift
