@@ -46,8 +46,16 @@ its side of each in both sign-off corners.
      - ``fabric_clk``
      - 1.25 ns
      - south edge, centre
-   * - resets, test and scan ports
-     - ``core_clk``
+   * - ``fabric_rst_n``
+     - ``fabric_clk``
+     - 1.25 ns, release only
+     - south edge, centre
+   * - ``core_rst_n``
+     - none
+     - asynchronous
+     - south edge, centre
+   * - test and scan ports
+     - ``core_clk``, the last chain ``fabric_clk``
      - 0.375 ns, the tightest core budget
      - south edge, centre
    * - every port in scan shift
@@ -86,10 +94,12 @@ Resets
 
 Each reset may be asserted at any time, asynchronously, but the SoC must
 remove it synchronously to its own clock. Inside, the core reset passes a
-two-stage synchronizer. The fabric reset passes a single stage, so that an
-AHB-Lite transfer in the first fabric cycle after the release is taken, and
-a release that is not synchronous to ``fabric_clk`` would risk a metastable
-register block. Both clocks must run for the whole of either reset.
+two-stage synchronizer. The register block takes the fabric reset as a
+synchronous reset, so that an AHB-Lite transfer in the first fabric cycle
+after the release is taken. The SoC must therefore release ``fabric_rst_n``
+within the AHB-Lite budget of 1.25 ns after a ``fabric_clk`` edge, as it
+drives the bus, and the macro's timing views time that release. Both clocks
+must run for the whole of either reset.
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +141,8 @@ A fabric reset alone leaves traffic running. If the reset values select a
 different bank hash from the one in use, the demand ports stop briefly while
 the unit drains and invalidates, as described below.
 
-In scan test ``test_mode`` is 1, which bypasses the reset synchronizers so
-that the tester drives the resets directly. It must be 0 in functional use.
+In scan test ``test_mode`` is 1, which bypasses the core reset synchronizer
+so that the tester drives both resets directly. It must be 0 in functional use.
 
 Software rules
 --------------

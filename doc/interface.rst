@@ -23,7 +23,7 @@ port                  dir    use
 ``core_rst_n``        in     core reset, active low, asserted asynchronously
 ``fabric_rst_n``      in     register reset, active low, asserted asynchronously
 ``scan_en``           in     scan shift enable, 0 in functional use
-``test_mode``         in     1 in scan test, bypasses the reset synchronizers
+``test_mode``         in     1 in scan test, bypasses the core reset synchronizer
 ``scan_in[58:0]``     in     scan chain inputs, 0 in functional use
 ``scan_out[58:0]``    out    scan chain outputs
 ====================  =====  ======================================================
@@ -304,7 +304,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and removed synchronously to its own
-clock. Both clocks must run while either reset is asserted.
+clock. ``fabric_rst_n`` is released within 1.25 ns of a ``fabric_clk`` edge,
+like the AHB-Lite inputs. Both clocks must run while either reset is
+asserted.
 
 ================  ===============================  ===========================
 reset             minimum length                   effect

@@ -652,12 +652,17 @@ count the registers of the RTL.
 Resets
 ------
 
-Each clock domain has a reset synchronizer ``tfu_reset_sync``, which asserts
-at once and releases on its clock's edge. The core's has two stages. The
-fabric's has one, because ``fabric_rst_n`` is removed synchronously to
-``fabric_clk`` and AHB-Lite has no way to hold off a transfer that starts in
-the first cycle after the release, so the register block must be out of
-reset by the end of that cycle. In test mode ``test_mode`` bypasses both. All other logic resets synchronously, because the kit's scan
+The core reset passes a two-stage synchronizer ``tfu_reset_sync``, which
+asserts at once and releases on a ``core_clk`` edge, and ``test_mode``
+bypasses it. The register block takes ``fabric_rst_n`` as a synchronous reset
+with no synchronizer. AHB-Lite has no way to hold off a transfer that starts
+in the first cycle after the release, so the block must be out of reset at
+the edge that samples that address phase. The SoC therefore releases
+``fabric_rst_n`` on ``fabric_clk`` within the bus budget of 1.25 ns, and the
+release is timed to every register it resets like any bus input. An
+assertion may come at any time. A register that samples it metastable is
+reset again at the next edge, since the reset lasts at least four fabric
+cycles. All other logic resets synchronously, because the kit's scan
 flops have no reset pin, and only control state is reset (valids, pointers,
 counters and state machines). Each top unit takes the core reset through a
 local register of its own, and each bank through one register at its column
@@ -716,10 +721,8 @@ What each reset does:
   sent to the core, which applies them as it would a write. If the hash
   changes, that includes the drain and invalidation of rule 1 above. During
   the reset ``ahb_hreadyout`` is high and no transfer is taken. A transfer
-  in the first fabric cycle after the release is taken normally. With a
-  two-stage synchronizer it was lost, which the testbench's fabric-reset
-  run and a short scratch simulation both showed, and the single stage
-  mends that.
+  in the first fabric cycle after the release is taken normally, counter
+  reads included.
 both together
   The core behaves as after its own reset, and the configuration it asks for
   is the reset values.
@@ -728,10 +731,10 @@ Scan and clock gating
 ---------------------
 
 Every flop is on a scan chain except the first stages of the synchronizers,
-which are also kept off the chain ends, and the reset synchronizers' flops.
-These are asynchronous-reset cells with no scan twin in the kit, and
-``test_mode`` bypasses them. Chains are stitched in layout by
-location after the first global placement, so ``scan_out`` is tied to 0 in
+which are also kept off the chain ends, and the core reset synchronizer's
+flops. These are asynchronous-reset cells with no scan twin in the kit, and
+``test_mode`` bypasses them. Chains are stitched in layout by location after
+the first global placement, so ``scan_out`` is tied to 0 in
 the RTL. Each chain holds flops of one clock only, and none holds more than
 1,500.
 
@@ -1188,7 +1191,7 @@ Setup is checked at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
      - 470 ps
    * - L2 request and fill ports
      - 515 ps
-   * - AHB-Lite
+   * - AHB-Lite and ``fabric_rst_n``
      - 1.25 ns of 2.5 ns
    * - any other port
      - 375 ps in ``func``, 2 ns in ``shift``
@@ -1202,8 +1205,8 @@ data captured after a synchronized request. Those paths get
 ``set_max_delay 0.937`` ns and ``set_false_path -hold``. The bound keeps
 the held data's skew under one ``core_clk`` period, so the data is settled
 before the synchronized request arrives two edges later. Hold is meaningless
-between asynchronous clocks. The asynchronous reset inputs get the same
-bound.
+between asynchronous clocks. The core reset input, which is asynchronous,
+gets the same bound.
 
 The tag-to-data path (estimate from the SS views):
 
