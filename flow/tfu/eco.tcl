@@ -18,45 +18,43 @@ foreach name $eco_reroute_nets {
   lappend nets $net
 }
 
-if {![llength $nets]} {
-  puts "eco: no nets listed, the routed top passes through"
-  write_db $::env(RESULTS_DIR)/5_eco.odb
-  write_def $::env(RESULTS_DIR)/5_eco.def
-  return
-}
-
-remove_fillers
-global_route -start_incremental
-foreach net $nets {
-  odb::dbWire_destroy [$net getWire]
-}
-global_route -end_incremental
-
-# M2 and up only, so that the router puts no M1 wire or patch beside the
-# cells' V0 cuts.
-detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_routing_layer
-
-filler_placement $filler_cells
-set keepout [monitor_keepout]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  set box [$inst getBBox]
-  if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] &&
-      [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
-    odb::dbInst_destroy $inst
+# An empty list passes the routed top through.
+if {[llength $nets]} {
+  remove_fillers
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
   }
-}
-global_connect
-check_placement -verbose
+  global_route -end_incremental
 
-detailed_route -check_only -output_drc $reports/5_eco_drc.rpt
-set file [open $reports/5_eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $file]]
-close $file
-set wiring [check_wiring]
-puts "eco: [llength $nets] nets rerouted, $markers router markers, $wiring wiring faults"
-if {$markers > 0 || $wiring > 0} {
-  error "eco: the rerouted top is not clean"
+  # M2 and up only, so that the router puts no M1 wire or patch beside the
+  # cells' V0 cuts.
+  detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_routing_layer
+
+  filler_placement $filler_cells
+  set keepout [monitor_keepout]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] &&
+        [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  global_connect
+  check_placement -verbose
+
+  detailed_route -check_only -output_drc $reports/5_eco_drc.rpt
+  set file [open $reports/5_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  set wiring [check_wiring]
+  puts "eco: [llength $nets] nets rerouted, $markers router markers, $wiring wiring faults"
+  if {$markers > 0 || $wiring > 0} {
+    error "eco: the rerouted top is not clean"
+  }
+} else {
+  puts "eco: no nets listed, the routed top passes through"
 }
 
 write_db $::env(RESULTS_DIR)/5_eco.odb
