@@ -45,6 +45,12 @@ set setup_margin 10
 set hold_margin 5
 set port_hold_margin 10
 
+# Sign-off takes port budgets from its own reference register, which sat
+# 24.5 ps later at SS than this flow's mean arrival on the first layout
+# with the synchronous fabric reset, and l2_request_ready missed the request
+# gate's enable by 2.1 ps there. The routed repair aims for this much.
+set routed_setup_margin 25
+
 # options of the layout tool's own repairs, which its hook sets
 set repair_hold_options {}
 

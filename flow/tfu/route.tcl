@@ -129,7 +129,7 @@ foreach corner $::env(CORNERS) {
 
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_routing_layer
 tighten_port_hold
-repair_routed_timing -setup_margin 0 -hold_margin 0
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin 0
 load_constraints 1
 
 # fill
