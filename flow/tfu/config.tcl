@@ -63,6 +63,13 @@ set route_slack_limit 20
 # of the router beside a V0 (V0.M1.AUX.3), which the router does not check.
 set eco_reroute_nets {}
 
+# Loads moved by the routed ECO, each {instance pin net}. Repair put a pair
+# of inverters between l2_request_ready's OR2 and the request gate's enable
+# logic, whose clock comes early off its tap, and the path missed sign-off's
+# setup by 2.1 ps after the routed repair could gain nothing on it. The AO21
+# now takes the OR2's output itself.
+set eco_moved_loads {_35143_ A1 _16788_}
+
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 

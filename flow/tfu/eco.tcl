@@ -1,24 +1,46 @@
-# tfu routed ECO: nets rerouted off M1 where the deck found a fault that the
-# router does not check
+# tfu routed ECO: loads moved to an equal net ahead of a slow branch, and
+# nets rerouted off M1 where the deck found a fault that the router does not
+# check
 
 source [file dirname [info script]]/setup.tcl
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
-# The nets come from config.tcl. A name that no longer exists means the
+# The names come from config.tcl. A name that no longer exists means the
 # layout has changed under the list, which must then be read again from a
 # new sign-off run.
-set nets {}
-foreach name $eco_reroute_nets {
+proc eco_net {block name} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "eco: net $name is not in the routed top"
   }
-  lappend nets $net
+  return $net
 }
 
-# An empty list passes the routed top through.
+set nets {}
+foreach name $eco_reroute_nets {
+  lappend nets [eco_net $block $name]
+}
+
+# Each move takes an instance's input off its net onto a net with the same
+# logic value, such as the input of a pair of inverters that repair put in
+# for load, and both nets are routed again.
+foreach {inst_name pin_name net_name} $eco_moved_loads {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: instance $inst_name is not in the routed top"
+  }
+  set iterm [$inst findITerm $pin_name]
+  set old [$iterm getNet]
+  set new [eco_net $block $net_name]
+  $iterm disconnect
+  $iterm connect $new
+  lappend nets $old $new
+  puts "eco: $inst_name/$pin_name moved from [$old getName] to $net_name"
+}
+
+# Empty lists pass the routed top through.
 if {[llength $nets]} {
   remove_fillers
   global_route -start_incremental

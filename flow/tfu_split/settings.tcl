@@ -1,5 +1,8 @@
 # tfu derivative with each data way in two 256x64 SRAMs
 
+# no routed ECO moves on this layout
+set eco_moved_loads {}
+
 # The M5 mesh runs at a sixteenth of the column pitch, 10.665 um, and must
 # keep 0.4 um from every M9 strap. A 10 um end pair leaves no such offset,
 # so the end pairs close up to 1.2 um, as the channel pairs are, and shift
