@@ -61,7 +61,8 @@ set route_slack_limit 20
 # routed ECO
 # Nets rerouted on M2 and up where a sign-off run's DRC found an M1 patch
 # of the router beside a V0 (V0.M1.AUX.3), which the router does not check.
-set eco_reroute_nets {}
+# Run 29's whole run: a patch of _29056_ at (375.81, 90.31) um.
+set eco_reroute_nets {_29056_}
 
 # Loads moved by the routed ECO, each {instance pin net}. Repair put a pair
 # of inverters between l2_request_ready's OR2 and the request gate's enable

@@ -1,6 +1,7 @@
 # tfu derivative with each data way in two 256x64 SRAMs
 
-# no routed ECO moves on this layout
+# no routed ECO on this layout
+set eco_reroute_nets {}
 set eco_moved_loads {}
 
 # The M5 mesh runs at a sixteenth of the column pitch, 10.665 um, and must
