@@ -301,6 +301,19 @@ the design or the flow are beside this file.
      - 0
      - 3,724; 7,448
      - `028-split-derivative.rst`
+   * - 29
+     - all six
+     - register block mend: both tops laid out again, one routed ECO move
+       and one reroute at the release top, every configuration signed off
+       again (banks OPEN or PASS as before, ``tfu`` OPEN on levels,
+       ``tfu_split`` PASS, ``tfu_eco`` OPEN on levels, its frozen item now passing)
+     - top +3.4; split top +38.1; ECO top +1.1
+     - 0
+     - +7.3; +6.8; ECO +7.2
+     - none
+     - 0
+     - 7,306; 7,506; ECO 7,306
+     - `029-register-block-mend.rst`
 
 Testbench workload runs, in Verilator at 0.937 ns:
 
